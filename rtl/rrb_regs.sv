@@ -91,15 +91,15 @@ module rrb_regs (
   logic [2:0] counter_port;
   logic [2:0] counter_kind;
 
-  assign counter_port = access_address[7:5];
-  assign counter_kind = access_address[4:2];
+  assign counter_port = access_address[5:3];
+  assign counter_kind = access_address[2:0];
   assign hit_id = (access_address == ADDRESS_ID);
   assign hit_ctrl = (access_address == ADDRESS_CTRL);
   assign hit_status = (access_address == ADDRESS_STATUS);
   assign hit_ack_timeout = (access_address == ADDRESS_ACK_TIMEOUT);
   assign hit_inject = (access_address == ADDRESS_INJECT);
   assign hit_ak_errors = (access_address == ADDRESS_AK_ERRORS);
-  assign hit_counter = (access_address[9:6] == 4'h4) && (counter_kind < 3'(COUNTERS));
+  assign hit_counter = (access_address[9:6] == 4'h1) && (counter_kind < 3'(COUNTERS));
 
   logic write_access;
 
