@@ -113,14 +113,19 @@ module rrb_arbiter (
   assign credit_result = (pick != 8'd0) ? credit_granted : credit_sum;
 
   // Look first at the port after the one granted
-  always_comb begin
-    for (int port = 0; port < 8; port++) begin
-      mask_next[port] = 1'b0;
-      for (int lower = 0; lower < port; lower++) begin
-        mask_next[port] = mask_next[port] || pick[lower];
-      end
+  function automatic logic [7:0] above(input logic [7:0] bits);
+    logic [7:0] result;
+    logic       found;
+    result = 8'd0;
+    found = 1'b0;
+    for (int index = 0; index < 8; index++) begin
+      result[index] = found;
+      found = found || bits[index];
     end
-  end
+    return result;
+  endfunction
+
+  assign mask_next = above(pick);
 
   // Grant and pacing state
   always_ff @(posedge clk) begin

@@ -139,24 +139,23 @@ module rrb_regs (
   end
 
   // Event counters; a write clears and wins over the same cycle's event
-  logic [7:0][COUNTERS-1:0] event_pulse;
-  logic [7:0][COUNTERS-1:0][15:0] counter;
+  logic [15:0] counter [8][COUNTERS];
   logic [15:0] ak_errors;
 
-  always_comb begin
-    for (int port = 0; port < 8; port++) begin
-      event_pulse[port] = {st_ack_error[port], st_dp_error[port], st_ecc_uncorrected[port], st_ecc_corrected[port], st_rewind[port], st_frame[port]};
-    end
-  end
+  for (genvar port = 0; port < 8; port++) begin : g_port
+    logic [COUNTERS-1:0] event_pulse;
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 8; port++) begin
-      for (int kind = 0; kind < COUNTERS; kind++) begin
-        if (!rst_n) begin
+    assign event_pulse = {st_ack_error[port], st_dp_error[port], st_ecc_uncorrected[port], st_ecc_corrected[port], st_rewind[port], st_frame[port]};
+
+    for (genvar kind = 0; kind < COUNTERS; kind++) begin : g_kind
+      logic clear;
+
+      assign clear = write_access && hit_counter && (counter_port == 3'(port)) && (counter_kind == 3'(kind));
+
+      always_ff @(posedge clk) begin
+        if (!rst_n || clear) begin
           counter[port][kind] <= 16'd0;
-        end else if (write_access && hit_counter && (counter_port == 3'(port)) && (counter_kind == 3'(kind))) begin
-          counter[port][kind] <= 16'd0;
-        end else if (event_pulse[port][kind] && (counter[port][kind] != 16'hFFFF)) begin
+        end else if (event_pulse[kind] && (counter[port][kind] != 16'hFFFF)) begin
           counter[port][kind] <= counter[port][kind] + 16'd1;
         end
       end
@@ -178,16 +177,7 @@ module rrb_regs (
   logic        read_hit;
   logic [15:0] counter_value;
 
-  always_comb begin
-    counter_value = 16'd0;
-    for (int port = 0; port < 8; port++) begin
-      for (int kind = 0; kind < COUNTERS; kind++) begin
-        if ((counter_port == 3'(port)) && (counter_kind == 3'(kind))) begin
-          counter_value = counter[port][kind];
-        end
-      end
-    end
-  end
+  assign counter_value = counter[counter_port][counter_kind];
 
   always_comb begin
     read_data = 32'd0;
