@@ -20,50 +20,45 @@ module rrb_ack_in (
   localparam logic [1:0] KIND_NAK = 2'd2;
   localparam logic [1:0] KIND_LINK_INIT = 2'd3;
 
-  logic        word_valid;
-  logic [1:0]  word_kind;
-  logic [2:0]  word_port;
-  logic [11:0] word_sequence;
-  logic [7:0]  word_credit;
+  // Decode ahead of the register, so that the arbiter sees one-hot flags
+  logic [1:0] kind;
+  logic [2:0] port;
+  logic       is_word;
+  logic       is_nak;
+  logic [7:0] word_next;
+  logic [7:0] nak_next;
+
+  assign kind = ak_data[31:30];
+  assign port = ak_data[29:27];
+  assign is_word = ak_valid && ((kind == KIND_ACK) || (kind == KIND_NAK));
+  assign is_nak = ak_valid && (kind == KIND_NAK);
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      word_next[index] = is_word && (port == 3'(index));
+      nak_next[index] = is_nak && (port == 3'(index));
+    end
+  end
 
   // Sample the channel
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
+      word_hit <= 8'd0;
+      nak_hit <= 8'd0;
+      nak_any <= 1'b0;
+      credit_return <= 8'd0;
+      link_init <= 1'b0;
     end else begin
-      word_valid <= ak_valid;
+      word_hit <= word_next;
+      nak_hit <= nak_next;
+      nak_any <= is_nak;
+      credit_return <= (ak_valid && (kind != KIND_LINK_INIT)) ? ak_data[7:0] : 8'd0;
+      link_init <= ak_valid && (kind == KIND_LINK_INIT);
     end
   end
 
   always_ff @(posedge clk) begin
-    word_kind <= ak_data[31:30];
-    word_port <= ak_data[29:27];
-    word_sequence <= ak_data[26:15];
-    word_credit <= ak_data[7:0];
+    sequence_number <= ak_data[26:15];
   end
-
-  // Decode kind and port
-  logic is_ack;
-  logic is_nak;
-
-  assign is_ack = word_valid && (word_kind == KIND_ACK);
-  assign is_nak = word_valid && (word_kind == KIND_NAK);
-
-  always_comb begin
-    for (int port = 0; port < 8; port++) begin
-      word_hit[port] = (is_ack || is_nak) && (word_port == 3'(port));
-      nak_hit[port] = is_nak && (word_port == 3'(port));
-    end
-  end
-
-  assign nak_any = is_nak;
-  assign sequence_number = word_sequence;
-  assign link_init = word_valid && (word_kind == KIND_LINK_INIT);
-
-  // Credit rides on every kind but link init
-  logic returns_credit;
-
-  assign returns_credit = word_valid && (word_kind != KIND_LINK_INIT);
-  assign credit_return = returns_credit ? word_credit : 8'd0;
 
 endmodule

@@ -20,7 +20,9 @@ module rrb_arbiter (
 );
 
   logic [7:0] granted_before;
+  logic [4:0] granted_beats;
   logic [4:0] beats_left;
+  logic [13:0] credit_count;
   logic [7:0] round_robin_mask;
   logic [7:0] replay_first;
   logic [7:0] frame_owner;
@@ -29,28 +31,27 @@ module rrb_arbiter (
   logic decide;
   logic link_idle;
 
-  assign decide = (beats_left[4:1] == 4'd0) && !lk_init;
-  assign link_idle = (beats_left == 5'd0);
-
-  // A port granted two cycles ago is not yet counted in its ar_* outputs
+  // A port granted two cycles ago is not yet counted in its ar_* outputs.
+  // Both sizes are checked against the credit at once and chosen after.
   logic [7:0][4:0] beats_wanted;
   logic [7:0]      frames_ready;
   logic [7:0]      credit_ready;
   logic [7:0]      eligible;
   logic            credit_high;
 
-  assign credit_high = (credit[12:5] != 8'd0);
+  assign credit_high = (credit_count[13:5] != 9'd0);
 
   always_comb begin
     for (int port = 0; port < 8; port++) begin
       if (granted_before[port]) begin
         beats_wanted[port] = ar_beats_next[port];
-        frames_ready[port] = (ar_frames[port] >= 5'd2);
+        frames_ready[port] = (ar_frames[port][4:1] != 4'd0);
+        credit_ready[port] = credit_high || (credit_count[4:0] >= ar_beats_next[port]);
       end else begin
         beats_wanted[port] = ar_beats[port];
         frames_ready[port] = (ar_frames[port] != 5'd0);
+        credit_ready[port] = credit_high || (credit_count[4:0] >= ar_beats[port]);
       end
-      credit_ready[port] = credit_high || (credit[4:0] >= beats_wanted[port]);
       eligible[port] = frames_ready[port] && credit_ready[port] && !exclude[port];
     end
   end
@@ -90,27 +91,15 @@ module rrb_arbiter (
   assign pick_any = round_robin(request, round_robin_mask);
   assign pick = (request_first != 8'd0) ? pick_first : pick_any;
 
-  // Select the granted frame's length and the credit left after it
-  logic [4:0]      pick_beats;
-  logic [13:0]     credit_sum;
-  logic [7:0][13:0] credit_after;
-  logic [13:0]     credit_granted;
-  logic [13:0]     credit_result;
-  logic [7:0]      mask_next;
-
-  assign credit_sum = {1'b0, credit} + {6'd0, credit_return};
+  // Select the granted frame's length
+  logic [4:0] pick_beats;
 
   always_comb begin
     pick_beats = 5'd0;
-    credit_granted = 14'd0;
     for (int port = 0; port < 8; port++) begin
-      credit_after[port] = credit_sum - {9'd0, beats_wanted[port]};
       pick_beats = pick_beats | (pick[port] ? beats_wanted[port] : 5'd0);
-      credit_granted = credit_granted | (pick[port] ? credit_after[port] : 14'd0);
     end
   end
-
-  assign credit_result = (pick != 8'd0) ? credit_granted : credit_sum;
 
   // Look first at the port after the one granted
   function automatic logic [7:0] above(input logic [7:0] bits);
@@ -125,56 +114,84 @@ module rrb_arbiter (
     return result;
   endfunction
 
-  assign mask_next = above(pick);
+  // Count the beats still to read after this cycle
+  logic       granted;
+  logic [4:0] beats_left_next;
 
-  // Grant and pacing state
+  assign granted = (ar_grant != 8'd0);
+
+  always_comb begin
+    if (granted) begin
+      beats_left_next = granted_beats - 5'd1;
+    end else if (beats_left != 5'd0) begin
+      beats_left_next = beats_left - 5'd1;
+    end else begin
+      beats_left_next = 5'd0;
+    end
+  end
+
+  // Grant and pacing state. Decisions are at least two cycles apart, so the
+  // state that only the next decision reads is updated from ar_grant a cycle
+  // late, and the pacing flags are registered, which keeps both off the path
+  // through the round-robin pick.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_grant <= 8'd0;
       granted_before <= 8'd0;
+      granted_beats <= 5'd0;
       beats_left <= 5'd0;
+      decide <= 1'b0;
+      link_idle <= 1'b1;
       round_robin_mask <= 8'd0;
       frame_owner <= 8'd0;
       replay_first <= 8'd0;
     end else begin
       ar_grant <= pick;
       granted_before <= ar_grant;
-      replay_first <= (replay_first & ~pick) | rewound;
-      if (pick != 8'd0) begin
-        beats_left <= pick_beats;
-        round_robin_mask <= mask_next;
-        frame_owner <= pick;
-      end else if (beats_left != 5'd0) begin
-        beats_left <= beats_left - 5'd1;
+      granted_beats <= pick_beats;
+      beats_left <= beats_left_next;
+      decide <= (beats_left_next[4:1] == 4'd0) && (request == 8'd0) && !(lk_init && !link_init);
+      link_idle <= (beats_left_next == 5'd0) && (request == 8'd0);
+      replay_first <= (replay_first & ~ar_grant) | rewound;
+      if (granted) begin
+        round_robin_mask <= above(ar_grant);
+        frame_owner <= ar_grant;
       end
     end
   end
 
-  // Credit counter and link init
-  logic link_init_take;
+  // Credit counter. The beats of a grant come off in the cycle after the
+  // decision (granted_beats is zero in every other cycle), and the count
+  // saturates only outside a decision, so that it matches a count that
+  // takes the beats at once and saturates after both.
+  logic        link_init_take;
+  logic [13:0] credit_sum;
 
   assign link_init_take = link_init && lk_init;
   assign link_init_ignored = link_init && !lk_init;
+  assign credit_sum = credit_count + {6'd0, credit_return} - {9'd0, granted_beats};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lk_init <= 1'b1;
-      credit <= 13'd0;
+      credit_count <= 14'd0;
     end else if (link_init_take) begin
       lk_init <= 1'b0;
-      credit <= {1'b0, link_credit};
-    end else if (credit_result[13]) begin
-      credit <= 13'h1FFF;
+      credit_count <= {2'd0, link_credit};
+    end else if (credit_sum[13] && (request == 8'd0)) begin
+      credit_count <= 14'h1FFF;
     end else begin
-      credit <= credit_result[12:0];
+      credit_count <= credit_sum;
     end
   end
+
+  assign credit = credit_count[13] ? 13'h1FFF : credit_count[12:0];
 
   // Delay the owner of each read beat to its cycle on the frame buses
   logic [7:0]      read_owner;
   logic [3:0][7:0] owner_delay;
 
-  assign read_owner = (beats_left != 5'd0) ? frame_owner : 8'd0;
+  assign read_owner = ar_grant | ((beats_left != 5'd0) ? frame_owner : 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

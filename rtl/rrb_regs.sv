@@ -38,8 +38,9 @@ module rrb_regs (
   // Take the request only after it was seen low since reset
   logic request_sync;
   logic armed;
-  logic busy;
-  logic start;
+  logic capture;
+  logic decode;
+  logic serve;
 
   rrb_sync u_request_sync (
     .clk (clk),
@@ -47,19 +48,21 @@ module rrb_regs (
     .q   (request_sync)
   );
 
-  assign start = request_sync && armed && !busy && !acknowledge;
+  assign capture = request_sync && armed && !decode && !serve && !acknowledge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
-      busy <= 1'b0;
+      decode <= 1'b0;
+      serve <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       if (!request_sync) begin
         armed <= 1'b1;
       end
-      busy <= start;
-      if (busy) begin
+      decode <= capture;
+      serve <= decode;
+      if (serve) begin
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
@@ -73,14 +76,14 @@ module rrb_regs (
   logic [15:0] access_data;
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (capture) begin
       access_address <= request_address;
       access_write <= request_write;
       access_data <= request_data;
     end
   end
 
-  // Decode
+  // Decode a cycle ahead of the access
   logic       hit_id;
   logic       hit_ctrl;
   logic       hit_status;
@@ -93,17 +96,20 @@ module rrb_regs (
 
   assign counter_port = access_address[5:3];
   assign counter_kind = access_address[2:0];
-  assign hit_id = (access_address == ADDRESS_ID);
-  assign hit_ctrl = (access_address == ADDRESS_CTRL);
-  assign hit_status = (access_address == ADDRESS_STATUS);
-  assign hit_ack_timeout = (access_address == ADDRESS_ACK_TIMEOUT);
-  assign hit_inject = (access_address == ADDRESS_INJECT);
-  assign hit_ak_errors = (access_address == ADDRESS_AK_ERRORS);
-  assign hit_counter = (access_address[9:6] == 4'h1) && (counter_kind < 3'(COUNTERS));
+
+  always_ff @(posedge clk) begin
+    hit_id <= (access_address == ADDRESS_ID);
+    hit_ctrl <= (access_address == ADDRESS_CTRL);
+    hit_status <= (access_address == ADDRESS_STATUS);
+    hit_ack_timeout <= (access_address == ADDRESS_ACK_TIMEOUT);
+    hit_inject <= (access_address == ADDRESS_INJECT);
+    hit_ak_errors <= (access_address == ADDRESS_AK_ERRORS);
+    hit_counter <= (access_address[9:6] == 4'h1) && (counter_kind < 3'(COUNTERS));
+  end
 
   logic write_access;
 
-  assign write_access = busy && access_write;
+  assign write_access = serve && access_write;
 
   // Configuration registers
   logic [7:0]  enable_bits;
@@ -181,29 +187,20 @@ module rrb_regs (
 
   always_comb begin
     read_data = 32'd0;
-    read_hit = 1'b1;
-    if (hit_id) begin
-      read_data = BLOCK_ID;
-    end else if (hit_ctrl) begin
-      read_data = {24'd0, enable_bits};
-    end else if (hit_status) begin
-      read_data = {3'd0, credit, 15'd0, lk_init};
-    end else if (hit_ack_timeout) begin
-      read_data = {16'd0, timeout_value};
-    end else if (hit_inject) begin
-      read_data = {19'd0, inject_bits};
-    end else if (hit_ak_errors) begin
-      read_data = {16'd0, ak_errors};
-    end else if (hit_counter) begin
-      read_data = {16'd0, counter_value};
-    end else begin
-      read_hit = 1'b0;
-    end
+    read_data = read_data | (hit_id ? BLOCK_ID : 32'd0);
+    read_data = read_data | (hit_ctrl ? {24'd0, enable_bits} : 32'd0);
+    read_data = read_data | (hit_status ? {3'd0, credit, 15'd0, lk_init} : 32'd0);
+    read_data = read_data | (hit_ack_timeout ? {16'd0, timeout_value} : 32'd0);
+    read_data = read_data | (hit_inject ? {19'd0, inject_bits} : 32'd0);
+    read_data = read_data | (hit_ak_errors ? {16'd0, ak_errors} : 32'd0);
+    read_data = read_data | (hit_counter ? {16'd0, counter_value} : 32'd0);
   end
+
+  assign read_hit = hit_id || hit_ctrl || hit_status || hit_ack_timeout || hit_inject || hit_ak_errors || hit_counter;
 
   // Hold the response for the bridge until the next access
   always_ff @(posedge clk) begin
-    if (busy) begin
+    if (serve) begin
       response_data <= read_data;
       response_error <= !read_hit;
     end

@@ -25,8 +25,11 @@ module rrb_replay (
   logic             timeout_enabled;
   logic [15:0]      timeout_last;
 
-  assign timeout_enabled = (ack_timeout != 16'd0);
-  assign timeout_last = ack_timeout - 16'd1;
+  // Register the compare limit; a new timeout applies a cycle after its write
+  always_ff @(posedge clk) begin
+    timeout_enabled <= (ack_timeout != 16'd0);
+    timeout_last <= ack_timeout - 16'd1;
+  end
 
   always_comb begin
     for (int port = 0; port < 8; port++) begin
