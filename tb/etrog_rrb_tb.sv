@@ -1,0 +1,1604 @@
+// Etrog-RRB top-level testbench
+
+`timescale 1ns/1ps
+
+module etrog_rrb_tb;
+
+  import rrb_tb_pkg::*;
+  import rrb_controller_pkg::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_ACK_TIMEOUT = 12'h00C;
+  localparam logic [11:0] REG_INJECT = 12'h010;
+  localparam logic [11:0] REG_AK_ERRORS = 12'h014;
+  localparam int FRAMES = 0;
+  localparam int REWINDS = 1;
+  localparam int ECC_CORRECTED = 2;
+  localparam int ECC_UNCORRECTED = 3;
+  localparam int DP_ERRORS = 4;
+  localparam int ACK_ERRORS = 5;
+  localparam logic [31:0] ID_VALUE = 32'h52524201;
+
+  localparam realtime WATCHDOG_NS = 200_000.0;
+
+  // Clocks and resets
+  real period_ns = 0.909;
+  realtime clk_high_ns;
+  realtime clk_low_ns;
+  logic clk = 0;
+  logic pclk = 0;
+  logic core_rst_n = 0;
+  logic presetn = 0;
+
+  // Die ports
+  logic [PORTS-1:0] dp_valid = '0;
+  logic [PORTS-1:0] dp_ready;
+  logic [PORTS-1:0] dp_first = '0;
+  logic [PORTS-1:0] dp_last = '0;
+  logic [PORTS-1:0] dp_die = '0;
+  logic [31:0] dp_data [PORTS];
+  logic [7:0] dp_tag [PORTS];
+
+  // Link and acknowledge channel
+  logic lk_valid;
+  logic lk_first;
+  logic lk_last;
+  logic [255:0] lk_data;
+  logic lk_poison;
+  logic lk_init;
+  logic ak_valid = 0;
+  logic [31:0] ak_data = 32'h0;
+
+  // APB
+  logic [11:0] paddr;
+  logic psel;
+  logic penable;
+  logic pwrite;
+  logic [31:0] pwdata;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+
+  // Scan, held off
+  logic scan_en = 0;
+  logic [4:0] scan_in = '0;
+  logic [4:0] scan_out;
+
+  etrog_rrb dut (
+    .clk        (clk),
+    .pclk       (pclk),
+    .core_rst_n (core_rst_n),
+    .presetn    (presetn),
+    .dp0_valid  (dp_valid[0]),
+    .dp0_ready  (dp_ready[0]),
+    .dp0_data   (dp_data[0]),
+    .dp0_first  (dp_first[0]),
+    .dp0_last   (dp_last[0]),
+    .dp0_tag    (dp_tag[0]),
+    .dp0_die    (dp_die[0]),
+    .dp1_valid  (dp_valid[1]),
+    .dp1_ready  (dp_ready[1]),
+    .dp1_data   (dp_data[1]),
+    .dp1_first  (dp_first[1]),
+    .dp1_last   (dp_last[1]),
+    .dp1_tag    (dp_tag[1]),
+    .dp1_die    (dp_die[1]),
+    .dp2_valid  (dp_valid[2]),
+    .dp2_ready  (dp_ready[2]),
+    .dp2_data   (dp_data[2]),
+    .dp2_first  (dp_first[2]),
+    .dp2_last   (dp_last[2]),
+    .dp2_tag    (dp_tag[2]),
+    .dp2_die    (dp_die[2]),
+    .dp3_valid  (dp_valid[3]),
+    .dp3_ready  (dp_ready[3]),
+    .dp3_data   (dp_data[3]),
+    .dp3_first  (dp_first[3]),
+    .dp3_last   (dp_last[3]),
+    .dp3_tag    (dp_tag[3]),
+    .dp3_die    (dp_die[3]),
+    .dp4_valid  (dp_valid[4]),
+    .dp4_ready  (dp_ready[4]),
+    .dp4_data   (dp_data[4]),
+    .dp4_first  (dp_first[4]),
+    .dp4_last   (dp_last[4]),
+    .dp4_tag    (dp_tag[4]),
+    .dp4_die    (dp_die[4]),
+    .dp5_valid  (dp_valid[5]),
+    .dp5_ready  (dp_ready[5]),
+    .dp5_data   (dp_data[5]),
+    .dp5_first  (dp_first[5]),
+    .dp5_last   (dp_last[5]),
+    .dp5_tag    (dp_tag[5]),
+    .dp5_die    (dp_die[5]),
+    .dp6_valid  (dp_valid[6]),
+    .dp6_ready  (dp_ready[6]),
+    .dp6_data   (dp_data[6]),
+    .dp6_first  (dp_first[6]),
+    .dp6_last   (dp_last[6]),
+    .dp6_tag    (dp_tag[6]),
+    .dp6_die    (dp_die[6]),
+    .dp7_valid  (dp_valid[7]),
+    .dp7_ready  (dp_ready[7]),
+    .dp7_data   (dp_data[7]),
+    .dp7_first  (dp_first[7]),
+    .dp7_last   (dp_last[7]),
+    .dp7_tag    (dp_tag[7]),
+    .dp7_die    (dp_die[7]),
+    .lk_valid   (lk_valid),
+    .lk_first   (lk_first),
+    .lk_last    (lk_last),
+    .lk_data    (lk_data),
+    .lk_poison  (lk_poison),
+    .lk_init    (lk_init),
+    .ak_valid   (ak_valid),
+    .ak_data    (ak_data),
+    .paddr      (paddr),
+    .psel       (psel),
+    .penable    (penable),
+    .pwrite     (pwrite),
+    .pwdata     (pwdata),
+    .prdata     (prdata),
+    .pready     (pready),
+    .pslverr    (pslverr),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  rrb_apb_master u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .paddr   (paddr),
+    .psel    (psel),
+    .penable (penable),
+    .pwrite  (pwrite),
+    .pwdata  (pwdata),
+    .prdata  (prdata),
+    .pready  (pready),
+    .pslverr (pslverr)
+  );
+
+  // Bench state
+  rrb_controller ctrl;
+  rrb_die_driver driver[PORTS];
+  string test_name = "workload";
+  bit started = 0;
+  bit checks_on = 0;
+  bit count_stalls = 0;
+  bit idle_measure = 0;
+  bit idle_started = 0;
+  longint link_idle_cycles = 0;
+  longint link_beats = 0;
+  int core_low_run = 0;
+  logic [7:0] core_rst_history = '0;
+  logic [3:0] apb_rst_history = '0;
+  logic [PORTS-1:0] disabled_ports = '0;
+  logic link_in_frame = 0;
+  logic lk_init_before = 1;
+  logic link_init_sent = 0;
+  int core_resets = 0;
+
+  // Start the clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    ctrl = new;
+    for (int p = 0; p < PORTS; p++) begin
+      driver[p] = new(p);
+      dp_data[p] = 32'h0;
+      dp_tag[p] = 8'h00;
+    end
+    fork
+      forever begin
+        #(clk_low_ns) clk = 1;
+        #(clk_high_ns) clk = 0;
+      end
+      begin
+        // pclk starts off any clk edge and drifts against it
+        #3.3;
+        forever begin
+          pclk = 1;
+          #5.0;
+          pclk = 0;
+          #5.0;
+        end
+      end
+    join_none
+  end
+
+  // Clock-domain step of the drivers and the controller
+  always @(posedge clk) begin
+    bit reset_sampled;
+    bit valid;
+    logic [31:0] word;
+
+    cycle = cycle + 1;
+    reset_sampled = !core_rst_n;
+    core_low_run = reset_sampled ? core_low_run + 1 : 0;
+    core_rst_history <= {core_rst_history[6:0], reset_sampled};
+
+    // Lose the open transfers and the ring contents when a core reset starts
+    if (started && core_low_run == 1) begin
+      ctrl.epoch++;
+      ctrl.link_up = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        driver[p].lost += longint'(driver[p].packer.words.size());
+        driver[p].packer.clear();
+        driver[p].packer.epoch = ctrl.epoch;
+        driver[p].packer.dp_errors = 0;
+      end
+      link_init_sent <= 0;
+    end
+
+    // Link side
+    if (started) begin
+      ctrl.link_beat(lk_valid, lk_first, lk_last, lk_data, lk_poison);
+      if (lk_valid) begin
+        link_beats++;
+      end
+      if (lk_init && !lk_init_before && checks_on) begin
+        ctrl.cut_frame();
+        ctrl.link_reset();
+        core_resets++;
+        $display("  cycle %0d: lk_init rose, %0d frames (%0d words) lost so far", cycle,
+                 ctrl.frames_lost, ctrl.words_lost);
+      end
+      if (idle_measure) begin
+        if (lk_valid) begin
+          idle_started = 1;
+        end else if (idle_started) begin
+          link_idle_cycles++;
+        end
+      end
+    end
+    lk_init_before <= lk_init;
+    if (lk_init) begin
+      link_in_frame <= 0;
+    end else if (lk_valid) begin
+      link_in_frame <= !lk_last;
+    end
+
+    // Die ports
+    for (int p = 0; p < PORTS; p++) begin
+      driver[p].step(dp_ready[p], count_stalls && !reset_sampled && !lk_init, reset_sampled);
+      while (driver[p].packer.closed.size() > 0) begin
+        ctrl.expect_frame(driver[p].packer.closed.pop_front());
+      end
+      dp_valid[p] <= driver[p].valid;
+      dp_data[p] <= driver[p].data;
+      dp_first[p] <= driver[p].first;
+      dp_last[p] <= driver[p].last;
+      dp_tag[p] <= driver[p].tag;
+      dp_die[p] <= driver[p].die;
+    end
+
+    // Acknowledge channel
+    ctrl.ak_step(valid, word);
+    ak_valid <= valid;
+    ak_data <= word;
+    if (valid && word[31:30] == 2'd3) begin
+      link_init_sent <= 1;
+    end
+  end
+
+  always @(posedge pclk) begin
+    apb_rst_history <= {apb_rst_history[2:0], !presetn};
+  end
+
+  // Link protocol
+  a_link_data_idle: assert property (@(posedge clk) disable iff (!checks_on)
+    !lk_valid |-> lk_data == '0)
+    else tb_error("lk_data is not zero while lk_valid is low");
+
+  a_link_no_gap: assert property (@(posedge clk) disable iff (!checks_on || !core_rst_n || lk_init)
+    link_in_frame |-> lk_valid)
+    else tb_error("gap inside a frame on the link");
+
+  a_link_header_first: assert property (@(posedge clk) disable iff (!checks_on)
+    lk_valid && !link_in_frame |-> lk_first)
+    else tb_error("a frame starts without lk_first");
+
+  a_link_header_once: assert property (@(posedge clk) disable iff (!checks_on)
+    lk_valid && link_in_frame |-> !lk_first)
+    else tb_error("lk_first inside a frame");
+
+  a_link_none_in_init: assert property (@(posedge clk) disable iff (!checks_on)
+    lk_init |-> !lk_valid)
+    else tb_error("a beat left while lk_init is high");
+
+  a_link_init_rise: assert property (@(posedge clk) disable iff (!checks_on)
+    $rose(lk_init) |-> core_rst_history != '0)
+    else tb_error("lk_init rose without a core reset");
+
+  a_link_init_fall: assert property (@(posedge clk) disable iff (!checks_on)
+    $fell(lk_init) |-> link_init_sent)
+    else tb_error("lk_init fell without a link-init word");
+
+  // Core reset
+  a_core_reset_outputs: assert property (@(posedge clk)
+    &core_rst_history[5:0] |-> dp_ready == '0 && !lk_valid && lk_init)
+    else tb_error($sformatf("in core reset: dp_ready %02h lk_valid %0d lk_init %0d", dp_ready,
+                            lk_valid, lk_init));
+
+  // Disabled die ports
+  a_port_disabled: assert property (@(posedge clk) disable iff (!checks_on)
+    (dp_ready & disabled_ports) == '0)
+    else tb_error($sformatf("dp_ready %02h while ports %02h are disabled", dp_ready,
+                            disabled_ports));
+
+  // APB reset
+  a_apb_reset_ready: assert property (@(posedge pclk)
+    &apb_rst_history |-> !pready)
+    else tb_error("pready is high in APB reset");
+
+  // Watchdog
+  initial begin
+    #(WATCHDOG_NS);
+    tb_error("watchdog expired");
+    $display("BENCH FAIL watchdog at cycle %0d", cycle);
+    $finish;
+  end
+
+  // Waits
+
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic void phase(string text);
+    $display("PHASE cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic bit drivers_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (!driver[p].idle()) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit channel_idle();
+    return ctrl.timed.size() == 0 && ctrl.directed.size() == 0 && ctrl.naks.size() == 0;
+  endfunction
+
+  // Wait until nothing moves on the die ports, the link or the acknowledge channel
+  task automatic wait_quiet(int limit = 30000);
+    int calm = 0;
+    int waited = 0;
+    while (calm < 40) begin
+      tick();
+      waited++;
+      if (drivers_idle() && channel_idle() && !lk_valid) begin
+        calm++;
+      end else begin
+        calm = 0;
+      end
+      if (waited > limit) begin
+        tb_error($sformatf("traffic did not settle in %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_port_idle(int port, int limit = 20000);
+    int waited = 0;
+    while (!driver[port].idle()) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        tb_error($sformatf("die port %0d did not finish its words", port));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_link_calm(int calm_cycles, int limit = 5000);
+    int calm = 0;
+    int waited = 0;
+    while (calm < calm_cycles) begin
+      tick();
+      waited++;
+      calm = lk_valid ? 0 : calm + 1;
+      if (waited > limit) begin
+        tb_error("the link did not go idle");
+        return;
+      end
+    end
+  endtask
+
+  // Acknowledge words
+
+  task automatic send_word(logic [31:0] word);
+    ctrl.directed.push_back(word);
+  endtask
+
+  task automatic send_at(logic [31:0] word, longint at);
+    timed_word_t entry;
+    entry.word = word;
+    entry.at = at;
+    ctrl.timed.push_back(entry);
+  endtask
+
+  task automatic return_credit(int amount);
+    while (amount > 0) begin
+      int part = amount > 255 ? 255 : amount;
+      send_word(ak_word(0, 0, 0, part));
+      amount -= part;
+    end
+  endtask
+
+  task automatic link_init(int credit);
+    int waited = 0;
+    phase($sformatf("link init with %0d credits", credit));
+    while (lk_init !== 1'b0) begin
+      if (waited % 16 == 0) begin
+        send_word(ak_word(3, 0, credit, 0));
+      end
+      tick();
+      waited++;
+      if (waited > 600) begin
+        tb_error("lk_init stayed high after link-init words");
+        return;
+      end
+    end
+    ctrl.link_up = 1;
+    ctrl.credit_given = longint'(credit);
+    ctrl.beats_received = 0;
+    ctrl.credit_pending = 0;
+  endtask
+
+  // APB accesses
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data,
+                          output bit error);
+    bit aborted;
+    u_apb.access(0, address, 32'h0, data, error, aborted);
+    if (aborted) begin
+      tb_error($sformatf("APB read of %03h aborted", address));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data,
+                           output bit error);
+    bit aborted;
+    logic [31:0] ignored;
+    u_apb.access(1, address, data, ignored, error, aborted);
+    if (aborted) begin
+      tb_error($sformatf("APB write of %03h aborted", address));
+    end
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] want, logic [31:0] mask,
+                            string name);
+    logic [31:0] data;
+    bit error;
+    apb_read(address, data, error);
+    if (error) begin
+      tb_error($sformatf("read of %s (%03h) answered pslverr", name, address));
+    end else if (((data ^ want) & mask) != 0) begin
+      tb_error($sformatf("%s (%03h) reads %08h, expected %08h under mask %08h", name, address,
+                         data, want, mask));
+    end
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    bit error;
+    apb_write(address, data, error);
+    if (error) begin
+      tb_error($sformatf("write of %08h to %03h answered pslverr", data, address));
+    end
+  endtask
+
+  function automatic logic [11:0] counter_address(int port, int index);
+    return 12'h100 + 12'(32 * port + 4 * index);
+  endfunction
+
+  function automatic string counter_name(int port, int index);
+    string names[6] = '{"FRAMES", "REWINDS", "ECC_CORRECTED", "ECC_UNCORRECTED", "DP_ERRORS",
+                        "ACK_ERRORS"};
+    return $sformatf("port %0d %s", port, names[index]);
+  endfunction
+
+  function automatic int predicted(int port, int index);
+    int value;
+    case (index)
+      FRAMES: value = ctrl.frames_sent[port];
+      REWINDS: value = ctrl.rewinds[port];
+      ECC_CORRECTED: value = ctrl.ecc_corrected[port];
+      ECC_UNCORRECTED: value = ctrl.ecc_uncorrected[port];
+      DP_ERRORS: value = driver[port].packer.dp_errors;
+      default: value = ctrl.ack_errors[port];
+    endcase
+    return value > 32'hFFFF ? 32'hFFFF : value;
+  endfunction
+
+  task automatic check_counter(int port, int index);
+    reg_expect(counter_address(port, index), predicted(port, index), 32'h0000FFFF,
+               counter_name(port, index));
+  endtask
+
+  task automatic check_port_counters(int port);
+    for (int k = 0; k < 6; k++) begin
+      check_counter(port, k);
+    end
+  endtask
+
+  task automatic check_credit();
+    longint have = ctrl.credit_given - ctrl.beats_received;
+    reg_expect(REG_STATUS, {3'b000, 13'(have), 16'h0000}, 32'h1FFF0001, "STATUS");
+  endtask
+
+  // Compare every counter with the model, on a quiet link
+  task automatic check_all_counters();
+    phase("counters against the model");
+    for (int p = 0; p < PORTS; p++) begin
+      check_port_counters(p);
+    end
+    reg_expect(REG_AK_ERRORS, 32'(ctrl.ak_errors), 32'h0000FFFF, "AK_ERRORS");
+    check_credit();
+  endtask
+
+  // Bring the credit counter to a value, using frames of port 0 to spend it
+  task automatic set_credit(longint target);
+    longint have;
+    wait_quiet();
+    have = ctrl.credit_given - ctrl.beats_received;
+    if (have < target) begin
+      return_credit(int'(target - have));
+      tick(10);
+    end
+    while (have > target) begin
+      int excess = int'(have - target);
+      int beats;
+      if (excess == 1) begin
+        return_credit(1);
+        tick(10);
+        excess = 2;
+      end
+      driver[0].mode = OFFER_ALWAYS;
+      while (excess > 0) begin
+        beats = excess > 17 ? 17 : excess;
+        if (excess - beats == 1) begin
+          beats--;
+        end
+        driver[0].queue_transfer(8 * (beats - 1));
+        excess -= beats;
+      end
+      wait_quiet();
+      have = ctrl.credit_given - ctrl.beats_received;
+    end
+    wait_quiet();
+  endtask
+
+  task automatic set_modes(int mode);
+    for (int p = 0; p < PORTS; p++) begin
+      driver[p].mode = mode;
+    end
+  endtask
+
+  // Tests
+
+  // Sustained workload: 13 of 16 cycles on every port, page-length transfers
+  task automatic test_workload();
+    int lengths[8] = '{1024, 129, 129, 1021, 129, 300, 1024, 517};
+    longint stalls = 0;
+
+    link_init(256);
+    phase("workload: every port offers on 13 of 16 cycles");
+    set_modes(OFFER_13_OF_16);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 8; k++) begin
+        driver[p].queue_transfer(lengths[(k + p) % 8]);
+      end
+    end
+    count_stalls = 1;
+    for (int step = 0; step < 6; step++) begin
+      tick(1000);
+      $display("  cycle %0d: %0d frames accepted, %0d link beats", cycle, ctrl.frames_accepted,
+               link_beats);
+    end
+    wait_quiet();
+    count_stalls = 0;
+    check_all_counters();
+    for (int p = 0; p < PORTS; p++) begin
+      stalls += driver[p].stalls;
+    end
+    $display("FIGURE stall_cycles %0d", stalls);
+    if (stalls != 0) begin
+      tb_error($sformatf("die ports saw %0d cycles of back-pressure under the workload", stalls));
+    end
+  endtask
+
+  // Saturation: every port offers every cycle, credit is ample
+  task automatic test_saturation();
+    bit running = 1;
+    longint measured = 0;
+    int share[PORTS];
+
+    link_init(2048);
+    phase("saturation: every port offers every cycle");
+    set_modes(OFFER_ALWAYS);
+    for (int p = 0; p < PORTS; p++) begin
+      repeat (12) driver[p].queue_transfer(256);
+    end
+    idle_measure = 1;
+    while (running) begin
+      tick();
+      if (idle_started) begin
+        if (measured == 0) begin
+          for (int p = 0; p < PORTS; p++) begin
+            share[p] = ctrl.frames_by_port[p];
+          end
+        end
+        measured++;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (driver[p].queue.size() == 0) begin
+          running = 0;
+        end
+      end
+      if (measured % 1000 == 999) begin
+        $display("  cycle %0d: %0d link cycles measured, %0d idle", cycle, measured + 1,
+                 link_idle_cycles);
+      end
+    end
+    idle_measure = 0;
+    phase($sformatf("saturation measured over %0d link cycles", measured));
+
+    // Round robin leaves no port far behind while all of them wait
+    begin
+      int total = 0;
+      string text = "";
+      for (int p = 0; p < PORTS; p++) begin
+        share[p] = ctrl.frames_by_port[p] - share[p];
+        total += share[p];
+        text = {text, $sformatf(" %0d", share[p])};
+      end
+      $display("  frames granted per port:%0s", text);
+      for (int p = 0; p < PORTS; p++) begin
+        if (share[p] * PORTS < total - 3 * PORTS) begin
+          tb_error($sformatf("port %0d got %0d of %0d frames under saturation", p, share[p],
+                             total));
+        end
+      end
+    end
+    wait_quiet();
+    check_all_counters();
+    $display("FIGURE link_idle_cycles %0d", link_idle_cycles);
+    if (link_idle_cycles != 0) begin
+      tb_error($sformatf("%0d idle link cycles under saturation", link_idle_cycles));
+    end
+    if (measured < 1000) begin
+      tb_error("the saturation window was too short to measure");
+    end
+  endtask
+
+  // Replay on an idle link, with a competing frame closing near the NAK, and on a busy link
+  task automatic test_replay();
+    int pairs[4][2] = '{'{2, 3}, '{5, 4}, '{0, 7}, '{6, 1}};
+
+    link_init(512);
+    reg_write(REG_ACK_TIMEOUT, 32'h0);
+    set_modes(OFFER_ALWAYS);
+
+    phase("replay: NAK on an idle link while another port closes a full frame");
+    for (int i = 0; i < 12; i++) begin
+      int port = pairs[i % 4][0];
+      int other = pairs[i % 4][1];
+      int offset = i - 10;
+      int seq;
+      longint nak_at;
+      int waited = 0;
+
+      ctrl.hold_ack[port] = 1;
+      driver[port].queue_transfer(16);
+      driver[other].queue_open(127);
+      wait_port_idle(port);
+      wait_port_idle(other);
+      wait_link_calm(30);
+      seq = (ctrl.next_seq[port] + SEQ_MODULO - 1) % SEQ_MODULO;
+
+      // NAK at a fixed cycle, the competing last word around it
+      nak_at = cycle + 14;
+      send_at(ak_word(2, port, seq, 0), nak_at);
+      while (cycle < nak_at + 4) begin
+        if (cycle == nak_at + offset - 1) begin
+          driver[other].queue_rest(1, 1);
+        end
+        tick();
+      end
+      while (ctrl.replay_watch[port] && waited < 300) begin
+        tick();
+        waited++;
+      end
+      if (ctrl.replay_watch[port]) begin
+        tb_error($sformatf("no replay of port %0d seq %0d after its NAK", port, seq));
+      end else begin
+        $display("  case %0d: NAK port %0d seq %0d, port %0d closes at %0d: replay after %0d cycles (%s link)",
+                 i, port, seq, other, offset, ctrl.replay_last,
+                 ctrl.replay_last_busy ? "busy" : "idle");
+        if (!ctrl.replay_last_busy && ctrl.replay_last > 12) begin
+          tb_error($sformatf("replay took %0d cycles on an idle link", ctrl.replay_last));
+        end
+      end
+      ctrl.hold_ack[port] = 0;
+      wait_quiet();
+    end
+
+    phase("replay: NAKs of damaged frames on a busy link");
+    set_modes(OFFER_13_OF_16);
+    for (int p = 0; p < PORTS; p++) begin
+      driver[p].queue_transfer(300);
+      driver[p].queue_transfer(129);
+      driver[p].queue_transfer(200);
+    end
+    ctrl.drop_count[1] = 1;
+    tick(200);
+    ctrl.drop_count[4] = 1;
+    ctrl.drop_count[6] = 1;
+    tick(200);
+    ctrl.drop_count[1] = 1;
+    ctrl.drop_count[7] = 1;
+    tick(150);
+    ctrl.drop_count[3] = 1;
+    wait_quiet();
+    check_all_counters();
+
+    $display("  %0d idle-link and %0d busy-link replays measured", ctrl.replay_idle_cases,
+             ctrl.replay_busy_cases);
+    $display("FIGURE replay_cycles %0d", ctrl.replay_worst_idle);
+    if (ctrl.replay_idle_cases < 4) begin
+      tb_error("fewer than four replays met an idle link");
+    end
+    if (ctrl.replay_worst_idle > 12) begin
+      tb_error($sformatf("worst idle-link replay took %0d cycles", ctrl.replay_worst_idle));
+    end
+  endtask
+
+  // ACK and NAK errors, duplicates, NAK around a grant, acknowledge timeout
+  task automatic test_acknak();
+    int port;
+    int first;
+    logic [31:0] data;
+    bit error;
+
+    link_init(256);
+    reg_write(REG_ACK_TIMEOUT, 32'h0);
+    set_modes(OFFER_ALWAYS);
+
+    phase("ACK and NAK outside the window");
+    port = 1;
+    ctrl.hold_ack[port] = 1;
+    first = ctrl.next_seq[port];
+    repeat (4) driver[port].queue_transfer(16);
+    wait_quiet();
+    send_word(ak_word(1, port, (first + 10) % SEQ_MODULO, 0));
+    send_word(ak_word(2, port, (first + SEQ_MODULO - 1) % SEQ_MODULO, 0));
+    send_word(ak_word(1, port, first, 0));
+    send_word(ak_word(1, port, first, 0));
+    send_word(ak_word(2, port, first, 0));
+    tick(20);
+    check_counter(port, ACK_ERRORS);
+
+    phase("ACK then NAK in consecutive cycles, then words while the rewind waits");
+    send_word(ak_word(1, port, first + 1, 0));
+    send_word(ak_word(2, port, first + 2, 0));
+    send_word(ak_word(2, port, first + 2, 0));
+    send_word(ak_word(1, port, first + 3, 0));
+    wait_quiet();
+    ctrl.hold_ack[port] = 0;
+    wait_quiet();
+    check_port_counters(port);
+
+    phase("NAK while a rewind waits for credit");
+    ctrl.credit_auto = 0;
+    set_credit(36);
+    port = 2;
+    ctrl.hold_ack[port] = 1;
+    first = ctrl.next_seq[port];
+    repeat (4) driver[port].queue_transfer(64);
+    wait_quiet();
+    send_word(ak_word(2, port, first, 0));
+    tick(30);
+    send_word(ak_word(2, port, first, 0));
+    tick(5);
+    send_word(ak_word(1, port, first + 1, 0));
+    tick(5);
+    send_word(ak_word(2, port, first + 2, 0));
+    tick(20);
+    check_counter(port, ACK_ERRORS);
+    check_counter(port, REWINDS);
+    check_counter(port, FRAMES);
+    return_credit(36);
+    wait_quiet();
+    ctrl.hold_ack[port] = 0;
+    wait_quiet();
+    check_port_counters(port);
+    check_credit();
+
+    phase("NAK in each cycle around a grant of the same port");
+    port = 5;
+    ctrl.trace_port = port;
+    ctrl.verbose = 1;
+    for (int offset = -3; offset <= 3; offset++) begin
+      longint credit_at;
+      int replays_before;
+
+      set_credit(0);
+      ctrl.hold_ack[port] = 1;
+      first = ctrl.next_seq[port];
+      driver[port].queue_transfer(64);
+      driver[port].queue_transfer(16);
+      driver[port].queue_transfer(40);
+      driver[port].queue_transfer(8);
+      wait_port_idle(port);
+      tick(40);
+      return_credit(9);
+      wait_quiet();
+
+      // Grant of the 3-beat frame about two cycles after its credit word
+      replays_before = ctrl.frames_sent[port];
+      credit_at = cycle + 6;
+      if (offset == -2) begin
+        send_at(ak_word(2, port, first, 3), credit_at);
+      end else begin
+        send_at(ak_word(0, 0, 0, 3), credit_at);
+        send_at(ak_word(2, port, first, 0), credit_at + 2 + offset);
+      end
+      tick(60);
+      $display("  offset %0d: %0d frames left before the rewind took hold", offset,
+               ctrl.frames_sent[port] - replays_before);
+      return_credit(40);
+      wait_quiet();
+      check_credit();
+      ctrl.hold_ack[port] = 0;
+      wait_quiet();
+    end
+    ctrl.verbose = 0;
+    check_port_counters(port);
+
+    phase("acknowledge timeout after a NAK that named the wrong port");
+    ctrl.credit_auto = 1;
+    set_credit(256);
+    reg_write(REG_ACK_TIMEOUT, 300);
+    port = 6;
+    ctrl.timeout_allowed[port] = 1;
+    ctrl.drop_mode[port] = DROP_NAK_OTHER_PORT;
+    ctrl.wrong_port[port] = 7;
+    ctrl.wrong_seq[port] = (ctrl.next_on_link[7] + 100) % SEQ_MODULO;
+    ctrl.drop_count[port] = 1;
+    driver[port].queue_transfer(24);
+    begin
+      int waited = 0;
+      while (ctrl.timeouts_seen[port] == 0 && waited < 2000) begin
+        tick();
+        waited++;
+      end
+      if (ctrl.timeouts_seen[port] == 0) begin
+        tb_error("no replay after the acknowledge timeout");
+      end
+    end
+    wait_quiet();
+    check_port_counters(port);
+    check_port_counters(7);
+    ctrl.drop_mode[port] = DROP_NAK;
+
+    phase("acknowledge timer restarts on every word that names the port");
+    port = 3;
+    reg_write(REG_ACK_TIMEOUT, 150);
+    ctrl.timeout_allowed[port] = 1;
+    ctrl.hold_ack[port] = 1;
+    first = ctrl.next_seq[port];
+    driver[port].queue_transfer(16);
+    while (ctrl.next_seq[port] == first) begin
+      tick();
+    end
+    for (int i = 0; i < 5; i++) begin
+      tick(100);
+      send_word(ak_word(1, port, (first + 50) % SEQ_MODULO, 0));
+    end
+    tick(100);
+    if (ctrl.timeouts_seen[port] != 0) begin
+      tb_error("the acknowledge timer fired although words named the port");
+    end
+    tick(200);
+    if (ctrl.timeouts_seen[port] != 1) begin
+      tb_error($sformatf("%0d timeout replays after the words stopped",
+                         ctrl.timeouts_seen[port]));
+    end
+    ctrl.hold_ack[port] = 0;
+    wait_quiet();
+    ctrl.timeout_allowed[port] = 0;
+    check_port_counters(port);
+
+    phase("acknowledge timeout and a NAK of the same port close together");
+    port = 4;
+    ctrl.timeout_allowed[port] = 1;
+    reg_write(REG_ACK_TIMEOUT, 200);
+    for (int offset = -2; offset <= 2; offset++) begin
+      int seq;
+      longint grant_at;
+      int rewinds_before = ctrl.rewinds[port];
+      int errors_before = ctrl.ack_errors[port];
+
+      ctrl.hold_ack[port] = 1;
+      seq = ctrl.next_seq[port];
+      driver[port].queue_transfer(16);
+      while (ctrl.next_seq[port] == seq) begin
+        tick();
+      end
+
+      // Header at the pins seven cycles after the grant decision
+      grant_at = ctrl.header_cycle - 7;
+      while (cycle < grant_at + 200 + offset - 4) begin
+        tick();
+      end
+      send_at(ak_word(2, port, seq, 0), grant_at + 200 + offset);
+      tick(6);
+      ctrl.hold_ack[port] = 0;
+      wait_quiet();
+      apb_read(counter_address(port, ACK_ERRORS), data, error);
+      if (data[15:0] == ctrl.ack_errors[port] + 1) begin
+        $display("  offset %0d: the timeout won, the NAK was ignored during its rewind", offset);
+        ctrl.ack_errors[port]++;
+      end else begin
+        $display("  offset %0d: the NAK was acted on", offset);
+      end
+      if (ctrl.rewinds[port] - rewinds_before < 1 || ctrl.ack_errors[port] - errors_before > 1) begin
+        tb_error("timeout and NAK gave an unexpected number of rewinds");
+      end
+      check_counter(port, REWINDS);
+      check_counter(port, ACK_ERRORS);
+    end
+    reg_write(REG_ACK_TIMEOUT, 32'h0);
+    ctrl.timeout_allowed[port] = 0;
+    ctrl.timeout_allowed[6] = 0;
+
+    wait_quiet();
+    check_all_counters();
+  endtask
+
+  // Credit exhaustion, link init and credit meeting a grant
+  task automatic test_credit();
+    longint at;
+    int lengths[12] = '{8, 1, 128, 3, 8, 64, 1, 1, 100, 8, 2, 5};
+
+    phase("link init repeated in consecutive cycles");
+    tick(20);
+    at = cycle + 5;
+    send_at(ak_word(3, 0, 20, 0), at);
+    send_at(ak_word(3, 0, 200, 0), at + 1);
+    send_at(ak_word(3, 0, 300, 0), at + 2);
+    tick(30);
+    if (lk_init !== 1'b0) begin
+      tb_error("lk_init stayed high after three link-init words");
+    end
+    ctrl.link_up = 1;
+    ctrl.credit_given = 20;
+    ctrl.beats_received = 0;
+    ctrl.ak_errors += 2;
+    ctrl.credit_auto = 0;
+    check_credit();
+    reg_expect(REG_AK_ERRORS, 32'(ctrl.ak_errors), 32'hFFFF, "AK_ERRORS");
+
+    phase("link init while lk_init is low");
+    send_word(ak_word(3, 0, 999, 0));
+    ctrl.ak_errors++;
+    tick(10);
+    check_credit();
+    reg_expect(REG_AK_ERRORS, 32'(ctrl.ak_errors), 32'hFFFF, "AK_ERRORS");
+
+    phase("credit exhaustion");
+    set_modes(OFFER_ALWAYS);
+    repeat (3) driver[0].queue_transfer(64);
+    wait_port_idle(0);
+    tick(60);
+    if (ctrl.frames_sent[0] != 2) begin
+      tb_error($sformatf("%0d frames of 9 beats left with 20 credits", ctrl.frames_sent[0]));
+    end
+    check_credit();
+    return_credit(5);
+    tick(60);
+    if (ctrl.frames_sent[0] != 2) begin
+      tb_error("a 9-beat frame left with 7 credits");
+    end
+    check_credit();
+    return_credit(2);
+    wait_quiet();
+    if (ctrl.frames_sent[0] != 3) begin
+      tb_error("the 9-beat frame did not leave with 9 credits");
+    end
+    check_credit();
+
+    phase("credit returned in the cycle of a grant");
+    for (int offset = -1; offset <= 3; offset++) begin
+      int sent_before;
+      if (offset == 0) begin
+        continue;
+      end
+      repeat (2) driver[0].queue_transfer(64);
+      wait_port_idle(0);
+      tick(40);
+      sent_before = ctrl.frames_sent[0];
+      at = cycle + 5;
+      send_at(ak_word(0, 0, 0, 9), at);
+      send_at(ak_word(0, 0, 0, 5), at + offset);
+      tick(60);
+      if (ctrl.frames_sent[0] != sent_before + 1) begin
+        tb_error($sformatf("offset %0d: %0d frames left, expected 1", offset,
+                           ctrl.frames_sent[0] - sent_before));
+      end
+      check_credit();
+      return_credit(4);
+      wait_quiet();
+      check_credit();
+    end
+
+    phase("two-beat frames back to back on one port");
+    foreach (lengths[i]) begin
+      driver[3].queue_transfer(lengths[i]);
+    end
+    wait_port_idle(3);
+    tick(60);
+    return_credit(255);
+    wait_quiet();
+    check_credit();
+
+    phase("two-beat frames back to back on two ports");
+    set_credit(0);
+    foreach (lengths[i]) begin
+      driver[3].queue_transfer(lengths[(i + 3) % 12]);
+      driver[4].queue_transfer(lengths[(i + 7) % 12]);
+    end
+    wait_port_idle(3);
+    wait_port_idle(4);
+    tick(60);
+    return_credit(255);
+    wait_quiet();
+    check_credit();
+
+    phase("back-to-back frames of one port with a transfer ending in the window");
+    for (int end_offset = 2; end_offset <= 20; end_offset += 6) begin
+      longint release_at;
+      set_credit(0);
+      driver[6].queue_transfer(256);
+      driver[6].queue_open(7);
+      wait_port_idle(6);
+      tick(40);
+      release_at = cycle + 10;
+      send_at(ak_word(0, 0, 0, 34), release_at);
+      while (cycle < release_at - 1) begin
+        tick();
+      end
+      driver[6].queue_rest(end_offset + 1, 1);
+      tick(80);
+      return_credit(40);
+      wait_quiet();
+      check_credit();
+    end
+
+    phase("round-robin order between ports that wait together");
+    for (int round = 0; round < 4; round++) begin
+      int waiting[2];
+      int last;
+      int want_first;
+      set_credit(0);
+      last = ctrl.header_ports[ctrl.header_ports.size() - 1];
+      waiting[0] = (last + 2 + round) % PORTS;
+      waiting[1] = (last + 6 - round) % PORTS;
+      want_first = waiting[0];
+      for (int step = 1; step < PORTS; step++) begin
+        if ((last + step) % PORTS == waiting[0] || (last + step) % PORTS == waiting[1]) begin
+          want_first = (last + step) % PORTS;
+          break;
+        end
+      end
+      driver[waiting[0]].queue_transfer(16);
+      driver[waiting[1]].queue_transfer(16);
+      wait_port_idle(waiting[0]);
+      wait_port_idle(waiting[1]);
+      tick(40);
+      ctrl.header_ports.delete();
+      return_credit(6);
+      wait_quiet();
+      if (ctrl.header_ports.size() != 2 || ctrl.header_ports[0] != want_first) begin
+        tb_error($sformatf("after port %0d, ports %0d and %0d waiting: port %0d went first",
+                           last, waiting[0], waiting[1],
+                           ctrl.header_ports.size() > 0 ? ctrl.header_ports[0] : -1));
+      end
+    end
+
+    phase("credit counter saturates at 8191");
+    return_credit(255 * 40);
+    tick(60);
+    reg_expect(REG_STATUS, 32'h1FFF0000, 32'h1FFF0001, "STATUS");
+    ctrl.credit_given = ctrl.beats_received + 8191;
+
+    phase("credit returned promptly again");
+    ctrl.credit_auto = 1;
+    set_modes(OFFER_13_OF_16);
+    for (int p = 0; p < PORTS; p++) begin
+      driver[p].queue_transfer(129);
+    end
+    wait_quiet();
+    check_all_counters();
+  endtask
+
+  typedef struct {
+    int bits;
+    int lane;
+    bit header;
+    int length;
+  } inject_case_t;
+
+  // Injected memory errors in payload and header, first send and replay
+  task automatic test_ecc();
+    inject_case_t cases[8] = '{
+      '{1, 2, 0, 40}, '{2, 0, 0, 20}, '{1, 1, 1, 24}, '{2, 0, 1, 24},
+      '{2, 1, 1, 17}, '{2, 3, 0, 129}, '{1, 3, 0, 129}, '{1, 0, 1, 64}};
+    int port = 4;
+    int quiet_port = 5;
+
+    link_init(256);
+    reg_write(REG_ACK_TIMEOUT, 32'h0);
+    set_modes(OFFER_ALWAYS);
+
+    foreach (cases[i]) begin
+      logic [31:0] inject;
+      int first;
+      logic [1:0] flip;
+
+      flip = cases[i].bits == 2 ? 2'b11 : (i % 2 == 0 ? 2'b01 : 2'b10);
+      inject = 32'(1 << port) | {22'h0, flip, 8'h00} | (32'(cases[i].lane) << 10) |
+               (32'(cases[i].header) << 12);
+      phase($sformatf("ECC: %0d-bit error in %0s lane %0d, %0d words (INJECT %04h)",
+                      cases[i].bits, cases[i].header ? "header" : "payload", cases[i].lane,
+                      cases[i].length, inject));
+      reg_write(REG_INJECT, inject);
+      tick(10);
+      driver[port].packer.inject_bits = cases[i].bits;
+      driver[port].packer.inject_header = cases[i].header;
+      ctrl.hold_ack[port] = 1;
+      first = ctrl.next_seq[port];
+      driver[port].queue_transfer(cases[i].length);
+      driver[quiet_port].queue_transfer(16);
+      wait_quiet();
+      reg_write(REG_INJECT, 32'h0);
+      driver[port].packer.inject_bits = 0;
+      tick(10);
+
+      // Replay the frames from the ring
+      send_word(ak_word(2, port, first, 0));
+      wait_quiet();
+      ctrl.hold_ack[port] = 0;
+      wait_quiet();
+      check_port_counters(port);
+      check_counter(quiet_port, ECC_CORRECTED);
+      check_counter(quiet_port, ECC_UNCORRECTED);
+    end
+
+    phase("ECC: clean frames after injection");
+    for (int p = 0; p < PORTS; p++) begin
+      driver[p].queue_transfer(40);
+    end
+    wait_quiet();
+    check_all_counters();
+    $display("  %0d poisoned frames seen", ctrl.poisoned);
+    if (ctrl.poisoned == 0) begin
+      tb_error("no poisoned frame was seen");
+    end
+  endtask
+
+  // Traffic of short transfers on every port
+  task automatic queue_mixed(int rounds);
+    int lengths[6] = '{300, 129, 200, 129, 64, 129};
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < rounds; k++) begin
+        driver[p].queue_transfer(lengths[(k + p) % 6]);
+      end
+    end
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit error_first;
+    bit error_during;
+    bit error_after;
+    bit error_status;
+    realtime fall_ns;
+    logic [31:0] expect_timeout;
+
+    link_init(256);
+    set_modes(OFFER_ALWAYS);
+    queue_mixed(6);
+    reg_write(REG_ACK_TIMEOUT, 32'h800);
+    reg_expect(REG_ACK_TIMEOUT, 32'h800, 32'hFFFF, "ACK_TIMEOUT");
+    tick(500);
+
+    phase("core reset in mid-traffic, APB write in its first cycle");
+    fork
+      apb_write(REG_ACK_TIMEOUT, 32'hA00, error_first);
+      begin
+        @(posedge pclk);
+        #2.3;
+        core_rst_n = 0;
+        fall_ns = $realtime;
+      end
+    join
+    $display("  write in the reset's first cycle: pslverr %0d", error_first);
+
+    // Accesses and a link-init word while the core is in reset
+    #100.0;
+    apb_write(REG_ACK_TIMEOUT, 32'hB00, error_during);
+    apb_read(REG_STATUS, data, error_status);
+    send_word(ak_word(3, 0, 256, 0));
+    #(fall_ns + 400.0 - $realtime);
+    if (!error_during || !error_status) begin
+      tb_error("an APB access during core reset completed without pslverr");
+    end
+
+    phase("core reset ends, APB write, die word and ack word in the first cycle");
+    @(posedge pclk);
+    #6.1;
+    core_rst_n = 1;
+    send_word(ak_word(0, 0, 0, 0));
+    apb_write(REG_ACK_TIMEOUT, 32'hC00, error_after);
+    $display("  write in the first cycle after reset: pslverr %0d", error_after);
+
+    // The link-init word sent in reset was lost
+    tick(40);
+    if (lk_init !== 1'b1) begin
+      tb_error("lk_init fell without a link-init word after the core reset");
+    end
+    expect_timeout = error_after ? 32'h1000 : 32'hC00;
+    reg_expect(REG_ACK_TIMEOUT, expect_timeout, 32'hFFFF, "ACK_TIMEOUT");
+    reg_expect(REG_CTRL, 32'hFF, 32'hFF, "CTRL");
+    reg_expect(REG_INJECT, 32'h0, 32'h1FFF, "INJECT");
+    reg_expect(REG_STATUS, 32'h1, 32'h1FFF0001, "STATUS");
+    link_init(256);
+
+    phase("traffic resumes at sequence 0");
+    wait_quiet();
+    check_all_counters();
+    begin
+      longint cut = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        cut += driver[p].lost;
+      end
+      $display("  %0d frames and %0d words lost with the rings, %0d words cut in the packers",
+               ctrl.frames_lost, ctrl.words_lost, cut);
+      if (cut == 0 || ctrl.frames_lost == 0) begin
+        tb_error("the core reset met no open transfer or no frame in a ring");
+      end
+    end
+
+    phase("second core reset, link init and APB read in the first cycle after");
+    queue_mixed(4);
+    tick(400);
+    @(posedge pclk);
+    #4.4;
+    core_rst_n = 0;
+    #60.0;
+    @(posedge pclk);
+    #1.7;
+    core_rst_n = 1;
+    fork
+      link_init(300);
+      begin
+        apb_read(REG_ID, data, error_first);
+        if (!error_first && data != ID_VALUE) begin
+          tb_error($sformatf("ID read %08h in the first cycle after core reset", data));
+        end
+        $display("  read in the first cycle after reset: pslverr %0d", error_first);
+      end
+    join
+    wait_quiet();
+    reg_expect(REG_ACK_TIMEOUT, 32'h1000, 32'hFFFF, "ACK_TIMEOUT");
+    check_all_counters();
+  endtask
+
+  // APB reset alone in mid-traffic
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    longint stalls = 0;
+
+    link_init(256);
+    set_modes(OFFER_13_OF_16);
+    for (int p = 0; p < PORTS; p++) begin
+      driver[p].queue_transfer(1024);
+      driver[p].queue_transfer(129);
+      driver[p].queue_transfer(517);
+    end
+    count_stalls = 1;
+    reg_write(REG_ACK_TIMEOUT, 32'hABC);
+    reg_write(REG_CTRL, 32'hFF);
+    tick(300);
+
+    phase("APB reset in the middle of a read");
+    fork
+      u_apb.access(0, counter_address(0, FRAMES), 32'h0, data, error, aborted);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #3.7;
+        presetn = 0;
+      end
+    join
+    if (!aborted) begin
+      $display("  the read completed before the reset");
+    end
+    #60.0;
+    @(posedge pclk);
+    #4.1;
+    presetn = 1;
+
+    phase("APB reset ends, read, die word and ack word in the first cycle");
+    send_word(ak_word(0, 0, 0, 0));
+    apb_read(REG_ACK_TIMEOUT, data, error);
+    if (error || data[15:0] != 16'hABC) begin
+      tb_error($sformatf("first read after APB reset: %08h pslverr %0d", data, error));
+    end
+    reg_expect(REG_CTRL, 32'hFF, 32'hFF, "CTRL");
+    reg_expect(REG_STATUS, 32'h0, 32'h1, "STATUS");
+
+    phase("second APB reset while the bus is idle, write in the first cycle after");
+    tick(200);
+    @(posedge pclk);
+    #7.2;
+    presetn = 0;
+    #50.0;
+    @(posedge pclk);
+    #2.9;
+    presetn = 1;
+    reg_write(REG_ACK_TIMEOUT, 32'h1234);
+    reg_expect(REG_ACK_TIMEOUT, 32'h1234, 32'hFFFF, "ACK_TIMEOUT");
+
+    wait_quiet();
+    count_stalls = 0;
+    check_all_counters();
+    for (int p = 0; p < PORTS; p++) begin
+      stalls += driver[p].stalls;
+    end
+    if (stalls != 0) begin
+      tb_error($sformatf("die ports saw %0d stall cycles around the APB resets", stalls));
+    end
+  endtask
+
+  // Registers, die-port framing errors and the port enable
+  task automatic test_registers();
+    logic [11:0] unmapped[10] = '{12'h018, 12'h01C, 12'h0FC, 12'h118, 12'h11C, 12'h1F8,
+                                  12'h1FC, 12'h200, 12'h7FC, 12'hFFC};
+    logic [31:0] data;
+    bit error;
+
+    phase("register reset values");
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+    reg_expect(REG_CTRL, 32'hFF, 32'hFFFFFFFF, "CTRL");
+    reg_expect(REG_STATUS, 32'h1, 32'hFFFFFFFF, "STATUS");
+    reg_expect(REG_ACK_TIMEOUT, 32'h1000, 32'hFFFFFFFF, "ACK_TIMEOUT");
+    reg_expect(REG_INJECT, 32'h0, 32'hFFFFFFFF, "INJECT");
+    reg_expect(REG_AK_ERRORS, 32'h0, 32'hFFFFFFFF, "AK_ERRORS");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 6; k++) begin
+        reg_expect(counter_address(p, k), 32'h0, 32'hFFFFFFFF, counter_name(p, k));
+      end
+    end
+
+    phase("unmapped addresses");
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data, error);
+      if (!error) begin
+        tb_error($sformatf("read of unmapped %03h had no pslverr", unmapped[i]));
+      end
+      apb_write(unmapped[i], 32'hFFFFFFFF, error);
+      if (!error) begin
+        tb_error($sformatf("write of unmapped %03h had no pslverr", unmapped[i]));
+      end
+    end
+    reg_expect(REG_CTRL, 32'hFF, 32'hFF, "CTRL");
+    reg_expect(REG_ACK_TIMEOUT, 32'h1000, 32'hFFFF, "ACK_TIMEOUT");
+    reg_expect(REG_INJECT, 32'h0, 32'h1FFF, "INJECT");
+    reg_expect(REG_STATUS, 32'h1, 32'h1FFF0001, "STATUS");
+
+    phase("register writes and read-only registers");
+    reg_write(REG_CTRL, 32'hFFFFFF5A);
+    reg_expect(REG_CTRL, 32'h5A, 32'hFF, "CTRL");
+    reg_write(REG_CTRL, 32'hFF);
+    reg_write(REG_ACK_TIMEOUT, 32'h0000BEEF);
+    reg_expect(REG_ACK_TIMEOUT, 32'hBEEF, 32'hFFFF, "ACK_TIMEOUT");
+    reg_write(REG_ACK_TIMEOUT, 32'h1000);
+    reg_write(REG_INJECT, 32'h00001A55);
+    reg_expect(REG_INJECT, 32'h1A55, 32'h1FFF, "INJECT");
+    reg_write(REG_INJECT, 32'h0);
+    reg_expect(REG_INJECT, 32'h0, 32'h1FFF, "INJECT");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+    reg_write(REG_STATUS, 32'hFFFFFFFF);
+    reg_expect(REG_STATUS, 32'h1, 32'h1FFF0001, "STATUS");
+    reg_expect(12'h003, ID_VALUE, 32'hFFFFFFFF, "ID at byte offset 3");
+    reg_write(12'h00E, 32'h00000777);
+    reg_expect(REG_ACK_TIMEOUT, 32'h777, 32'hFFFF, "ACK_TIMEOUT written at byte offset 2");
+    reg_write(REG_ACK_TIMEOUT, 32'h1000);
+
+    link_init(200);
+    check_credit();
+
+    phase("die-port framing: cut transfer, stray words, single word, exact frames");
+    set_modes(OFFER_ALWAYS);
+    driver[2].queue_open(50);
+    driver[2].queue_transfer(20);
+    driver[2].queue_rest(5, 0);
+    driver[2].queue_transfer(1);
+    driver[2].queue_transfer(128);
+    driver[2].queue_transfer(259);
+    driver[2].queue_transfer(8);
+    driver[5].queue_transfer(1);
+    driver[5].queue_rest(3, 0);
+    driver[5].queue_transfer(136);
+    wait_quiet();
+    check_port_counters(2);
+    check_port_counters(5);
+
+    phase("counter write clears");
+    reg_write(counter_address(2, FRAMES), 32'h1234);
+    ctrl.frames_sent[2] = 0;
+    reg_write(counter_address(2, DP_ERRORS), 32'h0);
+    driver[2].packer.dp_errors = 0;
+    check_port_counters(2);
+    send_word(ak_word(3, 0, 100, 0));
+    ctrl.ak_errors++;
+    tick(10);
+    reg_expect(REG_AK_ERRORS, 32'(ctrl.ak_errors), 32'hFFFF, "AK_ERRORS");
+    reg_write(REG_AK_ERRORS, 32'hFFFF);
+    ctrl.ak_errors = 0;
+    reg_expect(REG_AK_ERRORS, 32'h0, 32'hFFFF, "AK_ERRORS");
+
+    phase("counter reads and a clear while the counter moves");
+    driver[1].mode = OFFER_13_OF_16;
+    repeat (2) driver[1].queue_transfer(1024);
+    for (int i = 0; i < 6; i++) begin
+      int low = ctrl.frames_sent[1];
+      tick(100);
+      apb_read(counter_address(1, FRAMES), data, error);
+      if (error || data[15:0] < low || data[15:0] > ctrl.frames_sent[1]) begin
+        tb_error($sformatf("FRAMES of port 1 read %0d while %0d to %0d frames had left",
+                           data[15:0], low, ctrl.frames_sent[1]));
+      end
+    end
+    begin
+      int before_clear = ctrl.frames_sent[1];
+      int after_clear;
+      apb_write(counter_address(1, FRAMES), 32'h0, error);
+      after_clear = ctrl.frames_sent[1];
+      wait_quiet();
+      apb_read(counter_address(1, FRAMES), data, error);
+      if (error || data[15:0] > ctrl.frames_sent[1] - before_clear ||
+          data[15:0] < ctrl.frames_sent[1] - after_clear) begin
+        tb_error($sformatf("FRAMES of port 1 read %0d after a clear in traffic (%0d to %0d)",
+                           data[15:0], ctrl.frames_sent[1] - after_clear,
+                           ctrl.frames_sent[1] - before_clear));
+      end
+      ctrl.frames_sent[1] = int'(data[15:0]);
+    end
+
+    phase("die port disabled and enabled again");
+    driver[3].queue_transfer(300);
+    while (driver[3].accepted < 100) begin
+      tick();
+    end
+    reg_write(REG_CTRL, 32'hF7);
+    tick(10);
+    disabled_ports[3] = 1;
+    begin
+      longint accepted = driver[3].accepted;
+      tick(100);
+      if (driver[3].accepted != accepted) begin
+        tb_error("die port 3 accepted words while disabled");
+      end
+    end
+    disabled_ports[3] = 0;
+    reg_write(REG_CTRL, 32'hFF);
+    wait_quiet();
+    check_all_counters();
+  endtask
+
+  // Run
+  initial begin : main
+    logic [31:0] crc;
+    static string text = "123456789";
+    rrb_frame sample;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("RUN test=%s period_ns=%0.3f", test_name, period_ns);
+
+    // Check the bench's own CRCs
+    crc = 32'hFFFFFFFF;
+    for (int i = 0; i < 9; i++) begin
+      crc = crc32_byte(crc, text[i]);
+    end
+    if (~crc != 32'hCBF43926) begin
+      tb_error($sformatf("bench CRC-32 of 123456789 is %08h", ~crc));
+    end
+    crc[7:0] = 8'h00;
+    for (int i = 0; i < 9; i++) begin
+      crc[7:0] = crc8_byte(crc[7:0], text[i]);
+    end
+    if (crc[7:0] != 8'hF4) begin
+      tb_error($sformatf("bench CRC-8 of 123456789 is %02h", crc[7:0]));
+    end
+    sample = new;
+    sample.port = 0;
+    sample.tag = 8'hA7;
+    sample.die = 0;
+    sample.start = 1;
+    sample.finish = 1;
+    sample.words.push_back(32'hF89B3E70);
+    if (sample.crc(0) != 32'h40068F53 || sample.word1(0) != 32'h610000A7 ||
+        sample.word2(0) != 32'h0000BD01) begin
+      tb_error("bench header of the one-word reference frame is wrong");
+    end
+
+    // Both resets from time zero, released apart
+    phase("reset");
+    fork
+      begin
+        #73.0;
+        presetn = 1;
+      end
+      begin
+        #101.7;
+        core_rst_n = 1;
+      end
+    join
+    started = 1;
+    tick(20);
+    checks_on = 1;
+
+    case (test_name)
+      "workload": test_workload();
+      "saturation": test_saturation();
+      "replay": test_replay();
+      "acknak": test_acknak();
+      "credit": test_credit();
+      "ecc": test_ecc();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "registers": test_registers();
+      default: tb_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Every accepted word has left in a checked frame
+    phase("final checks");
+    wait_quiet();
+    ctrl.final_check();
+    for (int p = 0; p < PORTS; p++) begin
+      if (driver[p].packer.words.size() > 0) begin
+        tb_error($sformatf("port %0d: %0d words still in an open frame", p,
+                           driver[p].packer.words.size()));
+      end
+    end
+    $display("SUMMARY cycles %0d, frames accepted %0d, replayed copies %0d, discarded %0d, poisoned %0d, words delivered %0d, lost in resets %0d",
+             cycle, ctrl.frames_accepted, ctrl.duplicates, ctrl.discarded, ctrl.poisoned,
+             ctrl.words_delivered, ctrl.words_lost);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish;
+  end
+
+endmodule
