@@ -19,10 +19,12 @@ module rrb_link_mux (
   // Each partition's select flop sits beside that partition's AND gates.
   // Keep one per partition: a shared owner register at the arbiter would
   // send the select out and the data back across the spine in one cycle.
-  (* keep *) logic [7:0] owner_copy;
+  logic [7:0] owner_copy;
 
-  always_ff @(posedge clk) begin
-    owner_copy <= beat_owner;
+  for (genvar port = 0; port < 8; port++) begin : g_owner
+    (* keep *) always_ff @(posedge clk) begin
+      owner_copy[port] <= beat_owner[port];
+    end
   end
 
   // Gate each frame bus by its owner; reset and an idle bus give zero

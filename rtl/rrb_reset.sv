@@ -29,11 +29,16 @@ module rrb_reset (
   // The last stage is one flop per partition, placed at that partition's
   // reset pin, and one for the top's own logic. Keep them apart: merged,
   // one flop would have to reach all nine loads across the die in a cycle.
-  (* keep *) logic [7:0] port_stage;
-  (* keep *) logic       logic_stage;
+  logic [7:0] port_stage;
+  logic       logic_stage;
 
-  always_ff @(posedge clk) begin
-    port_stage <= {8{core_rst_n_sync}};
+  for (genvar port = 0; port < 8; port++) begin : g_port
+    (* keep *) always_ff @(posedge clk) begin
+      port_stage[port] <= core_rst_n_sync;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     logic_stage <= core_rst_n_sync;
   end
 
