@@ -1303,6 +1303,26 @@ module etrog_rrb_tb;
     join
     wait_quiet();
     reg_expect(REG_ACK_TIMEOUT, 32'h1000, 32'hFFFF, "ACK_TIMEOUT");
+
+    phase("third core reset with an APB write across its end");
+    queue_mixed(2);
+    tick(300);
+    @(posedge pclk);
+    #3.9;
+    core_rst_n = 0;
+    #45.0;
+    fork
+      apb_write(REG_ACK_TIMEOUT, 32'hD00, error_after);
+      begin
+        #20.0;
+        core_rst_n = 1;
+      end
+    join
+    link_init(256);
+    expect_timeout = error_after ? 32'h1000 : 32'hD00;
+    $display("  write across the end of reset: pslverr %0d", error_after);
+    reg_expect(REG_ACK_TIMEOUT, expect_timeout, 32'hFFFF, "ACK_TIMEOUT");
+    wait_quiet();
     check_all_counters();
   endtask
 
@@ -1364,6 +1384,32 @@ module etrog_rrb_tb;
     reg_write(REG_ACK_TIMEOUT, 32'h1234);
     reg_expect(REG_ACK_TIMEOUT, 32'h1234, 32'hFFFF, "ACK_TIMEOUT");
 
+    // A write cut by the APB reset either took effect or did not
+    for (int late = 1; late <= 5; late += 2) begin
+      logic [31:0] old_value;
+      logic [31:0] value = 32'h0DE0 + 32'(late);
+      phase($sformatf("APB reset %0d cycles into a write", late + 1));
+      apb_read(REG_ACK_TIMEOUT, old_value, error);
+      fork
+        u_apb.access(1, REG_ACK_TIMEOUT, value, data, error, aborted);
+        begin
+          repeat (late + 1) @(posedge pclk);
+          #1.3;
+          presetn = 0;
+        end
+      join
+      #50.0;
+      @(posedge pclk);
+      #5.5;
+      presetn = 1;
+      apb_read(REG_ACK_TIMEOUT, data, error);
+      if (error || (data[15:0] != old_value[15:0] && data[15:0] != value[15:0])) begin
+        tb_error($sformatf("ACK_TIMEOUT reads %08h after a write of %08h cut by APB reset",
+                           data, value));
+      end
+      $display("  write %0s, ACK_TIMEOUT %04h", aborted ? "cut" : "completed", data[15:0]);
+    end
+
     wait_quiet();
     count_stalls = 0;
     check_all_counters();
@@ -1373,6 +1419,33 @@ module etrog_rrb_tb;
     if (stalls != 0) begin
       tb_error($sformatf("die ports saw %0d stall cycles around the APB resets", stalls));
     end
+
+    phase("both resets together in mid-traffic");
+    queue_mixed(3);
+    set_modes(OFFER_ALWAYS);
+    tick(300);
+    @(posedge pclk);
+    #2.2;
+    core_rst_n = 0;
+    presetn = 0;
+    #80.0;
+    @(posedge pclk);
+    #6.6;
+    presetn = 1;
+    #120.0;
+    core_rst_n = 1;
+    fork
+      link_init(256);
+      begin
+        apb_read(REG_ID, data, error);
+        if (!error && data != ID_VALUE) begin
+          tb_error($sformatf("ID read %08h in the first cycle after both resets", data));
+        end
+      end
+    join
+    reg_expect(REG_ACK_TIMEOUT, 32'h1000, 32'hFFFF, "ACK_TIMEOUT");
+    wait_quiet();
+    check_all_counters();
   endtask
 
   // Registers, die-port framing errors and the port enable
