@@ -19,20 +19,18 @@ module rrb_arbiter (
   output logic           link_init_ignored
 );
 
-  logic [7:0] granted_before;
-  logic [4:0] granted_beats;
-  logic [4:0] beats_left;
+  logic [7:0]  granted_before;
+  logic [4:0]  granted_beats;
+  logic [4:0]  beats_left;
+  logic        decide;
+  logic        link_idle;
   logic [13:0] credit_count;
-  logic [7:0] round_robin_mask;
-  logic [7:0] replay_first;
-  logic [7:0] frame_owner;
+  logic [7:0]  round_robin_mask;
+  logic [7:0]  replay_first;
+  logic [7:0]  frame_owner;
 
-  // Pace decisions so that the next frame's reads follow the current frame's
-  logic decide;
-  logic link_idle;
-
-  // A port granted two cycles ago is not yet counted in its ar_* outputs.
-  // Both sizes are checked against the credit at once and chosen after.
+  // A port granted two cycles ago is not yet counted in its ar_* outputs,
+  // so it needs a second frame, sized from ar_beats_next
   logic [7:0][4:0] beats_wanted;
   logic [7:0]      frames_ready;
   logic [7:0]      credit_ready;
@@ -45,7 +43,7 @@ module rrb_arbiter (
     for (int port = 0; port < 8; port++) begin
       if (granted_before[port]) begin
         beats_wanted[port] = ar_beats_next[port];
-        frames_ready[port] = (ar_frames[port][4:1] != 4'd0);
+        frames_ready[port] = (ar_frames[port] >= 5'd2);
         credit_ready[port] = credit_high || (credit_count[4:0] >= ar_beats_next[port]);
       end else begin
         beats_wanted[port] = ar_beats[port];
@@ -79,10 +77,10 @@ module rrb_arbiter (
   endfunction
 
   function automatic logic [7:0] round_robin(input logic [7:0] bits, input logic [7:0] mask);
-    logic [7:0] above;
-    above = bits & mask;
-    if (above != 8'd0) begin
-      return lowest(above);
+    logic [7:0] masked;
+    masked = bits & mask;
+    if (masked != 8'd0) begin
+      return lowest(masked);
     end
     return lowest(bits);
   endfunction
@@ -114,7 +112,7 @@ module rrb_arbiter (
     return result;
   endfunction
 
-  // Count the beats still to read after this cycle
+  // Count the reads left of the granted frame; a decision may follow the next-to-last
   logic       granted;
   logic [4:0] beats_left_next;
 
@@ -187,7 +185,7 @@ module rrb_arbiter (
 
   assign credit = credit_count[13] ? 13'h1FFF : credit_count[12:0];
 
-  // Delay the owner of each read beat to its cycle on the frame buses
+  // Delay the owner of each read to one cycle before its beat is on the frame buses
   logic [7:0]      read_owner;
   logic [3:0][7:0] owner_delay;
 
