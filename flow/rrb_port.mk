@@ -1,0 +1,63 @@
+# rrb_port partition flow
+
+RRB_PORT_DIR := build/rrb_port
+RRB_PORT_RTL ?= $(sort $(wildcard rtl/*.sv))
+RRB_PORT_SDC := $(wildcard constraints/rrb_port/*.sdc)
+RRB_PORT_COMMON := $(wildcard flow/common/*.tcl)
+
+# Plain copies of the kit's gzipped Liberty, which Yosys and ABC need
+RRB_PORT_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RRB_PORT_LIBS := $(patsubst $(RRB_PORT_KIT_LIB)/%.gz,$(RRB_PORT_DIR)/lib/%, \
+	$(wildcard $(RRB_PORT_KIT_LIB)/asap7sc7p5t_*_*VT_[FST][FST]_nldm_*.lib.gz))
+
+$(RRB_PORT_DIR)/lib/%.lib: $(RRB_PORT_KIT_LIB)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# Run one stage script on eight threads: progress and errors on the terminal,
+# everything in its log
+rrb_port_openroad = @mkdir -p $(RRB_PORT_DIR)/logs && set -o pipefail && \
+	KIT_LIB_DIR=$(RRB_PORT_DIR)/lib openroad -no_init -threads 8 -exit flow/rrb_port/$(1).tcl 2>&1 \
+	| tee $(RRB_PORT_DIR)/logs/$(1).log | { grep --line-buffered -E '^(rrb_port |\[ERROR|Error)' || true; }
+
+$(RRB_PORT_DIR)/synth.v: $(RRB_PORT_RTL) flow/rrb_port/synth.tcl $(RRB_PORT_COMMON) $(RRB_PORT_LIBS)
+	@mkdir -p $(RRB_PORT_DIR)/logs && set -o pipefail && \
+	KIT_LIB_DIR=$(RRB_PORT_DIR)/lib RRB_PORT_RTL="$(RRB_PORT_RTL)" yosys -c flow/rrb_port/synth.tcl 2>&1 \
+	| tee $(RRB_PORT_DIR)/logs/synth.log | { grep --line-buffered -E '^(rrb_port |ERROR)' || true; }
+
+$(RRB_PORT_DIR)/floorplan.odb: $(RRB_PORT_DIR)/synth.v flow/rrb_port/floorplan.tcl $(RRB_PORT_SDC) $(RRB_PORT_COMMON)
+	$(call rrb_port_openroad,floorplan)
+
+$(RRB_PORT_DIR)/macros.odb: $(RRB_PORT_DIR)/floorplan.odb flow/rrb_port/macros.tcl
+	$(call rrb_port_openroad,macros)
+
+$(RRB_PORT_DIR)/pins.odb: $(RRB_PORT_DIR)/macros.odb flow/rrb_port/pins.tcl
+	$(call rrb_port_openroad,pins)
+
+$(RRB_PORT_DIR)/pdn.odb: $(RRB_PORT_DIR)/pins.odb flow/rrb_port/pdn.tcl
+	$(call rrb_port_openroad,pdn)
+
+$(RRB_PORT_DIR)/scan.odb: $(RRB_PORT_DIR)/pdn.odb flow/rrb_port/scan.tcl
+	$(call rrb_port_openroad,scan)
+
+$(RRB_PORT_DIR)/global_place.odb: $(RRB_PORT_DIR)/scan.odb flow/rrb_port/global_place.tcl $(RRB_PORT_SDC)
+	$(call rrb_port_openroad,global_place)
+
+$(RRB_PORT_DIR)/stitch.odb: $(RRB_PORT_DIR)/global_place.odb flow/rrb_port/stitch.tcl
+	$(call rrb_port_openroad,stitch)
+
+$(RRB_PORT_DIR)/place.odb: $(RRB_PORT_DIR)/stitch.odb flow/rrb_port/place.tcl $(RRB_PORT_SDC)
+	$(call rrb_port_openroad,place)
+
+.PHONY: rrb_port-synth rrb_port-floorplan rrb_port-place
+rrb_port-synth: $(RRB_PORT_DIR)/synth.v
+rrb_port-floorplan: $(RRB_PORT_DIR)/pdn.odb
+rrb_port-place: $(RRB_PORT_DIR)/place.odb
+
+# Picture of the placed partition, drawn off screen
+$(RRB_PORT_DIR)/place.png: $(RRB_PORT_DIR)/place.odb flow/rrb_port/image.tcl
+	@mkdir -p -m 700 $(RRB_PORT_DIR)/xdg && set -o pipefail && \
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(RRB_PORT_DIR)/xdg openroad -no_init -exit flow/rrb_port/image.tcl 2>&1 \
+	| tee $(RRB_PORT_DIR)/logs/image.log | { grep --line-buffered -E '^(rrb_port |\[ERROR|Error)' || true; }
+
+rrb_port-place: $(RRB_PORT_DIR)/place.png
