@@ -120,12 +120,14 @@ module rrb_crc (
     endfunction
 
     localparam logic [31:0][63:0] STEP = step_matrix();
+    localparam logic [31:0]       RESTART = crc32_word(32'hFFFFFFFF, 32'd0);
     localparam logic [31:0][67:0] FINISH = finish_matrix();
     localparam logic [7:0][31:0]  CHECK = check_matrix();
     localparam logic [31:0]       FINISH_OFFSET = crc32_finish(68'd0);
 
     logic [31:0] running;
-    logic [31:0] state;
+    logic [31:0] word_part;
+    logic [31:0] state_part;
     logic [31:0] stepped;
     logic [31:0] final_state;
     logic [31:0] final_word1;
@@ -138,11 +140,14 @@ module rrb_crc (
     logic        header_clk;
 
     // Running CRC, restarted by the first word of each frame
-    assign state = restart ? 32'hFFFFFFFF : running;
-
     for (genvar row = 0; row < 32; row++) begin : g_step
-        assign stepped[row] = ^({word_data, state} & STEP[row]);
+        localparam logic [63:0] TERMS = STEP[row];
+        assign word_part[row] = ^(word_data & TERMS[63:32]);
+        assign state_part[row] = ^(running & TERMS[31:0]);
     end
+
+    // Select the restart value last, since the restart decision arrives late
+    assign stepped = word_part ^ (restart ? RESTART : state_part);
 
     rrb_clock_gate u_running_gate (
         .clk(clk),

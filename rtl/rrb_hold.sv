@@ -7,11 +7,13 @@ module rrb_hold (
 
     // Header of the frame closed two cycles ago
     input  logic         header_valid,
+    input  logic         header_next,
     input  logic [95:0]  header_data,
     input  logic [7:0]   header_address,
 
     // Payload beat of the step one cycle ago
     input  logic         beat_valid,
+    input  logic         beat_next,
     input  logic [255:0] beat_data,
     input  logic [7:0]   beat_address,
 
@@ -31,38 +33,38 @@ module rrb_hold (
     logic         held_header;
     logic         gated_clk;
     logic [255:0] header_beat;
+    logic         send_held;
+    logic         send_header;
+    logic         send_beat;
+    logic         keep_header;
 
     assign header_beat = {160'd0, header_data};
-
-    // Send the oldest: the held write, then the header, then the beat
-    always_comb begin
-        if (held_valid) begin
-            out_data = held_data;
-            out_address = held_address;
-            out_header = held_header;
-        end else if (header_valid) begin
-            out_data = header_beat;
-            out_address = header_address;
-            out_header = 1'b1;
-        end else begin
-            out_data = beat_data;
-            out_address = beat_address;
-            out_header = 1'b0;
-        end
-    end
-
-    assign out_valid = held_valid | header_valid | beat_valid;
 
     // Keep the younger of two writes; the packer never offers a third
     assign full_next = held_valid & (header_valid | beat_valid) | header_valid & beat_valid;
 
+    // Select next cycle's oldest write now, so the wide selects leave flops
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             held_valid <= 1'b0;
+            send_held <= 1'b0;
+            send_header <= 1'b0;
+            send_beat <= 1'b0;
+            keep_header <= 1'b0;
         end else begin
             held_valid <= full_next;
+            send_held <= full_next;
+            send_header <= ~full_next & header_next;
+            send_beat <= ~full_next & ~header_next & beat_next;
+            keep_header <= full_next & header_next;
         end
     end
+
+    // Send the oldest: the held write, then the header, then the beat
+    assign out_valid = held_valid | header_valid | beat_valid;
+    assign out_data = {256{send_held}} & held_data | {256{send_header}} & header_beat | {256{send_beat}} & beat_data;
+    assign out_address = {8{send_held}} & held_address | {8{send_header}} & header_address | {8{send_beat}} & beat_address;
+    assign out_header = send_held & held_header | send_header;
 
     rrb_clock_gate u_gate (
         .clk(clk),
@@ -72,7 +74,7 @@ module rrb_hold (
     );
 
     always_ff @(posedge gated_clk) begin
-        if (held_valid & header_valid) begin
+        if (keep_header) begin
             held_data <= header_beat;
             held_address <= header_address;
             held_header <= 1'b1;

@@ -25,6 +25,7 @@ module rrb_pack #(
 
     // Payload beat, valid one cycle
     output logic         beat_valid,
+    output logic         beat_next,
     output logic [255:0] beat_data,
     output logic [7:0]   beat_address,
 
@@ -76,7 +77,17 @@ module rrb_pack #(
     logic [7:0]  slot_now;
 
     logic [CREDIT_WIDTH-1:0] credit_used;
+    logic [CREDIT_WIDTH-1:0] credit_writes;
+    logic [CREDIT_WIDTH-1:0] credit_hold;
+    logic [CREDIT_WIDTH-1:0] credit_step;
     logic [CREDIT_WIDTH-1:0] credit_used_next;
+    logic        room_one_next;
+    logic        room_two_next;
+    logic        alloc_moves;
+    logic [7:0]  alloc_step;
+    logic [7:0]  alloc_next;
+    logic [11:0] next_seq_plus;
+    logic [11:0] next_seq_next;
     logic        room_one;
     logic        room_two;
     logic        ring_room;
@@ -115,6 +126,7 @@ module rrb_pack #(
     assign advance = step_discard | (step_close | step_word) & space_ok;
     assign word_take = advance & ~step_close;
     assign emit = advance & writes_beat;
+    assign beat_next = emit;
     assign close = advance & writes_header;
 
     assign crc_append = advance & step_word;
@@ -149,6 +161,13 @@ module rrb_pack #(
         end
     end
 
+    // Select the counters after the late step decision with AND-OR, to keep their adders ahead of it
+    assign alloc_step = opens ? alloc_slot + 8'd2 : alloc_slot + 8'd1;
+    assign alloc_moves = crc_append & (opens | word_count == 3'd0);
+    assign alloc_next = {8{alloc_moves}} & alloc_step | {8{~alloc_moves}} & alloc_slot;
+    assign next_seq_plus = next_seq + 12'd1;
+    assign next_seq_next = {12{close}} & next_seq_plus | {12{~close}} & next_seq;
+
     // Frame state
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -181,15 +200,9 @@ module rrb_pack #(
                 end else if (ends_beat) begin
                     beats_done <= beats_done + 4'd1;
                 end
-                if (opens) begin
-                    alloc_slot <= alloc_slot + 8'd2;
-                end else if (word_count == 3'd0) begin
-                    alloc_slot <= alloc_slot + 8'd1;
-                end
             end
-            if (close) begin
-                next_seq <= next_seq + 12'd1;
-            end
+            alloc_slot <= alloc_next;
+            next_seq <= next_seq_next;
         end
     end
 
@@ -250,16 +263,13 @@ module rrb_pack #(
         assign beat_data[32*index +: 32] = stored;
     end
 
-    // Track writes not yet in the ring
-    always_comb begin
-        credit_used_next = credit_used;
-        if (advance) begin
-            credit_used_next = credit_used_next + CREDIT_WIDTH'(writes_beat) + CREDIT_WIDTH'(writes_header);
-        end
-        if (write_done) begin
-            credit_used_next = credit_used_next - CREDIT_WIDTH'(1);
-        end
-    end
+    // Track writes not yet in the ring, both outcomes of the step computed ahead
+    assign credit_writes = CREDIT_WIDTH'(writes_beat) + CREDIT_WIDTH'(writes_header);
+    assign credit_hold = credit_used - CREDIT_WIDTH'(write_done);
+    assign credit_step = credit_hold + credit_writes;
+    assign credit_used_next = {CREDIT_WIDTH{advance}} & credit_step | {CREDIT_WIDTH{~advance}} & credit_hold;
+    assign room_one_next = advance & (credit_step <= DEPTH_ONE_LESS) | ~advance & (credit_hold <= DEPTH_ONE_LESS);
+    assign room_two_next = advance & (credit_step <= DEPTH_TWO_LESS) | ~advance & (credit_hold <= DEPTH_TWO_LESS);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -268,8 +278,8 @@ module rrb_pack #(
             room_two <= 1'b0;
         end else begin
             credit_used <= credit_used_next;
-            room_one <= credit_used_next <= DEPTH_ONE_LESS;
-            room_two <= credit_used_next <= DEPTH_TWO_LESS;
+            room_one <= room_one_next;
+            room_two <= room_two_next;
         end
     end
 

@@ -67,6 +67,7 @@ module rrb_port #(
 
     // Packer to CRC and holding register
     logic         beat_valid;
+    logic         beat_next;
     logic [255:0] beat_data;
     logic [7:0]   beat_address;
     logic         crc_append;
@@ -104,7 +105,7 @@ module rrb_port #(
     logic [31:0]  head_check;
     logic [7:0]   head_address;
     logic         head_header;
-    logic [3:0]   wbuf_count_next;
+    logic         wbuf_waiting;
 
     // SRAM port
     logic         sram_chip_enable;
@@ -169,6 +170,7 @@ module rrb_port #(
         .hold_full_next(hold_full_next),
         .header_pending(finish_valid),
         .beat_valid(beat_valid),
+        .beat_next(beat_next),
         .beat_data(beat_data),
         .beat_address(beat_address),
         .crc_append(crc_append),
@@ -213,9 +215,11 @@ module rrb_port #(
         .rst_n(rst_n),
         .scan_en(scan_en),
         .header_valid(header_valid),
+        .header_next(finish_valid),
         .header_data(header_data),
         .header_address(header_address),
         .beat_valid(beat_valid),
+        .beat_next(beat_next),
         .beat_data(beat_data),
         .beat_address(beat_address),
         .out_valid(encode_valid),
@@ -258,7 +262,7 @@ module rrb_port #(
         .head_check(head_check),
         .head_address(head_address),
         .head_header(head_header),
-        .count_next(wbuf_count_next)
+        .waiting_next(wbuf_waiting)
     );
 
     rrb_ring u_ring (
@@ -288,7 +292,7 @@ module rrb_port #(
         .head_valid(head_valid),
         .head_address(head_address),
         .head_header(head_header),
-        .wbuf_count_next(wbuf_count_next),
+        .wbuf_waiting(wbuf_waiting),
         .pop(pop),
         .sram_chip_enable(sram_chip_enable),
         .sram_write_enable(sram_write_enable),

@@ -55,7 +55,11 @@ module rrb_port_in (
         if (head_free) begin
             head_word <= spare_valid ? spare_word : port_word;
         end
-        if (spare_valid_next) begin
+    end
+
+    // Load the spare with every accepted word, so the packer's late decision stays off its enable
+    always_ff @(posedge clk) begin
+        if (accept) begin
             spare_word <= port_word;
         end
     end

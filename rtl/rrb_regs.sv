@@ -183,7 +183,10 @@ module rrb_regs (
   logic        read_hit;
   logic [15:0] counter_value;
 
-  assign counter_value = counter[counter_port][counter_kind];
+  // Sample the counter in the decode cycle; the read returns its value before that cycle's event
+  always_ff @(posedge clk) begin
+    counter_value <= counter[counter_port][counter_kind];
+  end
 
   always_comb begin
     read_data = 32'd0;

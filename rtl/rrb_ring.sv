@@ -35,7 +35,7 @@ module rrb_ring (
     input  logic         head_valid,
     input  logic [7:0]   head_address,
     input  logic         head_header,
-    input  logic [3:0]   wbuf_count_next,
+    input  logic         wbuf_waiting,
     output logic         pop,
 
     // SRAM port
@@ -71,7 +71,6 @@ module rrb_ring (
     logic [11:0] grant_seq;
     logic [11:0] ack_seq;
     logic [4:0]  done_seq;
-    logic [4:0]  unacked;
     logic        blocked;
     logic        rewind_pending;
     logic [11:0] rewind_seq;
@@ -85,7 +84,13 @@ module rrb_ring (
     logic        read_more;
     logic        read_last;
 
-    logic [11:0] distance;
+    logic        unacked;
+    logic        above_oldest;
+    logic        below_newest;
+    logic        no_wrap;
+    logic        low_match;
+    logic [6:0]  ack_high_plus;
+    logic        high_match;
     logic        in_window;
     logic        is_ack;
     logic        is_nak;
@@ -99,7 +104,13 @@ module rrb_ring (
     logic [11:0] grant_seq_plus;
     logic [4:0]  granted_low;
     logic [4:0]  done_next;
-    logic [4:0]  unacked_next;
+    logic        unacked_next;
+    logic        unacked_after_ack;
+    logic        unacked_after_nak;
+    logic        unacked_kept;
+    logic [4:0]  frames_next;
+    logic [4:0]  beats_next;
+    logic [4:0]  beats_after_next;
     logic [4:0]  available_keep;
     logic [4:0]  available_rewind;
     logic        withhold;
@@ -129,7 +140,6 @@ module rrb_ring (
     logic [11:0] seq_read;
     logic        first_decode;
     logic        last_decode;
-    logic [11:0] seq_decode;
     logic        capture_clk;
     logic        header_clk;
 
@@ -164,15 +174,23 @@ module rrb_ring (
     assign sram_address = read_now ? read_slot : head_address;
 
     // Check an ACK or NAK against the window of granted, unacknowledged frames
-    assign distance = request_seq - ack_seq;
-    assign in_window = distance[11:5] == 7'd0 && distance[4:0] < unacked;
+    // The window holds at most 16 frames, so compare the low five bits as a cyclic interval
+    // and check that the high bits carry exactly when the low bits wrap.
+    assign unacked = grant_seq[4:0] != ack_seq[4:0];
+    assign above_oldest = request_seq[4:0] >= ack_seq[4:0];
+    assign below_newest = request_seq[4:0] < grant_seq[4:0];
+    assign no_wrap = ack_seq[4:0] <= grant_seq[4:0];
+    assign low_match = no_wrap ? above_oldest & below_newest : above_oldest | below_newest;
+    assign ack_high_plus = ack_seq[11:5] + 7'd1;
+    assign high_match = above_oldest ? request_seq[11:5] == ack_seq[11:5] : request_seq[11:5] == ack_high_plus;
+    assign in_window = low_match & high_match;
 
     assign is_ack = request_valid & ~request_nak;
     assign is_nak = request_valid & request_nak & ~request_oldest;
     assign is_oldest = request_valid & request_nak & request_oldest;
     assign ack_accept = is_ack & ~blocked & in_window;
     assign nak_accept = is_nak & ~blocked & in_window;
-    assign oldest_accept = is_oldest & ~blocked & unacked != 5'd0;
+    assign oldest_accept = is_oldest & ~blocked & unacked;
     assign rewind_request = nak_accept | oldest_accept;
 
     // Rewind once every granted frame has been read
@@ -214,7 +232,7 @@ module rrb_ring (
         .grant_index(grant_index),
         .grant_beats(grant_beats),
         .grant_next_beats(grant_next_beats),
-        .header_index(seq_decode[3:0]),
+        .header_index(seq_read[3:0]),
         .header_beats(header_beats),
         .header_tag(header_tag),
         .header_die(header_die),
@@ -224,24 +242,23 @@ module rrb_ring (
         .header_check(header_check)
     );
 
-    // Frame counts, each case computed ahead of the decision
+    // Frame counts, each case computed ahead of the decision.
+    // A frame counts from the cycle after its header write, one cycle late but never early.
     assign granted_low = grant_seq[4:0] + 5'(grant_q);
     assign done_next = done_seq + 5'(pop & head_header);
-    assign available_keep = done_next - granted_low;
-    assign available_rewind = done_next - target_seq[4:0];
-    assign withhold = rewind_pending_next | wbuf_count_next > 4'd1;
+    assign available_keep = done_seq - granted_low;
+    assign available_rewind = done_seq - target_seq[4:0];
+    assign withhold = rewind_pending_next | wbuf_waiting;
 
-    always_comb begin
-        if (rewind_effect) begin
-            unacked_next = 5'd0;
-        end else if (ack_accept) begin
-            unacked_next = granted_low - request_seq[4:0] - 5'd1;
-        end else if (nak_accept) begin
-            unacked_next = granted_low - request_seq[4:0];
-        end else begin
-            unacked_next = granted_low - ack_seq[4:0];
-        end
-    end
+    assign unacked_after_ack = granted_low != request_seq[4:0] + 5'd1;
+    assign unacked_after_nak = granted_low != request_seq[4:0];
+    assign unacked_kept = granted_low != ack_seq[4:0];
+
+    // Select with AND-OR so that synthesis keeps every candidate ahead of the late decision
+    assign unacked_next = ~rewind_effect & (ack_accept & unacked_after_ack | nak_accept & unacked_after_nak | ~ack_accept & ~nak_accept & unacked_kept);
+    assign frames_next = {5{~withhold & rewind_effect}} & available_rewind | {5{~withhold & ~rewind_effect}} & available_keep;
+    assign beats_next = {5{rewind_effect}} & target_beats | {5{~rewind_effect}} & grant_beats;
+    assign beats_after_next = {5{rewind_effect}} & target_next_beats | {5{~rewind_effect}} & grant_next_beats;
 
     // Pointers and arbiter outputs
     always_ff @(posedge clk) begin
@@ -251,7 +268,6 @@ module rrb_ring (
             grant_seq <= 12'd0;
             ack_seq <= 12'd0;
             done_seq <= 5'd0;
-            unacked <= 5'd0;
             blocked <= 1'b0;
             rewind_pending <= 1'b0;
             ar_frames <= 5'd0;
@@ -286,14 +302,13 @@ module rrb_ring (
             end
 
             done_seq <= done_next;
-            unacked <= unacked_next;
             rewind_pending <= rewind_pending_next;
             blocked <= rewind_request | blocked & ~(grant_q & ~rewind_pending);
 
-            ar_frames <= withhold ? 5'd0 : rewind_effect ? available_rewind : available_keep;
-            ar_beats <= (rewind_effect ? target_beats : grant_beats) + 5'd1;
-            ar_beats_next <= (rewind_effect ? target_next_beats : grant_next_beats) + 5'd1;
-            ar_unacked <= unacked_next != 5'd0;
+            ar_frames <= frames_next;
+            ar_beats <= beats_next;
+            ar_beats_next <= beats_after_next;
+            ar_unacked <= unacked_next;
 
             st_rewind <= rewind_effect;
             st_ack_error <= (is_ack | is_nak) & ~ack_accept & ~nak_accept;
@@ -321,7 +336,7 @@ module rrb_ring (
 
     always_ff @(posedge clk) begin
         release_from <= target_base;
-        release_length <= ack_accept ? {3'd0, target_beats} + 8'd1 : 8'd0;
+        release_length <= ack_accept ? {3'd0, target_beats} : 8'd0;
     end
 
     assign release_seq = ack_seq[4:0];
@@ -345,7 +360,6 @@ module rrb_ring (
         seq_read <= grant_seq;
         first_decode <= first_read;
         last_decode <= last_read;
-        seq_decode <= seq_read;
         out_first <= first_decode;
         out_last <= last_decode;
     end
@@ -362,16 +376,17 @@ module rrb_ring (
         {read_check, read_data} <= sram_read_data;
     end
 
-    // Rebuild header words 1 and 2 from the descriptor
+    // Rebuild header words 1 and 2 from the descriptor as the header leaves the SRAM.
+    // The words are used two cycles later and hold until the next header, at least two reads on.
     rrb_clock_gate u_header_gate (
         .clk(clk),
-        .enable(read_valid & first_decode | ~rst_n),
+        .enable(valid_read & first_read | ~rst_n),
         .test_enable(scan_en),
         .gated_clk(header_clk)
     );
 
     always_ff @(posedge header_clk) begin
-        out_word1 <= {1'b0, header_end, header_start, header_beats, seq_decode, header_die, cf_port_id, header_tag};
+        out_word1 <= {1'b0, header_end, header_start, header_beats, seq_read, header_die, cf_port_id, header_tag};
         out_word2 <= {16'd0, header_check, 4'd0, header_words};
     end
 

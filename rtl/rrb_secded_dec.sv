@@ -13,15 +13,18 @@ module rrb_secded_dec
     output logic         out_uncorrectable
 );
 
+    localparam logic [255:0] SINGLE = single_syndromes();
+
     logic [31:0]  check;
     logic [255:0] flip;
+    logic [31:0]  syndrome;
+    logic [31:0]  syndrome_q;
+    logic         valid_q;
     logic [3:0]   lane_corrected;
     logic [3:0]   lane_uncorrectable;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-        logic [7:0]  syndrome;
         logic [63:0] data_hit;
-        logic [7:0]  check_hit;
 
         // Recompute the check bits
         rrb_secded_check u_check (
@@ -29,35 +32,36 @@ module rrb_secded_dec
             .check(check[8*lane +: 8])
         );
 
-        assign syndrome = check[8*lane +: 8] ^ in_check[8*lane +: 8];
+        assign syndrome[8*lane +: 8] = check[8*lane +: 8] ^ in_check[8*lane +: 8];
 
-        // Locate a single error in the data or check bits
+        // Locate a single error in the data bits
         for (genvar index = 0; index < 64; index++) begin : g_data
             localparam logic [7:0] COLUMN = data_column(index);
-            assign data_hit[index] = syndrome == COLUMN;
-        end
-
-        for (genvar index = 0; index < 8; index++) begin : g_check
-            assign check_hit[index] = syndrome == 8'(1 << index);
+            assign data_hit[index] = syndrome[8*lane +: 8] == COLUMN;
         end
 
         assign flip[64*lane +: 64] = data_hit;
-        assign lane_corrected[lane] = |data_hit | |check_hit;
-        assign lane_uncorrectable[lane] = |syndrome & ~lane_corrected[lane];
+
+        // Classify the registered syndrome by table: zero, single, or uncorrectable
+        assign lane_corrected[lane] = SINGLE[syndrome_q[8*lane +: 8]];
+        assign lane_uncorrectable[lane] = syndrome_q[8*lane +: 8] != 8'd0 && !SINGLE[syndrome_q[8*lane +: 8]];
     end
 
     always_ff @(posedge clk) begin
         out_data <= in_data ^ flip;
+        syndrome_q <= syndrome;
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            out_corrected <= 1'b0;
-            out_uncorrectable <= 1'b0;
+            valid_q <= 1'b0;
         end else begin
-            out_corrected <= in_valid & |lane_corrected;
-            out_uncorrectable <= in_valid & |lane_uncorrectable;
+            valid_q <= in_valid;
         end
     end
+
+    // Report with the corrected beat
+    assign out_corrected = valid_q & |lane_corrected;
+    assign out_uncorrectable = valid_q & |lane_uncorrectable;
 
 endmodule

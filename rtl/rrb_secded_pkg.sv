@@ -37,4 +37,17 @@ package rrb_secded_pkg;
         return mask;
     endfunction
 
+    // Return, for each syndrome, whether it names a single data or check bit
+    function automatic logic [255:0] single_syndromes();
+        logic [255:0] table_bits;
+        table_bits = '0;
+        for (int index = 0; index < 64; index++) begin
+            table_bits[data_column(index)] = 1'b1;
+        end
+        for (int index = 0; index < 8; index++) begin
+            table_bits[1 << index] = 1'b1;
+        end
+        return table_bits;
+    endfunction
+
 endpackage

@@ -20,16 +20,19 @@ module rrb_wbuf #(
     output logic [7:0]   head_address,
     output logic         head_header,
 
-    output logic [3:0]   count_next
+    // More than one entry waits after this cycle
+    output logic         waiting_next
 );
 
     localparam int WIDTH = 256 + 32 + 8 + 1;
 
-    logic [2:0]       write_index;
-    logic [2:0]       read_index;
+    logic [DEPTH-1:0] write_select;
+    logic [DEPTH-1:0] read_select;
     logic [3:0]       count;
+    logic [3:0]       count_next;
     logic [WIDTH-1:0] entry [DEPTH];
     logic [WIDTH-1:0] push_entry;
+    logic [WIDTH-1:0] head_entry;
 
     assign push_entry = {push_header, push_address, push_check, push_data};
 
@@ -40,7 +43,7 @@ module rrb_wbuf #(
 
         rrb_clock_gate u_gate (
             .clk(clk),
-            .enable(push & write_index == 3'(index) | ~rst_n),
+            .enable(push & write_select[index] | ~rst_n),
             .test_enable(scan_en),
             .gated_clk(gated_clk)
         );
@@ -52,24 +55,35 @@ module rrb_wbuf #(
         assign entry[index] = stored;
     end
 
-    assign head_valid = count != 4'd0;
-    assign {head_header, head_address, head_check, head_data} = entry[read_index];
+    // Read the head through an AND-OR tree on the one-hot pointer
+    always_comb begin
+        head_entry = '0;
+        for (int index = 0; index < DEPTH; index++) begin
+            head_entry = head_entry | {WIDTH{read_select[index]}} & entry[index];
+        end
+    end
 
-    // Pointers and fill count
+    assign head_valid = count != 4'd0;
+    assign {head_header, head_address, head_check, head_data} = head_entry;
+
+    // One-hot pointers and fill count
     assign count_next = count + 4'(push) - 4'(pop);
+
+    // Decode the waiting flag from the count, since pop arrives late
+    assign waiting_next = count > 4'd2 || count == 4'd2 && (push | ~pop) || count == 4'd1 && push & ~pop;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            write_index <= 3'd0;
-            read_index <= 3'd0;
+            write_select <= DEPTH'(1);
+            read_select <= DEPTH'(1);
             count <= 4'd0;
         end else begin
             count <= count_next;
             if (push) begin
-                write_index <= write_index == 3'(DEPTH - 1) ? 3'd0 : write_index + 3'd1;
+                write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
             end
             if (pop) begin
-                read_index <= read_index == 3'(DEPTH - 1) ? 3'd0 : read_index + 3'd1;
+                read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
             end
         end
     end
