@@ -414,6 +414,32 @@ module etrog_rrb_tb;
     end
   endtask
 
+  // Send one transfer on a port and wait until its frame has arrived
+  task automatic send_frame_and_wait(int port, int length, output longint header_at);
+    int seq = ctrl.next_seq[port];
+    int waited = 0;
+    driver[port].queue_transfer(length);
+    while (ctrl.next_seq[port] == seq && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (ctrl.next_seq[port] == seq) begin
+      tb_error($sformatf("port %0d: frame %0d did not arrive", port, seq));
+    end
+    header_at = ctrl.header_cycle;
+  endtask
+
+  task automatic wait_replay(int port, int limit = 500);
+    int waited = 0;
+    while (ctrl.replay_watch[port] && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (ctrl.replay_watch[port]) begin
+      tb_error($sformatf("port %0d: no replay after its NAK", port));
+    end
+  endtask
+
   // Acknowledge words
 
   task automatic send_word(logic [31:0] word);
@@ -769,6 +795,10 @@ module etrog_rrb_tb;
     int first;
     logic [31:0] data;
     bit error;
+    longint first_header;
+    int nak_latency;
+    int timeout_delay;
+    int timeouts_before = 0;
 
     link_init(256);
     reg_write(REG_ACK_TIMEOUT, 32'h0);
@@ -919,41 +949,63 @@ module etrog_rrb_tb;
     ctrl.timeout_allowed[port] = 0;
     check_port_counters(port);
 
-    phase("acknowledge timeout and a NAK of the same port close together");
+    phase("acknowledge timeout and a NAK of the same port in one cycle");
     port = 4;
     ctrl.timeout_allowed[port] = 1;
     reg_write(REG_ACK_TIMEOUT, 200);
+
+    // Measure the NAK-to-header latency on an idle link
+    ctrl.hold_ack[port] = 1;
+    send_frame_and_wait(port, 16, first_header);
+    wait_link_calm(20);
+    send_at(ak_word(2, port, (ctrl.next_seq[port] + SEQ_MODULO - 1) % SEQ_MODULO, 0), cycle + 4);
+    tick(6);
+    wait_replay(port);
+    nak_latency = ctrl.replay_last;
+    ctrl.hold_ack[port] = 0;
+    wait_quiet();
+
+    // Measure the delay from a first send to its timeout replay
+    ctrl.hold_ack[port] = 1;
+    timeouts_before = ctrl.timeouts_seen[port];
+    send_frame_and_wait(port, 16, first_header);
+    for (int waited = 0; waited < 1000 && ctrl.timeouts_seen[port] == timeouts_before; waited++) begin
+      tick();
+    end
+    if (ctrl.timeouts_seen[port] == timeouts_before) begin
+      tb_error("no replay after the acknowledge timeout");
+    end
+    timeout_delay = int'(ctrl.header_cycle - first_header);
+    ctrl.hold_ack[port] = 0;
+    wait_quiet();
+    $display("  NAK to header %0d cycles, first send to timeout replay %0d cycles", nak_latency,
+             timeout_delay);
+
+    // The NAK reaches the replay control with the timeout at offset 0, and it wins there
     for (int offset = -2; offset <= 2; offset++) begin
-      int seq;
-      longint grant_at;
-      int rewinds_before = ctrl.rewinds[port];
-      int errors_before = ctrl.ack_errors[port];
+      longint nak_at;
+      int errors_before;
 
       ctrl.hold_ack[port] = 1;
-      seq = ctrl.next_seq[port];
-      driver[port].queue_transfer(16);
-      while (ctrl.next_seq[port] == seq) begin
+      timeouts_before = ctrl.timeouts_seen[port];
+      send_frame_and_wait(port, 16, first_header);
+      nak_at = first_header + timeout_delay - nak_latency + offset;
+      while (cycle < nak_at - 4) begin
         tick();
       end
-
-      // Header at the pins seven cycles after the grant decision
-      grant_at = ctrl.header_cycle - 7;
-      while (cycle < grant_at + 200 + offset - 4) begin
-        tick();
-      end
-      send_at(ak_word(2, port, seq, 0), grant_at + 200 + offset);
+      send_at(ak_word(2, port, (ctrl.next_seq[port] + SEQ_MODULO - 1) % SEQ_MODULO, 0), nak_at);
       tick(6);
       ctrl.hold_ack[port] = 0;
       wait_quiet();
-      apb_read(counter_address(port, ACK_ERRORS), data, error);
-      if (data[15:0] == ctrl.ack_errors[port] + 1) begin
-        $display("  offset %0d: the timeout won, the NAK was ignored during its rewind", offset);
+      if (offset > 0) begin
         ctrl.ack_errors[port]++;
-      end else begin
-        $display("  offset %0d: the NAK was acted on", offset);
       end
-      if (ctrl.rewinds[port] - rewinds_before < 1 || ctrl.ack_errors[port] - errors_before > 1) begin
-        tb_error("timeout and NAK gave an unexpected number of rewinds");
+      errors_before = ctrl.ack_errors[port];
+      apb_read(counter_address(port, ACK_ERRORS), data, error);
+      $display("  NAK at offset %0d: %0s", offset,
+               data[15:0] == errors_before ? "as expected" : "unexpected outcome");
+      if (ctrl.timeouts_seen[port] != timeouts_before) begin
+        tb_error($sformatf("offset %0d: the timeout replayed as well as the NAK", offset));
       end
       check_counter(port, REWINDS);
       check_counter(port, ACK_ERRORS);
