@@ -76,54 +76,45 @@ module rrb_crc (
         return crc32_word(crc32_word(inputs[31:0], word1), word2) ^ 32'hFFFFFFFF;
     endfunction
 
-    // Tabulate the running step as a parity matrix over {word, state}
-    function automatic logic [31:0][63:0] step_matrix();
-        logic [31:0][63:0] matrix;
+    // Return the {word, state} bits that feed one bit of the running step
+    function automatic logic [63:0] step_row(input logic [4:0] row);
+        logic [63:0] terms;
         for (int column = 0; column < 64; column++) begin
             logic [63:0] unit;
             logic [31:0] result;
             unit = 64'd1 << column;
             result = crc32_word(unit[31:0], unit[63:32]);
-            for (int row = 0; row < 32; row++) begin
-                matrix[row][column] = result[row];
-            end
+            terms[column] = result[row];
         end
-        return matrix;
+        return terms;
     endfunction
 
-    // Tabulate the finish as a parity matrix over {words, word 1, state}
-    function automatic logic [31:0][67:0] finish_matrix();
-        logic [31:0][67:0] matrix;
+    // Return the {words, word 1, state} bits that feed one bit of the finish
+    function automatic logic [67:0] finish_row(input logic [4:0] row);
+        logic [67:0] terms;
         logic [31:0] offset;
         offset = crc32_finish(68'd0);
         for (int column = 0; column < 68; column++) begin
             logic [31:0] result;
             result = crc32_finish(68'd1 << column) ^ offset;
-            for (int row = 0; row < 32; row++) begin
-                matrix[row][column] = result[row];
-            end
+            terms[column] = result[row];
         end
-        return matrix;
+        return terms;
     endfunction
 
-    // Tabulate the header check as a parity matrix over word 1
-    function automatic logic [7:0][31:0] check_matrix();
-        logic [7:0][31:0] matrix;
+    // Return the word 1 bits that feed one bit of the header check
+    function automatic logic [31:0] check_row(input logic [2:0] row);
+        logic [31:0] terms;
         for (int column = 0; column < 32; column++) begin
             logic [7:0] result;
             result = crc8_word(32'd1 << column);
-            for (int row = 0; row < 8; row++) begin
-                matrix[row][column] = result[row];
-            end
+            terms[column] = result[row];
         end
-        return matrix;
+        return terms;
     endfunction
 
-    localparam logic [31:0][63:0] STEP = step_matrix();
-    localparam logic [31:0]       RESTART = crc32_word(32'hFFFFFFFF, 32'd0);
-    localparam logic [31:0][67:0] FINISH = finish_matrix();
-    localparam logic [7:0][31:0]  CHECK = check_matrix();
-    localparam logic [31:0]       FINISH_OFFSET = crc32_finish(68'd0);
+    localparam logic [31:0] RESTART = crc32_word(32'hFFFFFFFF, 32'd0);
+    localparam logic [31:0] FINISH_OFFSET = crc32_finish(68'd0);
 
     logic [31:0] running;
     logic [31:0] word_part;
@@ -141,7 +132,7 @@ module rrb_crc (
 
     // Running CRC, restarted by the first word of each frame
     for (genvar row = 0; row < 32; row++) begin : g_step
-        localparam logic [63:0] TERMS = STEP[row];
+        localparam logic [63:0] TERMS = step_row(5'(row));
         assign word_part[row] = ^(word_data & TERMS[63:32]);
         assign state_part[row] = ^(running & TERMS[31:0]);
     end
@@ -185,11 +176,13 @@ module rrb_crc (
 
     // Finish stage
     for (genvar row = 0; row < 32; row++) begin : g_finish
-        assign frame_crc[row] = ^({final_words, final_word1, final_state} & FINISH[row]) ^ FINISH_OFFSET[row];
+        localparam logic [67:0] TERMS = finish_row(5'(row));
+        assign frame_crc[row] = ^({final_words, final_word1, final_state} & TERMS) ^ FINISH_OFFSET[row];
     end
 
     for (genvar row = 0; row < 8; row++) begin : g_check
-        assign header_check[row] = ^(final_word1 & CHECK[row]);
+        localparam logic [31:0] TERMS = check_row(3'(row));
+        assign header_check[row] = ^(final_word1 & TERMS);
     end
 
     always_ff @(posedge clk) begin

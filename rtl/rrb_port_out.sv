@@ -35,14 +35,9 @@ module rrb_port_out (
     assign payload = in_valid & ~in_first;
 
     // Keep the stored CRC word and rebuild the identity words
-    always_comb begin
-        beat = payload ? in_data : 256'd0;
-        if (header) begin
-            beat[31:0] = in_data[31:0];
-            beat[63:32] = in_word1;
-            beat[95:64] = in_word2;
-        end
-    end
+    assign beat[31:0] = {32{in_valid}} & in_data[31:0];
+    assign beat[95:32] = header ? {in_word2, in_word1} : {64{payload}} & in_data[95:32];
+    assign beat[255:96] = {160{payload}} & in_data[255:96];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -32,10 +32,10 @@ module rrb_secded_enc (
     // Invert data bits 0 and 1 of the selected lane after encoding
     assign inject_beat = inject[4] == in_header;
 
-    always_comb begin
-        flip = '0;
-        flip[{inject[3:2], 6'd0}] = inject_beat & inject[0];
-        flip[{inject[3:2], 6'd1}] = inject_beat & inject[1];
+    for (genvar lane = 0; lane < 4; lane++) begin : g_flip
+        logic selected;
+        assign selected = inject_beat && inject[3:2] == 2'(lane);
+        assign flip[64*lane +: 64] = {62'd0, selected & inject[1], selected & inject[0]};
     end
 
     // Load the stage only with a beat
