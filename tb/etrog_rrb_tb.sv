@@ -856,8 +856,6 @@ module etrog_rrb_tb;
 
     phase("NAK in each cycle around a grant of the same port");
     port = 5;
-    ctrl.trace_port = port;
-    ctrl.verbose = 1;
     for (int offset = -3; offset <= 3; offset++) begin
       longint credit_at;
       int replays_before;
@@ -892,7 +890,6 @@ module etrog_rrb_tb;
       ctrl.hold_ack[port] = 0;
       wait_quiet();
     end
-    ctrl.verbose = 0;
     check_port_counters(port);
 
     phase("acknowledge timeout after a NAK that named the wrong port");
@@ -1010,6 +1007,51 @@ module etrog_rrb_tb;
       check_counter(port, REWINDS);
       check_counter(port, ACK_ERRORS);
     end
+    phase("acknowledge timeout around a grant of the same port");
+    ctrl.credit_auto = 0;
+    for (int offset = -2; offset <= 2; offset++) begin
+      longint fire_at;
+      int sent_before;
+
+      set_credit(0);
+      ctrl.hold_ack[port] = 1;
+      timeouts_before = ctrl.timeouts_seen[port];
+      driver[port].queue_transfer(16);
+      driver[port].queue_transfer(40);
+      wait_port_idle(port);
+      tick(40);
+      sent_before = ctrl.frames_sent[port];
+      return_credit(3);
+      while (ctrl.frames_sent[port] == sent_before) begin
+        tick();
+      end
+
+      // Grant of the 6-beat frame two cycles after its credit, the timeout as a NAK at fire_at
+      fire_at = ctrl.header_cycle + timeout_delay - nak_latency;
+      while (cycle < fire_at - 8) begin
+        tick();
+      end
+      send_at(ak_word(0, 0, 0, 6), fire_at - 2 + offset);
+      while (cycle < fire_at + 20) begin
+        tick();
+      end
+      $display("  offset %0d: %0d frames left up to 20 cycles after the timeout", offset,
+               ctrl.frames_sent[port] - sent_before);
+      return_credit(20);
+      for (int waited = 0; waited < 400 && ctrl.timeouts_seen[port] == timeouts_before; waited++) begin
+        tick();
+      end
+      if (ctrl.timeouts_seen[port] == timeouts_before) begin
+        tb_error("no replay after the acknowledge timeout");
+      end
+      ctrl.hold_ack[port] = 0;
+      wait_quiet();
+      check_credit();
+      check_counter(port, REWINDS);
+    end
+    ctrl.credit_auto = 1;
+    set_credit(256);
+
     reg_write(REG_ACK_TIMEOUT, 32'h0);
     ctrl.timeout_allowed[port] = 0;
     ctrl.timeout_allowed[6] = 0;
