@@ -73,7 +73,6 @@ module rrb_pack #(
     logic        writes_header;
     logic        space_ok;
     logic        advance;
-    logic        emit;
     logic [7:0]  slot_now;
 
     logic [CREDIT_WIDTH-1:0] credit_used;
@@ -115,6 +114,7 @@ module rrb_pack #(
         end else if (writes_beat | writes_header) begin
             space_ok = room_one;
         end
+        // Hold back a beat that would meet both a held write and a header in the holding stage
         if (writes_beat & hold_full_next & header_pending) begin
             space_ok = 1'b0;
         end
@@ -125,8 +125,7 @@ module rrb_pack #(
 
     assign advance = step_discard | (step_close | step_word) & space_ok;
     assign word_take = advance & ~step_close;
-    assign emit = advance & writes_beat;
-    assign beat_next = emit;
+    assign beat_next = advance & writes_beat;
     assign close = advance & writes_header;
 
     assign crc_append = advance & step_word;
@@ -225,12 +224,12 @@ module rrb_pack #(
         if (!rst_n) begin
             beat_valid <= 1'b0;
         end else begin
-            beat_valid <= emit;
+            beat_valid <= beat_next;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (emit) begin
+        if (beat_next) begin
             beat_address <= slot_now;
         end
     end
@@ -283,7 +282,8 @@ module rrb_pack #(
         end
     end
 
-    // Room for a new frame, with margin for the step taken meanwhile
+    // Room for a new frame. A frame takes up to 17 slots and one descriptor, and the step taken
+    // while these flags are registered can take two more slots and close one more frame.
     assign ring_used = alloc_slot - release_slot;
     assign table_used = next_seq[4:0] - release_seq;
 

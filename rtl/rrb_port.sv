@@ -129,6 +129,11 @@ module rrb_port #(
     logic [7:0]   release_slot;
     logic [4:0]   release_seq;
 
+    // Reject a write buffer depth outside the range the throughput was sized for
+    if (WBUF_DEPTH < 6 || WBUF_DEPTH > 8) begin : g_depth_check
+        $error("rrb_port: WBUF_DEPTH must be 6 to 8");
+    end
+
     assign scan_out = 4'd0;
 
     rrb_port_in u_port_in (

@@ -173,9 +173,9 @@ module rrb_ring (
     assign sram_write_enable = pop;
     assign sram_address = read_now ? read_slot : head_address;
 
-    // Check an ACK or NAK against the window of granted, unacknowledged frames
-    // The window holds at most 16 frames, so compare the low five bits as a cyclic interval
-    // and check that the high bits carry exactly when the low bits wrap.
+    // Check an ACK or NAK against the window of granted, unacknowledged frames. The window
+    // holds at most 16 frames, so the low five bits are compared as a cyclic interval and
+    // the high bits must carry exactly when the low bits wrap.
     assign unacked = grant_seq[4:0] != ack_seq[4:0];
     assign above_oldest = request_seq[4:0] >= ack_seq[4:0];
     assign below_newest = request_seq[4:0] < grant_seq[4:0];
