@@ -1719,6 +1719,7 @@ module etrog_rrb_tb;
       test_name = "workload";
     end
     $display("RUN test=%s period_ns=%0.3f", test_name, period_ns);
+    ctrl.verbose = $test$plusargs("verbose");
 
     // Check the bench's own CRCs
     crc = 32'hFFFFFFFF;

@@ -83,7 +83,6 @@ package rrb_controller_pkg;
     int ack_next;
     logic [31:0] random_state;
     bit verbose;
-    int trace_port;
 
     // Statistics
     longint frames_accepted;
@@ -102,7 +101,6 @@ package rrb_controller_pkg;
       link_epoch = 0;
       credit_auto = 1;
       verbose = 0;
-      trace_port = -1;
       random_state = 32'hB5297A4D;
       replay_worst_idle = 0;
       replay_idle_cases = 0;
@@ -316,7 +314,7 @@ package rrb_controller_pkg;
         poisoned++;
       end
 
-      if (verbose || port == trace_port) begin
+      if (verbose) begin
         $display("  cycle %0d: header port %0d seq %0d, %0d payload beats%0s", header_cycle,
                  port, seq, beats, poison ? ", poisoned" : "");
       end
