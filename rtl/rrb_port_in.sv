@@ -37,7 +37,7 @@ module rrb_port_in (
 
     // Keep a second word while the packer holds the first
     assign head_valid_next = ~head_free | spare_valid | accept;
-    assign spare_valid_next = accept & (~head_free | spare_valid);
+    assign spare_valid_next = head_free ? spare_valid & accept : spare_valid | accept;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
