@@ -1,0 +1,26 @@
+# etrog_rrb scan shift mode (ps, fF)
+
+# Core clock at the shift rate, 100 MHz
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# APB clock, 100 MHz, asynchronous to clk; it shifts chain 4
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 25 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# Propagate the tree once it is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Hold scan_en at 1, because this mode times the shift cycles only
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+source constraints/etrog_rrb/interface.sdc
+source constraints/etrog_rrb/crossings.sdc
