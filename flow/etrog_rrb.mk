@@ -1,0 +1,88 @@
+# etrog_rrb top-level flow
+
+ETROG_RRB_DIR := build/etrog_rrb
+ETROG_RRB_RTL ?= $(sort $(wildcard rtl/*.sv))
+ETROG_RRB_SDC := $(wildcard constraints/etrog_rrb/*.sdc)
+ETROG_RRB_COMMON := $(wildcard flow/common/*.tcl)
+ETROG_RRB_SETUP := flow/etrog_rrb/setup.tcl $(ETROG_RRB_COMMON) $(RRB_PORT_LIBS)
+ETROG_RRB_CORNER ?= SS
+
+# Partition views: abstract and one Liberty model a corner, written from the
+# partition's placed database until its own flow writes them
+ETROG_RRB_PORT_DB ?= $(RRB_PORT_DIR)/place.odb
+ETROG_RRB_VIEWS ?= $(ETROG_RRB_DIR)/partition_views
+ETROG_RRB_PORT_LEF ?= $(ETROG_RRB_VIEWS)/rrb_port.lef
+ETROG_RRB_PORT_LIB ?= $(ETROG_RRB_VIEWS)/rrb_port_$(ETROG_RRB_CORNER).lib
+
+ETROG_RRB_ENV = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib TOP_BUILD=$(ETROG_RRB_DIR) \
+	TOP_CORNER=$(ETROG_RRB_CORNER) TOP_PORT_LEF=$(ETROG_RRB_PORT_LEF) TOP_PORT_LIB=$(ETROG_RRB_PORT_LIB) \
+	TOP_SDC=constraints/etrog_rrb/func.sdc
+
+# Run one stage on four threads: progress and errors on the terminal, all in its log
+etrog_rrb_openroad = @mkdir -p $(ETROG_RRB_DIR)/logs $(ETROG_RRB_DIR)/reports && \
+	echo "etrog_rrb: $(1)" && \
+	$(ETROG_RRB_ENV) openroad -no_init -threads 4 -exit flow/etrog_rrb/$(1).tcl 2>&1 \
+	| tee $(ETROG_RRB_DIR)/logs/$(1).log | grep --line-buffered -E '^([a-z_]+: |\[ERROR|Error)'; \
+	exit $${PIPESTATUS[0]}
+
+$(ETROG_RRB_DIR)/1_synth.v: $(ETROG_RRB_RTL) flow/etrog_rrb/synth.tcl $(ETROG_RRB_COMMON) $(RRB_PORT_LIBS)
+	@mkdir -p $(ETROG_RRB_DIR)/logs && echo "etrog_rrb: synth"
+	@KIT_LIB_DIR=$(RRB_PORT_DIR)/lib TOP_BUILD=$(ETROG_RRB_DIR) TOP_RTL="$(ETROG_RRB_RTL)" \
+	yosys -c flow/etrog_rrb/synth.tcl 2>&1 | tee $(ETROG_RRB_DIR)/logs/synth.log \
+	| grep --line-buffered -E '^(synth: |ERROR)'; exit $${PIPESTATUS[0]}
+
+$(ETROG_RRB_VIEWS)/written: $(ETROG_RRB_PORT_DB) flow/etrog_rrb/partition_views.tcl $(ETROG_RRB_COMMON) $(RRB_PORT_LIBS)
+	@mkdir -p $(ETROG_RRB_VIEWS) $(ETROG_RRB_DIR)/logs
+	@for corner in SS TT FF; do \
+	  echo "etrog_rrb: partition views at $$corner"; \
+	  KIT_LIB_DIR=$(RRB_PORT_DIR)/lib TOP_CORNER=$$corner TOP_PORT_DB=$(ETROG_RRB_PORT_DB) \
+	  TOP_VIEWS=$(ETROG_RRB_VIEWS) openroad -no_init -threads 4 -exit flow/etrog_rrb/partition_views.tcl \
+	  > $(ETROG_RRB_DIR)/logs/partition_views_$$corner.log 2>&1 || exit 1; \
+	done
+	@touch $@
+
+$(ETROG_RRB_VIEWS)/rrb_port.lef $(ETROG_RRB_VIEWS)/rrb_port_SS.lib $(ETROG_RRB_VIEWS)/rrb_port_TT.lib \
+	$(ETROG_RRB_VIEWS)/rrb_port_FF.lib: $(ETROG_RRB_VIEWS)/written
+
+$(ETROG_RRB_DIR)/2_floorplan.odb: $(ETROG_RRB_DIR)/1_synth.v flow/etrog_rrb/floorplan.tcl \
+	flow/etrog_rrb/partitions.tcl $(ETROG_RRB_SETUP) $(ETROG_RRB_SDC) $(ETROG_RRB_PORT_LEF) $(ETROG_RRB_PORT_LIB)
+	$(call etrog_rrb_openroad,floorplan)
+
+$(ETROG_RRB_DIR)/3_pins.odb: $(ETROG_RRB_DIR)/2_floorplan.odb flow/etrog_rrb/pins.tcl
+	$(call etrog_rrb_openroad,pins)
+
+$(ETROG_RRB_DIR)/4_pdn.odb: $(ETROG_RRB_DIR)/3_pins.odb flow/etrog_rrb/pdn.tcl
+	$(call etrog_rrb_openroad,pdn)
+
+$(ETROG_RRB_DIR)/5_scan.odb: $(ETROG_RRB_DIR)/4_pdn.odb flow/etrog_rrb/scan.tcl
+	$(call etrog_rrb_openroad,scan)
+
+$(ETROG_RRB_DIR)/6_global_place.odb: $(ETROG_RRB_DIR)/5_scan.odb flow/etrog_rrb/global_place.tcl
+	$(call etrog_rrb_openroad,global_place)
+
+$(ETROG_RRB_DIR)/7_stitch.odb: $(ETROG_RRB_DIR)/6_global_place.odb flow/etrog_rrb/stitch.tcl
+	$(call etrog_rrb_openroad,stitch)
+
+$(ETROG_RRB_DIR)/8_detail_place.odb: $(ETROG_RRB_DIR)/7_stitch.odb flow/etrog_rrb/detail_place.tcl
+	$(call etrog_rrb_openroad,detail_place)
+
+$(ETROG_RRB_DIR)/reports/placed_timing.rpt: $(ETROG_RRB_DIR)/8_detail_place.odb flow/etrog_rrb/placed_report.tcl
+	$(call etrog_rrb_openroad,placed_report)
+
+.PHONY: etrog_rrb-synth etrog_rrb-floorplan etrog_rrb-place etrog_rrb-report
+etrog_rrb-synth: $(ETROG_RRB_DIR)/1_synth.v
+etrog_rrb-floorplan: $(ETROG_RRB_DIR)/4_pdn.odb
+etrog_rrb-place: $(ETROG_RRB_DIR)/8_detail_place.odb
+etrog_rrb-report: $(ETROG_RRB_DIR)/reports/placed_timing.rpt
+
+# Layout picture of the placed top, and a small copy for the documents. The
+# cells are drawn at 4000 pixels, where each is visible, and scaled down.
+$(ETROG_RRB_DIR)/etrog_rrb_placed.png: $(ETROG_RRB_DIR)/8_detail_place.odb flow/etrog_rrb/image.tcl
+	@echo "etrog_rrb: image"
+	@KIT_LIB_DIR=$(RRB_PORT_DIR)/lib TOP_PORT_LEF=$(ETROG_RRB_PORT_LEF) TOP_IMAGE_DB=$< \
+	TOP_IMAGES="$(abspath $(ETROG_RRB_DIR))/placed_full.png 4000" QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -gui -exit flow/etrog_rrb/image.tcl > $(ETROG_RRB_DIR)/logs/image.log 2>&1 \
+	|| { tail -n 20 $(ETROG_RRB_DIR)/logs/image.log; exit 1; }
+	convert $(ETROG_RRB_DIR)/placed_full.png -resize 1400x $@
+	@mkdir -p doc/images
+	convert $(ETROG_RRB_DIR)/placed_full.png -resize 600x doc/images/etrog_rrb_placed.png
