@@ -1,7 +1,7 @@
 // Port partition
 
 module rrb_port #(
-    parameter int WBUF_DEPTH = 6
+    parameter int WBUF_DEPTH = 8
 ) (
     input  logic         clk,
     input  logic         rst_n,
