@@ -66,14 +66,18 @@ $(ETROG_RRB_DIR)/7_stitch.odb: $(ETROG_RRB_DIR)/6_global_place.odb flow/etrog_rr
 $(ETROG_RRB_DIR)/8_detail_place.odb: $(ETROG_RRB_DIR)/7_stitch.odb flow/etrog_rrb/detail_place.tcl
 	$(call etrog_rrb_openroad,detail_place)
 
+$(ETROG_RRB_DIR)/9_htree.odb: $(ETROG_RRB_DIR)/8_detail_place.odb flow/etrog_rrb/htree.tcl
+	$(call etrog_rrb_openroad,htree)
+
 $(ETROG_RRB_DIR)/reports/placed_timing.rpt: $(ETROG_RRB_DIR)/8_detail_place.odb flow/etrog_rrb/placed_report.tcl
 	$(call etrog_rrb_openroad,placed_report)
 
-.PHONY: etrog_rrb-synth etrog_rrb-floorplan etrog_rrb-place etrog_rrb-report
+.PHONY: etrog_rrb-synth etrog_rrb-floorplan etrog_rrb-place etrog_rrb-report etrog_rrb-htree
 etrog_rrb-synth: $(ETROG_RRB_DIR)/1_synth.v
 etrog_rrb-floorplan: $(ETROG_RRB_DIR)/4_pdn.odb
 etrog_rrb-place: $(ETROG_RRB_DIR)/8_detail_place.odb
 etrog_rrb-report: $(ETROG_RRB_DIR)/reports/placed_timing.rpt
+etrog_rrb-htree: $(ETROG_RRB_DIR)/9_htree.odb
 
 # Layout picture of the placed top, and a small copy for the documents. The
 # cells are drawn at 4000 pixels, where each is visible, and scaled down.
