@@ -854,11 +854,5 @@ rule scan_clocks_and_enable {
         "[join [lmap {key count} $counts {string cat $key ": " $count}] {, }], SE from $enable[detail $problems]"
 }
 
-# Summary
-puts ""
-puts "check_floorplan: $level summary"
-foreach line $results {
-    puts $line
-}
-puts "check_floorplan: [llength $results] rules, $failures failed"
+puts "check_floorplan: $level, [llength $results] rules, $failures failed"
 exit [expr {$failures ? 1 : 0}]
