@@ -28,7 +28,10 @@ def say(text):
 def run(command, log, cwd=None, env=None):
     say("running " + " ".join(command[:3]) + (" ..." if len(command) > 3 else "") + f" (log {log})")
     with open(log, "w") as stream:
-        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=cwd, env=env)
+        try:
+            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=cwd, env=env)
+        except OSError as error:
+            raise CheckError(f"cannot run {command[0]}: {error}")
     if result.returncode:
         with open(log) as stream:
             tail = stream.read().splitlines()[-15:]

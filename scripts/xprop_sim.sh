@@ -1,7 +1,6 @@
 #!/bin/bash
 # Four-state reset simulation
 
-# Usage: scripts/xprop_sim.sh [RTL_DIR] [BUILD_DIR]
 set -o pipefail
 rtl=${1:-rtl}
 build=${2:-build/checks/xprop}
