@@ -15,6 +15,36 @@ sdc = ["constraints/rrb_port/func.sdc"]
 name = "shift"
 sdc = ["constraints/rrb_port/shift.sdc"]
 
+# Partition port budgets, derived in the budgets guide from the worst of
+# the eight placements; they hold in both modes
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["dp_valid", "dp_data*", "dp_first", "dp_last", "dp_tag*", "dp_die", "dp_ready"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = ["fb_*", "ar_frames*", "ar_beats*", "ar_unacked", "st_*", "scan_out*"]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["ar_grant", "rp_*", "cf_*", "scan_en"]
+input_ns = [0.0, 0.500]
+
+# Scan hops arrive from the neighbouring partition's last flop, whose clock
+# can lead this one's by up to 20 ps
+[[timing.port]]
+name = "scan_in*"
+input_ns = [-0.020, 0.500]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.250]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
