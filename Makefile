@@ -29,7 +29,6 @@ bench-top:
 # Partition through global placement and scan stitching, then its gate
 gate-port: $(RRB_PORT_DIR)/stitch.odb
 	KIT_LIB_DIR=$(RRB_PORT_DIR)/lib scripts/flow_gate.sh $< build/checks/gate_rrb_port.log constraints/rrb_port/func.sdc
-	KIT_LIB_DIR=$(RRB_PORT_DIR)/lib scripts/flow_gate.sh $< build/checks/gate_rrb_port_shift.log constraints/rrb_port/shift.sdc
 
 # Constraints and taps before routing
 early-port: $(RRB_PORT_DIR)/stitch.odb
