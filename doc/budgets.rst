@@ -112,10 +112,10 @@ Budgets
      - 384
    * - ``rst_n``
      - in
-     - 500
+     - 250
      - 0
-     - last stage of the reset pipeline
-     - 384
+     - the partition's own last reset stage, beside the inner edge
+     - 634
    * - ``scan_en``
      - in
      - 500
@@ -168,10 +168,21 @@ after the wire.
 Inputs from the top
 ~~~~~~~~~~~~~~~~~~~
 
-Top registers drive ``ar_grant``, ``rp_*``, ``cf_*`` and ``rst_n``. Over 450 um
-of wire they arrive after about 50 ps of clock-to-output and 270 ps of wire,
-320 ps in all, so 500 ps leaves 180 ps for skew and buffering. The partition's
-384 ps covers the widest fan-out in it, the synchronous reset of every flop.
+Top registers drive ``ar_grant``, ``rp_*`` and ``cf_*``. Over 450 um of wire
+they arrive after about 50 ps of clock-to-output and 270 ps of wire, 320 ps in
+all, so 500 ps leaves 180 ps for skew and buffering.
+
+The reset is different, because it reaches every flop and every clock-gate
+enable of the partition, and a gate is clocked about 150 ps before the
+registers that it feeds. The top therefore keeps the last stage of its reset
+pipeline as one register for each partition, which you place beside that
+partition's inner edge. Its clock-to-output and at most 50 um of wire take
+about 80 ps, so 250 ps leaves margin for the skew between the top's register
+and the partition, and the partition keeps 634 ps for its reset tree.
+
+``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode, so
+neither mode times it against the clock. Its 500 ps budget holds for a mode
+that would.
 
 Die port
 ~~~~~~~~

@@ -5,6 +5,10 @@ create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Hold scan_en at 0, because functional operation never shifts. The shift mode
+# times the chains, and the SI hold checks of the scan flops stay live here.
+set_case_analysis 0 [get_ports scan_en]
+
 # Propagate the tree once it is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -17,5 +21,8 @@ set_timing_derate -late 1.05
 # Derate the ring macros by 10%, because their Liberty is a typical view only
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# Drive every input as a BUFx4 of the top would
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 source constraints/rrb_port/interface.sdc

@@ -1,7 +1,6 @@
 # rrb_port port budgets
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Load every output with the input of a top gate
 set_load 4 [all_outputs]
 
 # Count every budget from the mean clock arrival at the registers
@@ -45,7 +44,9 @@ set_output_delay {*}$outside -max 650 [get_ports {st_frame st_rewind st_ecc_corr
 set_output_delay {*}$outside -min 0 [get_ports {st_frame st_rewind st_ecc_corrected st_ecc_uncorrected st_dp_error st_ack_error}]
 
 # Reset
-set_input_delay {*}$outside -max 500 [get_ports rst_n]
+# The last stage of the top's reset pipeline is a register of its own for each
+# partition, placed beside the inner edge.
+set_input_delay {*}$outside -max 250 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
