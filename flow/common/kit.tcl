@@ -16,6 +16,15 @@ set kit_buffer BUFx2_ASAP7_75t_L
 # Threshold flavours, the first one maps flops and clock buffers
 set kit_vts {L SL R}
 
+# Fill cells of every flavour, decaps first, since fill must match the implant
+# of its neighbours
+set kit_fill_cells {}
+foreach vt $kit_vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend kit_fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
 # Memories of the ring
 set kit_macros {fakeram_256x64 fakeram7_256x32}
 
@@ -82,6 +91,12 @@ proc kit_read_lef {} {
     foreach lef [kit_lefs] {
         read_lef $lef
     }
+}
+
+# The kit's GDS of the cells, for the stream merge
+proc kit_gds {} {
+    global kit_dir kit_vts
+    return [lmap vt $kit_vts {string cat $kit_dir/gds/asap7sc7p5t_28_ $vt _220121a.gds}]
 }
 
 # OpenROAD only: the platform's layer RC, which estimates wires before extraction

@@ -87,10 +87,72 @@ proc scan_serpentine {flops downward} {
     return $result
 }
 
+# Follow a net forward through buffers that drive it alone, as port buffers do
+proc scan_past_buffers {net} {
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            return $net
+        }
+        set output [[[lindex $loads 0] getInst] findITerm Y]
+        if {[$output getNet] eq "NULL"} {
+            return $net
+        }
+        set net [$output getNet]
+    }
+}
+
+# Take every SI pin off its chain, and remove buffers left driving nothing
+proc scan_unstitch {} {
+    set block [ord::get_db_block]
+    set freed {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne "NULL"} {
+                lappend freed [$si getNet]
+                $si disconnect
+            }
+        }
+    }
+    while {[llength $freed]} {
+        set net [lindex $freed 0]
+        set freed [lrange $freed 1 end]
+        if {[llength [$net getBTerms]]} {
+            continue
+        }
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {!$loads && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            if {$input ne "NULL"} {
+                lappend freed $input
+            }
+        }
+    }
+}
+
 # Stitch the placed SDFH flops into one chain for each port of inputs, each
 # ending at the port of outputs at the same index. Chains are balanced to one
 # flop, and none ends on a flop whose name matches a pattern of avoid_end.
-# Writes the chains in shift order to list_file and returns their lengths.
+# Flops that share a clock net follow one another, so that a chain crosses
+# between clock branches as seldom as it can. Existing chains are taken apart
+# first, and port buffers are kept. Writes the chains in shift order to
+# list_file and returns their lengths.
 proc scan_stitch {inputs outputs {avoid_end {}} {list_file ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -98,6 +160,7 @@ proc scan_stitch {inputs outputs {avoid_end {}} {list_file ""}} {
     if {$count != [llength $outputs]} {
         error "scan: [llength $inputs] inputs for [llength $outputs] outputs"
     }
+    scan_unstitch
 
     # Collect the placed scan flops
     set flops {}
@@ -140,8 +203,22 @@ proc scan_stitch {inputs outputs {avoid_end {}} {list_file ""}} {
         # the chain starts and ends at the inner edge
         set strip [dict get $strips $index]
         set half [expr {[llength $strip] / 2}]
-        set chain [concat [scan_serpentine [lrange $strip 0 [expr {$half - 1}]] 1] \
+        set route [concat [scan_serpentine [lrange $strip 0 [expr {$half - 1}]] 1] \
             [scan_serpentine [lrange $strip $half end] 0]]
+
+        # Take each clock net's flops together, where the route first meets one
+        set groups {}
+        foreach flop $route {
+            dict lappend groups [[[lindex $flop 0] findITerm CLK] getNet] $flop
+        }
+        set chain {}
+        foreach flop $route {
+            set clock [[[lindex $flop 0] findITerm CLK] getNet]
+            if {[dict exists $groups $clock]} {
+                lappend chain {*}[dict get $groups $clock]
+                dict unset groups $clock
+            }
+        }
 
         # Move the last flop that may end a chain to the end
         set last [expr {[llength $chain] - 1}]
@@ -165,8 +242,9 @@ proc scan_stitch {inputs outputs {avoid_end {}} {list_file ""}} {
             set chain [concat [lreplace $chain $position $position] [list $end]]
         }
 
-        # Connect SI of each flop to the chain input or the previous QN
-        set net [scan_port_net $block [lindex $inputs $index]]
+        # Connect SI of each flop to the chain input, past its port buffer, or
+        # to the previous QN
+        set net [scan_past_buffers [scan_port_net $block [lindex $inputs $index]]]
         foreach flop $chain {
             set inst [lindex $flop 0]
             [$inst findITerm SI] connect $net
@@ -178,25 +256,39 @@ proc scan_stitch {inputs outputs {avoid_end {}} {list_file ""}} {
             }
         }
 
-        # Free the output port from its tie cell and drive it from the last QN
+        # Drive the output port, or the port buffer in front of it, from the
+        # last QN, and free it from a tie cell that drove it before
         set output [$block findBTerm [lindex $outputs $index]]
         if {$output eq "NULL"} {
             error "scan: no port [lindex $outputs $index]"
         }
+        set hook $output
         set old [$output getNet]
         if {$old ne "NULL"} {
-            $output disconnect
+            foreach iterm [$old getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]
+                        && [llength [$old getITerms]] == 1} {
+                    set hook [$inst findITerm A]
+                    set old [$hook getNet]
+                }
+            }
+        }
+        if {$old ne "NULL"} {
+            $hook disconnect
             if {![llength [$old getBTerms]]} {
                 set loads 0
                 set ties {}
                 foreach iterm [$old getITerms] {
                     if {[$iterm isOutputSignal]} {
-                        lappend ties [$iterm getInst]
+                        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                            lappend ties [$iterm getInst]
+                        }
                     } else {
                         incr loads
                     }
                 }
-                if {!$loads} {
+                if {!$loads && [llength $ties]} {
                     foreach tie $ties {
                         odb::dbInst_destroy $tie
                     }
@@ -204,7 +296,7 @@ proc scan_stitch {inputs outputs {avoid_end {}} {list_file ""}} {
                 }
             }
         }
-        $output connect $net
+        $hook connect $net
 
         lappend lengths [llength $chain]
         lappend listing "chain $index [lindex $inputs $index] [lindex $outputs $index] [llength $chain]"
