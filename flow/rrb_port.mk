@@ -15,10 +15,10 @@ $(RRB_PORT_DIR)/lib/%.lib: $(RRB_PORT_KIT_LIB)/%.lib.gz
 	gunzip -c $< > $@
 
 # Run one stage script on eight threads: progress and errors on the terminal,
-# everything in its log
+# everything in its log. A second argument names a corner for the script.
 rrb_port_openroad = @mkdir -p $(RRB_PORT_DIR)/logs && set -o pipefail && \
-	KIT_LIB_DIR=$(RRB_PORT_DIR)/lib openroad -no_init -threads 8 -exit flow/rrb_port/$(1).tcl 2>&1 \
-	| tee $(RRB_PORT_DIR)/logs/$(1).log | { grep --line-buffered -E '^(rrb_port |\[ERROR|Error)' || true; }
+	KIT_LIB_DIR=$(RRB_PORT_DIR)/lib VIEW_CORNER=$(2) openroad -no_init -threads 8 -exit flow/rrb_port/$(1).tcl 2>&1 \
+	| tee $(RRB_PORT_DIR)/logs/$(1)$(2).log | { grep --line-buffered -E '^(rrb_port |\[ERROR|Error)' || true; }
 
 $(RRB_PORT_DIR)/synth.v: $(RRB_PORT_RTL) flow/rrb_port/synth.tcl $(RRB_PORT_COMMON) $(RRB_PORT_LIBS)
 	@mkdir -p $(RRB_PORT_DIR)/logs && set -o pipefail && \
@@ -49,10 +49,38 @@ $(RRB_PORT_DIR)/stitch.odb: $(RRB_PORT_DIR)/global_place.odb flow/rrb_port/stitc
 $(RRB_PORT_DIR)/place.odb: $(RRB_PORT_DIR)/stitch.odb flow/rrb_port/place.tcl $(RRB_PORT_SDC)
 	$(call rrb_port_openroad,place)
 
-.PHONY: rrb_port-synth rrb_port-floorplan rrb_port-place
+$(RRB_PORT_DIR)/cts.odb: $(RRB_PORT_DIR)/place.odb flow/rrb_port/cts.tcl $(RRB_PORT_SDC)
+	$(call rrb_port_openroad,cts)
+
+$(RRB_PORT_DIR)/cts_repair.odb: $(RRB_PORT_DIR)/cts.odb flow/rrb_port/cts_repair.tcl $(RRB_PORT_SDC)
+	$(call rrb_port_openroad,cts_repair)
+
+$(RRB_PORT_DIR)/global_route.odb: $(RRB_PORT_DIR)/cts_repair.odb flow/rrb_port/global_route.tcl $(RRB_PORT_SDC)
+	$(call rrb_port_openroad,global_route)
+
+$(RRB_PORT_DIR)/detail_route.odb: $(RRB_PORT_DIR)/global_route.odb flow/rrb_port/detail_route.tcl
+	$(call rrb_port_openroad,detail_route)
+
+$(RRB_PORT_DIR)/final.odb: $(RRB_PORT_DIR)/detail_route.odb flow/rrb_port/final.tcl $(RRB_PORT_SDC)
+	$(call rrb_port_openroad,final)
+
+$(RRB_PORT_DIR)/final.gds: $(RRB_PORT_DIR)/final.odb flow/rrb_port/gds.tcl flow/common/gds.py
+	$(call rrb_port_openroad,gds)
+
+# Views for the top, one session for each corner
+$(RRB_PORT_DIR)/views/rrb_port_%.lib: $(RRB_PORT_DIR)/final.odb flow/rrb_port/views.tcl $(RRB_PORT_SDC)
+	$(call rrb_port_openroad,views,$*)
+
+$(RRB_PORT_DIR)/views/rrb_port.lef: $(RRB_PORT_DIR)/views/rrb_port_SS.lib
+
+.PHONY: rrb_port-synth rrb_port-floorplan rrb_port-place rrb_port-cts rrb_port-route rrb_port-final rrb_port-views
 rrb_port-synth: $(RRB_PORT_DIR)/synth.v
 rrb_port-floorplan: $(RRB_PORT_DIR)/pdn.odb
 rrb_port-place: $(RRB_PORT_DIR)/place.odb
+rrb_port-cts: $(RRB_PORT_DIR)/cts_repair.odb
+rrb_port-route: $(RRB_PORT_DIR)/detail_route.odb
+rrb_port-final: $(RRB_PORT_DIR)/final.gds
+rrb_port-views: $(foreach corner,SS TT FF,$(RRB_PORT_DIR)/views/rrb_port_$(corner).lib)
 
 # Picture of the placed partition, drawn off screen
 $(RRB_PORT_DIR)/place.png: $(RRB_PORT_DIR)/place.odb flow/rrb_port/image.tcl

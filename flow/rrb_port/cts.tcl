@@ -1,0 +1,69 @@
+# rrb_port clock tree
+
+source flow/common/kit.tcl
+source flow/common/clock.tcl
+source flow/common/scan.tcl
+set_thread_count 8
+set build build/rrb_port
+file mkdir $build/reports
+
+read_db $build/place.odb
+kit_read_liberty SS
+read_sdc constraints/rrb_port/func.sdc
+kit_set_rc
+kit_set_dont_use
+kit_set_layers M6
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Put one root buffer in the top row under the clk pin and move every clock
+# load onto it, so that the pin sees one input in every placement
+puts "rrb_port cts: root buffer at the clk pin"
+set root_net [clock_root_buffer clk BUFx16f_ASAP7_75t_L]
+
+# Keep the SRAM clock pins away from the tree builder, which would give them a
+# tree of their own that arrives far from the registers' clock
+set macro_clocks [clock_detach_macros $root_net]
+
+# Estimate clock wires on M5, the upright layer that carries the long branches
+# of this tall partition, at 19 ohm/um rather than the platform's mean of 51
+set_wire_rc -clock -layer M5
+
+# Build the tree below the root buffer, gated branches included. Sink
+# clustering is left off, because it spread the arrivals over 100 ps here
+# against 68 ps without it.
+puts "rrb_port cts: building the tree"
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Hang each SRAM clock pin on the nearest leaf of the ungated register tree
+foreach hung [clock_hang_macros $root_net $macro_clocks] {
+    lassign $hung macro net distance
+    puts [format "rrb_port cts: %s clock on %s, %.1f um from its driver" $macro $net [expr {double($distance) / $dbu}]]
+}
+
+# Stitch the chains again, now that each flop's clock leaf is known, so that a
+# chain runs through the flops of one leaf before it moves to the next
+set lengths [scan_stitch {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
+    {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} {*stage_first*} $build/scan_chains.txt]
+puts "rrb_port cts: chains of $lengths flops, grouped by clock leaf"
+
+# Legalize the tree's buffers
+detailed_placement
+check_placement -verbose
+
+# Read the constraints again, now against the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc constraints/rrb_port/func.sdc
+estimate_parasitics -placement
+report_clock_latency -clock clk > $build/reports/cts_latency.txt
+set arrivals {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    lappend arrivals [expr {[lindex [dict values $corners] 0] * 1e12}]
+}
+set arrivals [lsort -real $arrivals]
+puts [format "rrb_port cts: register clock arrival %.1f to %.1f ps, mean %.1f ps, at SS" [lindex $arrivals 0] \
+    [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts [format "rrb_port cts: WNS %.1f ps, TNS %.1f ps at SS before repair" [worst_slack -max] [total_negative_slack -max]]
+
+write_db $build/cts.odb
+puts "rrb_port cts: wrote $build/cts.odb"

@@ -1,0 +1,26 @@
+# rrb_port views for the top
+
+source flow/common/kit.tcl
+set_thread_count 8
+set build build/rrb_port
+file mkdir $build/views
+
+# Load one corner only, so that the model gets that corner's delays
+set corner $::env(VIEW_CORNER)
+read_db $build/final.odb
+kit_read_liberty $corner
+read_spef $build/final.spef
+set ::clock_tree_built 1
+read_sdc constraints/rrb_port/views.sdc
+
+puts "rrb_port views: timing model at $corner"
+write_timing_model -library_name rrb_port_$corner -cell_name rrb_port $build/views/rrb_port_$corner.lib
+
+# Write the abstract, netlist and parasitics once, with the slow corner
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build/views/rrb_port.lef
+    write_verilog $build/views/rrb_port.v
+    file copy -force $build/final.spef $build/views/rrb_port.spef
+    puts "rrb_port views: wrote rrb_port.lef, rrb_port.v and rrb_port.spef"
+}
+puts "rrb_port views: wrote $build/views/rrb_port_$corner.lib"
