@@ -104,4 +104,39 @@ module rrb_apb_master (
     busy = 0;
   endtask
 
+  // Transfers back to back: each setup phase follows the previous access phase with psel held
+  task automatic burst(input int count, input bit write[8], input logic [11:0] address[8],
+                       input logic [31:0] data_in[8], output logic [31:0] data_out[8],
+                       output bit error[8]);
+    if (busy) begin
+      tb_error("two APB transfers overlap in the bench");
+    end
+    busy = 1;
+    @(posedge pclk);
+    for (int i = 0; i < count; i++) begin
+      int waited = 0;
+      psel <= 1;
+      penable <= 0;
+      pwrite <= write[i];
+      paddr <= address[i];
+      noise = xorshift32(noise);
+      pwdata <= write[i] ? data_in[i] : noise;
+      @(posedge pclk);
+      penable <= 1;
+      do begin
+        @(posedge pclk);
+        waited++;
+      end while (!pready && presetn && waited <= 100);
+      if (!pready) begin
+        tb_error($sformatf("APB transfer %0d of a burst got no pready", i));
+        break;
+      end
+      data_out[i] = prdata;
+      error[i] = pslverr;
+      accesses++;
+    end
+    drive_idle();
+    busy = 0;
+  endtask
+
 endmodule

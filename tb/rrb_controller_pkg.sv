@@ -49,6 +49,7 @@ package rrb_controller_pkg;
     bit rewind_pending[PORTS];
     int rewind_target[PORTS];
     bit timeout_allowed[PORTS];
+    longint timeout_header[PORTS];
 
     // Counter predictions since the last core reset or clear
     int frames_sent[PORTS];
@@ -358,6 +359,7 @@ package rrb_controller_pkg;
         next_on_link[port] = (seq + 1) % SEQ_MODULO;
       end else if (timeout_allowed[port] && seq == oldest[port]) begin
         timeouts_seen[port]++;
+        timeout_header[port] = header_cycle;
         rewinds[port]++;
         next_on_link[port] = (seq + 1) % SEQ_MODULO;
         $display("  cycle %0d: port %0d replays from seq %0d after the acknowledge timeout",

@@ -20,8 +20,12 @@ package rrb_tb_pkg;
 
   function automatic void tb_error(string text);
     error_count++;
-    if (error_count <= 100) begin
-      $display("ERROR cycle %0d: %s", cycle, text);
+    $display("ERROR cycle %0d: %s", cycle, text);
+
+    // Stop a run that has clearly failed rather than wait for the watchdog
+    if (error_count >= 40) begin
+      $display("BENCH FAIL (%0d errors, run stopped)", error_count);
+      $finish;
     end
   endfunction
 
