@@ -73,7 +73,10 @@
       "+test=ecc",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=ports",
+      "+test=window",
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

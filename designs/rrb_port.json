@@ -61,7 +61,10 @@
       "+test=ecc",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=ports",
+      "+test=window",
+      "+test=order"
     ],
     "instance": "dut.u_port0"
   },

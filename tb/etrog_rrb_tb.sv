@@ -562,17 +562,11 @@ module etrog_rrb_tb;
     reg_expect(REG_STATUS, {3'b000, 13'(have), 16'h0000}, 32'h1FFF0001, "STATUS");
   endtask
 
-  // Compare the counters with the model, on a quiet link. The memory-error counters are read
-  // only in the runs that inject errors, to keep the other runs short.
+  // Compare every counter with the model, on a quiet link
   task automatic check_all_counters();
-    bit with_ecc = test_name == "ecc" || test_name == "registers";
     phase("counters against the model");
     for (int p = 0; p < PORTS; p++) begin
-      for (int k = 0; k < 6; k++) begin
-        if (with_ecc || (k != ECC_CORRECTED && k != ECC_UNCORRECTED)) begin
-          check_counter(p, k);
-        end
-      end
+      check_port_counters(p);
     end
     reg_expect(REG_AK_ERRORS, 32'(ctrl.ak_errors), 32'h0000FFFF, "AK_ERRORS");
     check_credit();
@@ -1308,6 +1302,8 @@ module etrog_rrb_tb;
       check_counter(quiet_port, ECC_UNCORRECTED);
     end
 
+    inject_every_lane();
+
     phase("ECC: clean frames after injection");
     for (int p = 0; p < PORTS; p++) begin
       driver[p].queue_transfer(40);
@@ -1627,6 +1623,32 @@ module etrog_rrb_tb;
     reg_expect(REG_ACK_TIMEOUT, 32'h777, 32'hFFFF, "ACK_TIMEOUT written at byte offset 2");
     reg_write(REG_ACK_TIMEOUT, 32'h1000);
 
+    phase("back-to-back transfers with unmapped addresses among them");
+    begin
+      bit write[8] = '{1, 0, 0, 0, 1, 1, 0, 0};
+      logic [11:0] address[8] = '{REG_ACK_TIMEOUT, REG_ACK_TIMEOUT, 12'h018, REG_ID, 12'h7FC,
+                                  REG_INJECT, REG_INJECT, 12'h0FC};
+      logic [31:0] data_in[8] = '{32'h2345, 0, 0, 0, 32'hFFFFFFFF, 32'h1A00, 0, 0};
+      logic [31:0] want[8] = '{0, 32'h2345, 0, ID_VALUE, 0, 0, 32'h1A00, 0};
+      bit want_error[8] = '{0, 0, 1, 0, 1, 0, 0, 1};
+      logic [31:0] data_out[8];
+      bit errors[8];
+
+      u_apb.burst(8, write, address, data_in, data_out, errors);
+      for (int i = 0; i < 8; i++) begin
+        if (errors[i] != want_error[i]) begin
+          tb_error($sformatf("burst transfer %0d to %03h: pslverr %0d, expected %0d", i,
+                             address[i], errors[i], want_error[i]));
+        end else if (!write[i] && !errors[i] && data_out[i] != want[i]) begin
+          tb_error($sformatf("burst read %0d of %03h: %08h, expected %08h", i, address[i],
+                             data_out[i], want[i]));
+        end
+      end
+    end
+    reg_write(REG_INJECT, 32'h0);
+    reg_write(REG_ACK_TIMEOUT, 32'h1000);
+    reg_expect(REG_CTRL, 32'hFF, 32'hFF, "CTRL");
+
     link_init(200);
     check_credit();
 
@@ -1709,6 +1731,351 @@ module etrog_rrb_tb;
     check_all_counters();
   endtask
 
+  // Let two ports wait together with no credit, then check which one the arbiter serves first
+  task automatic check_order(int port_a, int port_b, int want_first, string text);
+    set_credit(0);
+    driver[port_a].queue_transfer(16);
+    driver[port_b].queue_transfer(16);
+    wait_port_idle(port_a);
+    wait_port_idle(port_b);
+    tick(40);
+    ctrl.header_ports.delete();
+    return_credit(6);
+    wait_quiet();
+    if (ctrl.header_ports.size() != 2 || ctrl.header_ports[0] != want_first) begin
+      tb_error($sformatf("%s: ports %0d and %0d waiting, port %0d went first, port %0d was due",
+                         text, port_a, port_b,
+                         ctrl.header_ports.size() > 0 ? ctrl.header_ports[0] : -1, want_first));
+    end
+  endtask
+
+  // Send one-word transfers until the next sequence number of each port is target modulo span
+  task automatic advance_sequences(logic [PORTS-1:0] ports, int target, int span);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        int count = (target - ctrl.next_seq[p] % span + span) % span;
+        repeat (count) driver[p].queue_transfer(1);
+      end
+    end
+    wait_quiet(40000);
+  endtask
+
+  // Injected errors in each lane of every port, in header and payload beats
+  task automatic inject_every_lane();
+    int lengths[PORTS] = '{17, 40, 129, 24, 64, 9, 100, 33};
+    int round = 0;
+
+    for (int header = 0; header < 2; header++) begin
+      for (int bits = 1; bits <= 2; bits++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          logic [1:0] flip;
+          logic [31:0] inject;
+          int first[PORTS];
+
+          flip = bits == 2 ? 2'b11 : ((lane + header) % 2 == 0 ? 2'b01 : 2'b10);
+          inject = 32'hFF | {22'h0, flip, 8'h00} | (32'(lane) << 10) | (32'(header) << 12);
+          phase($sformatf("lanes: %0d-bit error in %0s lane %0d of every port (INJECT %04h)",
+                          bits, header ? "header" : "payload", lane, inject));
+          reg_write(REG_INJECT, inject);
+          tick(10);
+          for (int p = 0; p < PORTS; p++) begin
+            driver[p].packer.inject_bits = bits;
+            driver[p].packer.inject_header = header;
+            ctrl.hold_ack[p] = 1;
+            first[p] = ctrl.next_seq[p];
+            driver[p].queue_transfer(lengths[(p + round) % PORTS]);
+          end
+          wait_quiet();
+          reg_write(REG_INJECT, 32'h0);
+          for (int p = 0; p < PORTS; p++) begin
+            driver[p].packer.inject_bits = 0;
+          end
+          tick(10);
+
+          // Replay every port's frames from the ring
+          for (int p = 0; p < PORTS; p++) begin
+            send_word(ak_word(2, p, first[p], 0));
+          end
+          wait_quiet();
+          for (int p = 0; p < PORTS; p++) begin
+            ctrl.hold_ack[p] = 0;
+          end
+          wait_quiet();
+          for (int p = 0; p < PORTS; p++) begin
+            check_counter(p, ECC_CORRECTED);
+            check_counter(p, ECC_UNCORRECTED);
+          end
+          round++;
+        end
+      end
+    end
+  endtask
+
+  // Framing, back-pressure, acknowledge errors and rewinds on every port
+  task automatic test_ports();
+    int first[PORTS];
+    longint accepted_before[PORTS];
+
+    link_init(256);
+    reg_write(REG_ACK_TIMEOUT, 32'h0);
+    set_modes(OFFER_ALWAYS);
+
+    phase("ports: stray words and cut transfers on every port");
+    for (int p = 0; p < PORTS; p++) begin
+      driver[p].queue_rest(2 + p, 0);
+      driver[p].queue_open(8 * (p + 1));
+      driver[p].queue_open(13 + p);
+      driver[p].queue_transfer(5 + p);
+      driver[p].queue_open(128);
+      driver[p].queue_transfer(129);
+      driver[p].queue_transfer(1);
+      driver[p].queue_open(7 + 8 * p);
+      driver[p].queue_transfer(1);
+    end
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      check_counter(p, DP_ERRORS);
+      check_counter(p, FRAMES);
+    end
+
+    phase("ports: bursts against an empty credit counter on every port");
+    ctrl.credit_auto = 0;
+    set_credit(0);
+    for (int p = 0; p < PORTS; p++) begin
+      accepted_before[p] = driver[p].accepted;
+      for (int k = 0; k < 24; k++) begin
+        driver[p].queue_transfer(1 + (7 * k + 3 * p) % 20);
+      end
+      driver[p].queue_transfer(300);
+    end
+    tick(400);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("  port %0d took %0d words with no credit", p,
+               driver[p].accepted - accepted_before[p]);
+      if (driver[p].idle()) begin
+        tb_error($sformatf("port %0d took every word with no credit and no back-pressure", p));
+      end
+    end
+    for (int step = 0; step < 12; step++) begin
+      return_credit(40);
+      tick(60);
+    end
+    ctrl.credit_auto = 1;
+    set_credit(256);
+    check_all_counters();
+
+    phase("ports: ACK and NAK outside the window on every port");
+    for (int p = 0; p < PORTS; p++) begin
+      ctrl.hold_ack[p] = 1;
+      first[p] = ctrl.next_seq[p];
+      repeat (3) driver[p].queue_transfer(16 + 8 * p);
+    end
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      send_word(ak_word(1, p, (first[p] + 7) % SEQ_MODULO, 0));
+      send_word(ak_word(2, p, (first[p] + SEQ_MODULO - 1) % SEQ_MODULO, 0));
+      send_word(ak_word(1, p, first[p], 0));
+      send_word(ak_word(2, p, first[p], 0));
+      send_word(ak_word(2, p, (first[p] + 1) % SEQ_MODULO, 0));
+      send_word(ak_word(1, p, (first[p] + 1) % SEQ_MODULO, 0));
+      send_word(ak_word(2, p, (first[p] + 2) % SEQ_MODULO, 0));
+    end
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      ctrl.hold_ack[p] = 0;
+    end
+    wait_quiet();
+    check_all_counters();
+
+    phase("ports: words for a port while its rewind waits behind a long frame");
+    ctrl.credit_auto = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      longint at;
+      int short_seq;
+      int long_seq;
+
+      set_credit(0);
+      ctrl.hold_ack[p] = 1;
+      short_seq = ctrl.next_seq[p];
+      long_seq = (short_seq + 1) % SEQ_MODULO;
+      driver[p].queue_transfer(8);
+      return_credit(2);
+      wait_quiet();
+      driver[p].queue_transfer(128);
+      wait_port_idle(p);
+      tick(40);
+
+      // The NAK meets the reads of the 17-beat frame, and the words after it are ignored
+      at = cycle + 5;
+      send_at(ak_word(0, 0, 0, 17), at);
+      send_at(ak_word(2, p, short_seq, 0), at + 8);
+      send_at(ak_word(1, p, short_seq, 0), at + 11);
+      send_at(ak_word(2, p, long_seq, 0), at + 13);
+      send_at(ak_word(1, p, long_seq, 0), at + 15);
+      send_at(ak_word(2, p, short_seq, 0), at + 17);
+      tick(80);
+      return_credit(40);
+      wait_quiet();
+      ctrl.hold_ack[p] = 0;
+      wait_quiet();
+      check_port_counters(p);
+      check_credit();
+    end
+    ctrl.credit_auto = 1;
+    set_credit(256);
+    check_all_counters();
+  endtask
+
+  // Sequence windows across a wrap of the low bits and of the whole number, and a long timeout
+  task automatic test_window();
+    localparam int SHORT_TIMEOUT = 200;
+    localparam int LONG_TIMEOUT = 32'h8123;
+    int base[PORTS];
+    int port;
+    longint header_at[PORTS];
+    int short_delay;
+
+    link_init(256);
+    reg_write(REG_ACK_TIMEOUT, 32'h0);
+    set_modes(OFFER_ALWAYS);
+
+    phase("window: frames of every port straddle a multiple of 32");
+    advance_sequences('1, 30, 32);
+    for (int p = 0; p < PORTS; p++) begin
+      ctrl.hold_ack[p] = 1;
+      base[p] = ctrl.next_seq[p];
+      repeat (4) driver[p].queue_transfer(8 + p);
+    end
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      send_word(ak_word(1, p, (base[p] + 10) % SEQ_MODULO, 0));
+      send_word(ak_word(2, p, (base[p] + 12) % SEQ_MODULO, 0));
+      send_word(ak_word(2, p, (base[p] + SEQ_MODULO - 1) % SEQ_MODULO, 0));
+      send_word(ak_word(1, p, base[p], 0));
+      send_word(ak_word(1, p, (base[p] + 33) % SEQ_MODULO, 0));
+      send_word(ak_word(1, p, (base[p] + 4) % SEQ_MODULO, 0));
+      send_word(ak_word(2, p, (base[p] + 2) % SEQ_MODULO, 0));
+    end
+    wait_quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      ctrl.hold_ack[p] = 0;
+    end
+    wait_quiet();
+    check_all_counters();
+
+    phase("window: port 0 wraps from sequence 4095 to 0");
+    advance_sequences(8'h01, SEQ_MODULO - 2, SEQ_MODULO);
+    ctrl.hold_ack[0] = 1;
+    repeat (4) driver[0].queue_transfer(8);
+    wait_quiet();
+    send_word(ak_word(1, 0, 4, 0));
+    send_word(ak_word(2, 0, 2, 0));
+    send_word(ak_word(2, 0, SEQ_MODULO - 3, 0));
+    send_word(ak_word(1, 0, SEQ_MODULO - 2, 0));
+    send_word(ak_word(1, 0, 31, 0));
+    send_word(ak_word(2, 0, SEQ_MODULO - 2, 0));
+    send_word(ak_word(2, 0, 0, 0));
+    wait_quiet();
+    ctrl.hold_ack[0] = 0;
+    wait_quiet();
+    check_port_counters(0);
+
+    phase("window: acknowledge timeout calibrated on port 3");
+    reg_write(REG_ACK_TIMEOUT, SHORT_TIMEOUT);
+    port = 3;
+    ctrl.timeout_allowed[port] = 1;
+    ctrl.hold_ack[port] = 1;
+    send_frame_and_wait(port, 16, header_at[port]);
+    for (int waited = 0; waited < 1000 && ctrl.timeouts_seen[port] == 0; waited++) begin
+      tick();
+    end
+    if (ctrl.timeouts_seen[port] == 0) begin
+      tb_error("no replay after the acknowledge timeout");
+    end
+    short_delay = int'(ctrl.timeout_header[port] - header_at[port]);
+    $display("  first send to timeout replay %0d cycles with ACK_TIMEOUT %0d", short_delay,
+             SHORT_TIMEOUT);
+    ctrl.hold_ack[port] = 0;
+    wait_quiet();
+
+    phase($sformatf("window: acknowledge timeout of %0d cycles on every port", LONG_TIMEOUT));
+    reg_write(REG_ACK_TIMEOUT, LONG_TIMEOUT);
+    for (int p = 0; p < PORTS; p++) begin
+      ctrl.timeout_allowed[p] = 1;
+      ctrl.hold_ack[p] = 1;
+      ctrl.timeouts_seen[p] = 0;
+      send_frame_and_wait(p, 16, header_at[p]);
+      tick(40);
+    end
+    // Every port last saw a full ACK and an idle link, as port 3 did, so only the limit differs
+    for (int p = 0; p < PORTS; p++) begin
+      longint due = header_at[p] + short_delay + LONG_TIMEOUT - SHORT_TIMEOUT;
+      while (ctrl.timeouts_seen[p] == 0 && cycle < due + 200) begin
+        tick();
+      end
+      if (ctrl.timeouts_seen[p] == 0) begin
+        tb_error($sformatf("port %0d: no replay %0d cycles after its frame", p,
+                           cycle - header_at[p]));
+      end else if (ctrl.timeout_header[p] != due) begin
+        tb_error($sformatf("port %0d: timeout replay at cycle %0d, expected %0d", p,
+                           ctrl.timeout_header[p], due));
+      end
+      ctrl.hold_ack[p] = 0;
+    end
+    wait_quiet();
+    reg_write(REG_ACK_TIMEOUT, 32'h0);
+    for (int p = 0; p < PORTS; p++) begin
+      ctrl.timeout_allowed[p] = 0;
+    end
+    check_all_counters();
+  endtask
+
+  // Round-robin order after acknowledge words that rewind nothing
+  task automatic test_order();
+    int port = 4;
+    int seq;
+    int stray;
+    longint start;
+
+    link_init(256);
+    reg_write(REG_ACK_TIMEOUT, 32'h0);
+    set_modes(OFFER_ALWAYS);
+    ctrl.credit_auto = 0;
+
+    phase("order: round robin after a grant of port 4");
+    set_credit(0);
+    driver[port].queue_transfer(8);
+    return_credit(2);
+    wait_quiet();
+    check_order(port, 1, 1, "after a grant of port 4");
+
+    phase("order: a full ACK of port 4 with a three-cycle timeout");
+    ctrl.hold_ack[port] = 1;
+    seq = ctrl.next_seq[port];
+    stray = (seq + SEQ_MODULO / 2) % SEQ_MODULO;
+    driver[port].queue_transfer(8);
+    wait_port_idle(port);
+    tick(40);
+    reg_write(REG_ACK_TIMEOUT, 3);
+
+    // Send words for the port in every cycle, so that the timer never fires while the frame is out
+    start = cycle + 6;
+    for (int i = 0; i < 40; i++) begin
+      send_at(ak_word(1, port, stray, i == 2 ? 2 : 0), start + i);
+    end
+    send_at(ak_word(1, port, seq, 0), start + 40);
+    tick(60);
+    reg_write(REG_ACK_TIMEOUT, 32'h0);
+    ctrl.ack_due[port] = 0;
+    ctrl.hold_ack[port] = 0;
+    check_port_counters(port);
+    check_order(port, 1, 1, "after a full ACK of port 4");
+
+    ctrl.credit_auto = 1;
+    set_credit(256);
+    check_all_counters();
+  endtask
+
   // Run
   initial begin : main
     logic [31:0] crc;
@@ -1774,6 +2141,9 @@ module etrog_rrb_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "registers": test_registers();
+      "ports": test_ports();
+      "window": test_window();
+      "order": test_order();
       default: tb_error($sformatf("unknown test %s", test_name));
     endcase
 
