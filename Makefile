@@ -26,12 +26,12 @@ bench-port:
 bench-top:
 	signoff run signoff/etrog_rrb.toml --only lock,design,bench,mutants --out build/signoff/check_etrog_rrb
 
-# Partition through global placement and scan stitching, then its gate
-gate-port: $(RRB_PORT_DIR)/stitch.odb
-	KIT_LIB_DIR=$(RRB_PORT_DIR)/lib scripts/flow_gate.sh $< build/checks/gate_rrb_port.log constraints/rrb_port/func.sdc
+# Partition through placement and scan stitching, then its gate
+gate-port: $(RRB_PORT_DIR)/place.odb
+	KIT_LIB_DIR=$(RRB_PORT_DIR)/lib GATE_LEGAL=1 scripts/flow_gate.sh $< build/checks/gate_rrb_port.log constraints/rrb_port/func.sdc
 
 # Constraints and taps before routing
-early-port: $(RRB_PORT_DIR)/stitch.odb
+early-port: $(RRB_PORT_DIR)/place.odb
 	signoff run signoff/rrb_port.toml --early $< --out build/signoff/early_rrb_port
 
 early-top: $(ETROG_RRB_DIR)/1_synth.v
@@ -45,4 +45,4 @@ check:
 	  "rrb_port placement gate=$(MAKE) --no-print-directory gate-port" \
 	  "rrb_port early sign-off=$(MAKE) --no-print-directory early-port" \
 	  "etrog_rrb early sign-off=$(MAKE) --no-print-directory early-top" \
-	  "rrb_port floorplan rules=$(MAKE) --no-print-directory check-floorplan-port CHECKS_PORT_DB=$(RRB_PORT_DIR)/stitch.odb"
+	  "rrb_port floorplan rules=$(MAKE) --no-print-directory check-floorplan-port CHECKS_PORT_DB=$(RRB_PORT_DIR)/place.odb"

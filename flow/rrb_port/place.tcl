@@ -74,5 +74,8 @@ puts "rrb_port place: [dict get $counts cells] cells ([dict get $counts flops] s
 puts [format "rrb_port place: flavours LVT %d, SLVT %d (%.1f%%), RVT %d" [dict get $counts L] [dict get $counts SL] \
     [expr {100.0 * [dict get $counts SL] / [dict get $counts cells]}] [dict get $counts R]]
 
+# Tie the supply pins of the repair buffers to the rails
+global_connect
+
 write_db $build/place.odb
 puts "rrb_port place: wrote $build/place.odb"
