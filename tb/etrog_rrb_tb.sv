@@ -2071,6 +2071,12 @@ module etrog_rrb_tb;
     check_port_counters(port);
     check_order(port, 1, 1, "after a full ACK of port 4");
 
+    phase("order: a NAK of port 4 outside its window");
+    send_word(ak_word(2, port, stray, 0));
+    tick(20);
+    check_port_counters(port);
+    check_order(port, 1, 1, "after an ignored NAK of port 4");
+
     ctrl.credit_auto = 1;
     set_credit(256);
     check_all_counters();
