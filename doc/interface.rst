@@ -402,6 +402,8 @@ replayed frame appears on ``lk_data`` at most 12 cycles after the cycle in
 which the NAK was on ``ak_data``. From the cycle after the NAK is sampled
 until the rewound port has shown its new frame count to the arbiter, no other
 port is granted on an idle link, and the rewound port is then served first.
+A NAK or timeout that the port ignores holds the grants in the same way but
+does not move the port ahead of round-robin order.
 On a busy link the replay follows the frame that is being sent.
 
 A rewind waits until every frame already granted to the port has been sent,

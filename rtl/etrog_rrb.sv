@@ -193,6 +193,7 @@ module etrog_rrb (
     .exclude           (exclude),
     .exclude_any       (exclude_any),
     .rewound           (rewound),
+    .ack_error         (st_ack_error),
     .credit_return     (credit_return),
     .link_init         (link_init),
     .link_credit       (sequence_number),

@@ -9,6 +9,7 @@ module rrb_arbiter (
   input  logic [7:0]     exclude,
   input  logic           exclude_any,
   input  logic [7:0]     rewound,
+  input  logic [7:0]     ack_error,
   input  logic [7:0]     credit_return,
   input  logic           link_init,
   input  logic [11:0]    link_credit,
@@ -27,6 +28,7 @@ module rrb_arbiter (
   logic [13:0] credit_count;
   logic [7:0]  round_robin_mask;
   logic [7:0]  replay_first;
+  logic [7:0]  replay_check;
   logic [7:0]  frame_owner;
 
   // A port granted two cycles ago is not yet counted in its ar_* outputs,
@@ -54,6 +56,17 @@ module rrb_arbiter (
     end
   end
 
+  // Drop the precedence of a rewind that the partition ignored. The partition
+  // pulses st_ack_error for it in the cycle after rewound, the first decision
+  // the precedence reaches, so the pulse is used there without a register.
+  // It meets the pick one gate ahead of the slower eligibility terms. A
+  // precedence held from an earlier, still pending rewind is kept.
+  logic [7:0] replay_due;
+  logic [7:0] replay_keep;
+
+  assign replay_due = replay_first & ~(replay_check & ack_error);
+  assign replay_keep = replay_due & ~ar_grant;
+
   // On an idle link a pending rewind holds every port, so that it goes first
   logic [7:0] request;
   logic [7:0] request_first;
@@ -62,7 +75,7 @@ module rrb_arbiter (
   logic [7:0] pick;
 
   assign request = (decide && !(exclude_any && link_idle)) ? eligible : 8'd0;
-  assign request_first = request & replay_first;
+  assign request_first = request & replay_due;
 
   function automatic logic [7:0] lowest(input logic [7:0] bits);
     logic [7:0] result;
@@ -143,6 +156,7 @@ module rrb_arbiter (
       round_robin_mask <= 8'd0;
       frame_owner <= 8'd0;
       replay_first <= 8'd0;
+      replay_check <= 8'd0;
     end else begin
       ar_grant <= pick;
       granted_before <= ar_grant;
@@ -150,7 +164,8 @@ module rrb_arbiter (
       beats_left <= beats_left_next;
       decide <= (beats_left_next[4:1] == 4'd0) && (request == 8'd0) && !(lk_init && !link_init);
       link_idle <= (beats_left_next == 5'd0) && (request == 8'd0);
-      replay_first <= (replay_first & ~ar_grant) | rewound;
+      replay_first <= replay_keep | rewound;
+      replay_check <= rewound & ~replay_keep;
       if (granted) begin
         round_robin_mask <= above(ar_grant);
         frame_owner <= ar_grant;

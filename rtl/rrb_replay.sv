@@ -93,6 +93,11 @@ module rrb_replay (
 
   assign exclude = rewind_now | window_second | window_third;
   assign exclude_any = nak_any || (timeout_take != 8'd0) || (window_second != 8'd0) || (window_third != 8'd0);
-  assign rewound = window_third;
+
+  // Mark only rewinds that can take effect. The partition ignores a timeout
+  // when the port holds no unacknowledged frame, which ar_unacked shows in the
+  // cycle of that check. A timeout during a pending rewind is ignored as well,
+  // but the port then still holds the precedence of that rewind.
+  assign rewound = window_third & ar_unacked;
 
 endmodule
