@@ -246,7 +246,7 @@ procedure clock(word : WordKind; word_port : Port; word_rel : Rel;
                 write : WriteKind; write_port : Port);
 var
   window : array [Port] of boolean;
-  any_window : boolean;
+  other_window : array [Port] of boolean;
   idle : boolean;
   eligible : array [Port] of boolean;
   size : array [Port] of Beats;
@@ -274,11 +274,17 @@ begin
   ------------------------------------------------------------------
 
   -- find the rewind windows (cycles 1 to 3 after the NAK is sampled)
-  any_window := false;
   for p : Port do
     window[p] := (rewinds(ak_q.kind) & ak_q.port = p)
                  | request_rewinds(rp[p].kind) | window_3[p];
-    any_window := any_window | window[p];
+  endfor;
+  for p : Port do
+    other_window[p] := false;
+    for q : Port do
+      if q != p then
+        other_window[p] := other_window[p] | window[q];
+      endif;
+    endfor;
   endfor;
   idle := tail = 0;
   cover "rewind window opens on an idle arbiter" idle & !lk_init & rewinds(ak_q.kind);
@@ -305,7 +311,7 @@ begin
   -- exclude ports in a rewind window, and every port on an idle link
   for p : Port do
     excluded[p] := (RULE_R3_EXCLUDE & window[p])
-      | (RULE_R4_IDLE & any_window & (idle | RULE_EXCLUDE_BUSY)
+      | (RULE_R4_IDLE & other_window[p] & (idle | RULE_EXCLUDE_BUSY)
          & !(RULE_PRIORITY_OVERRIDES & priority[p]));
   endfor;
 
