@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/rrb_port.mk
 include flow/etrog_rrb.mk
 include scripts/checks.mk
+include model/model.mk
 
 .PHONY: help check test-model bench-port bench-top gate-port early-port early-top
 

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. WNS, TNS and
+hold are at the slow corner (SS, 0.63 V, 100 C) unless marked FF, in ps, with
+5% OCV, 25 ps setup uncertainty and the SRAM views derated by 10%. Figures
+that rest on the typical-only SRAM views are estimates. A dash means the run
+did not reach that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`r1_port_trial`
+     - ``rrb_port``, ``WBUF_DEPTH`` 6, 295d854
+     - detailed placement
+     - +3.0
+     - 0
+     - -
+     - -
+     - -
+     - 15,800 cells, 52.7%
+   * - :doc:`r2_port_placed`
+     - ``rrb_port``, ``WBUF_DEPTH`` 8, a509396
+     - detailed placement (clean clone)
+     - +4.7
+     - 0
+     - -
+     - -
+     - -
+     - 15,565 cells, 54.4%
+   * - :doc:`r3_bench_mutants`
+     - both levels, RTL at 6b26903
+     - bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`r4_port_routed`
+     - ``rrb_port``, ``WBUF_DEPTH`` 8, 35f1bb5
+     - extraction after detailed routing
+     - +7.6
+     - 0
+     - +3.8, FF -1.8
+     - 0
+     - see record
+     - 57.3% after the tree
+   * - :doc:`r5_top_placed`
+     - ``etrog_rrb``, ff4dcbe with partition views from r2
+     - detailed placement, ideal clock
+     - +0.1
+     - 0
+     - -
+     - -
+     - -
+     - 11,298 own cells, spine 11.5%
