@@ -75,4 +75,4 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "rrb_port"
 lef = "build/rrb_port/views/rrb_port.lef"
 gds = "build/rrb_port/final.gds"
-lib = { slow = "build/rrb_port/views/rrb_port_ss.lib", typical = "build/rrb_port/views/rrb_port_tt.lib", fast = "build/rrb_port/views/rrb_port_ff.lib" }
+lib = { slow = "build/rrb_port/views/rrb_port_SS.lib", typical = "build/rrb_port/views/rrb_port_TT.lib", fast = "build/rrb_port/views/rrb_port_FF.lib" }
