@@ -366,7 +366,11 @@ link-init word that arrives while ``lk_init`` is low is ignored and counted in
 ``AK_ERRORS``, because the controller repeats link init until it sees
 ``lk_init`` low and copies may still be in flight. A link-init word that
 arrives while the core domain is in reset is lost, so the controller must keep
-repeating it.
+repeating it. The controller sends the next copy only after a full round trip,
+that is after it has seen the ``lk_init`` level that follows its previous
+copy. A copy still in flight when a second core reset raises ``lk_init`` would
+otherwise load the credit again, and credit returned for a frame sent before
+that reset would then count twice.
 
 After a core reset every port starts at sequence 0, and the frames that were
 in the rings are lost. The controller must drop any partial frame, expect
