@@ -186,3 +186,61 @@ Second review
      - The PHYs clock at the phase of the mean arrival at the port registers,
        stated in the interface; the SDC counts budgets from that arrival.
      - sign-off ``sdc`` and ``clocks`` checks with ``at_mean_arrival``
+
+Protocol models
+---------------
+
+The message and pipeline models (:doc:`protocol_models`) found the cases below
+with counterexample traces. Each model keeps the corrected rule, and ``make
+model-bad`` shows the trace again with the rule switched off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The controller repeats link init before it sees ``lk_init`` low, and a
+       core reset falls between the copies. The leftover copy reloads the
+       credit after the reset, and credit for a frame sent before the reset
+       is added on top, so the credit exceeds the receive buffer.
+     - medium
+     - The controller sends another link-init copy only after a full round
+       trip (interface, Link init).
+     - message model; bench controller obeys the rule and every reset run
+       checks ``AK_ERRORS`` stays 0
+   * - C2
+     - Every port was excluded only on an idle link, so on a busy link
+       another port could be granted between the frame being sent and the
+       replay.
+     - low
+     - Every port is excluded in the three decisions after every NAK or
+       timeout.
+     - pipeline model; ``replay`` (NAK of port 0 in the cycle after port 1's
+       grant)
+   * - C3
+     - A second port's exclusion window that opens in the first port's
+       cycle-4 decision also excluded the first port, whose replay then
+       missed the 12-cycle bound.
+     - high
+     - A port whose replay precedence is due is not excluded by another
+       port's window.
+     - pipeline model; ``replay`` (NAKs of ports 0 and 1 three cycles apart,
+       counted in ``FIGURE replay_cycles``)
+   * - C4
+     - A timeout without its own exclusion window repeats fault R3: a 2-beat
+       frame is read against a 3-beat booking.
+     - high
+     - A timeout opens the same window and gets the same precedence as a NAK.
+     - pipeline model; ``acknak`` (timeout swept around a grant of the same
+       port)
+   * - C5
+     - A bench run showed that an ignored NAK still gave its port the replay
+       precedence, so round-robin order broke.
+     - low
+     - The precedence is dropped when the partition reports the NAK ignored.
+     - pipeline model (decision 10); ``order``
