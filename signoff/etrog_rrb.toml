@@ -2,9 +2,12 @@ include = "signoff/etrog_rrb.limits.toml"
 design = "designs/etrog_rrb.json"
 patience = 4
 
+[vars]
+top_odb = "build/etrog_rrb/final.odb"
+
 [files]
 synth = "build/etrog_rrb/1_synth.v"
-odb = "build/etrog_rrb/final.odb"
+odb = "$top_odb"
 gds = "build/etrog_rrb/final.gds"
 
 [[mode]]
@@ -76,3 +79,57 @@ name = "rrb_port"
 lef = "build/rrb_port/views/rrb_port.lef"
 gds = "build/rrb_port/final.gds"
 lib = { slow = "build/rrb_port/views/rrb_port_SS.lib", typical = "build/rrb_port/views/rrb_port_TT.lib", fast = "build/rrb_port/views/rrb_port_FF.lib" }
+
+# Clock-domain crossings between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge"]
+reason = "four-phase APB request and acknowledge, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.stage_first"]
+reason = "asynchronous core reset pin, synchronised in clk before the reset pipeline"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_sync.stage_first"]
+reason = "asynchronous APB reset pin, synchronised in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["logic_rst_n"]
+reason = "the core domain's reset state, synchronised into pclk so that the bridge answers pslverr during a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_address", "request_write", "request_data"]
+reason = "held in the APB bridge from before the request rises until the acknowledge is seen, and taken on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_data", "response_error"]
+reason = "held in the core side while the acknowledge is high, and taken by the bridge on the synchronised acknowledge"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ak_data[8]", "ak_data[9]", "ak_data[10]", "ak_data[11]", "ak_data[12]", "ak_data[13]", "ak_data[14]"]
+reason = "reserved bits of the acknowledge word, ignored by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are word addressed, so the byte offset is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no writable register has bits above 15"
+
+[[allow]]
+what = "constant_output"
+names = ["prdata[29]", "prdata[31]"]
+reason = "no register defines these bits except ID, where both are 0"
