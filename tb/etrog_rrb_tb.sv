@@ -280,7 +280,7 @@ module etrog_rrb_tb;
     end
 
     // Acknowledge channel
-    ctrl.ak_step(valid, word);
+    ctrl.ak_step(lk_init, valid, word);
     ak_valid <= valid;
     ak_data <= word;
     if (valid && word[31:30] == 2'd3) begin
@@ -463,22 +463,35 @@ module etrog_rrb_tb;
 
   task automatic link_init(int credit);
     int waited = 0;
+    int copies = ctrl.init_copies;
     phase($sformatf("link init with %0d credits", credit));
+    ctrl.init_credit = credit;
+    ctrl.init_wanted = 1;
     while (lk_init !== 1'b0) begin
-      if (waited % 16 == 0) begin
-        send_word(ak_word(3, 0, credit, 0));
-      end
       tick();
       waited++;
       if (waited > 600) begin
         tb_error("lk_init stayed high after link-init words");
+        ctrl.init_wanted = 0;
         return;
       end
     end
+    ctrl.init_wanted = 0;
     ctrl.link_up = 1;
     ctrl.credit_given = longint'(credit);
     ctrl.beats_received = 0;
     ctrl.credit_pending = 0;
+    $display("  cycle %0d: lk_init low after %0d link-init copies", cycle,
+             ctrl.init_copies - copies);
+  endtask
+
+  // A controller that repeats link init only after a full round trip sees no ignored copy
+  task automatic check_init_clean();
+    if (ctrl.ak_errors != 0) begin
+      tb_error($sformatf("the bench expects %0d ignored link-init words after a core reset",
+                         ctrl.ak_errors));
+    end
+    reg_expect(REG_AK_ERRORS, 32'h0, 32'hFFFF, "AK_ERRORS after link init");
   endtask
 
   // APB accesses
@@ -1049,6 +1062,7 @@ module etrog_rrb_tb;
       check_credit();
       check_counter(port, REWINDS);
     end
+
     ctrl.credit_auto = 1;
     set_credit(256);
 
@@ -1337,6 +1351,7 @@ module etrog_rrb_tb;
     logic [31:0] expect_timeout;
 
     link_init(256);
+    check_init_clean();
     set_modes(OFFER_ALWAYS);
     queue_mixed(6);
     reg_write(REG_ACK_TIMEOUT, 32'h800);
@@ -1384,6 +1399,7 @@ module etrog_rrb_tb;
     reg_expect(REG_INJECT, 32'h0, 32'h1FFF, "INJECT");
     reg_expect(REG_STATUS, 32'h1, 32'h1FFF0001, "STATUS");
     link_init(256);
+    check_init_clean();
 
     phase("traffic resumes at sequence 0");
     wait_quiet();
@@ -1420,6 +1436,7 @@ module etrog_rrb_tb;
         $display("  read in the first cycle after reset: pslverr %0d", error_first);
       end
     join
+    check_init_clean();
     wait_quiet();
     reg_expect(REG_ACK_TIMEOUT, 32'h1000, 32'hFFFF, "ACK_TIMEOUT");
 
@@ -1438,10 +1455,64 @@ module etrog_rrb_tb;
       end
     join
     link_init(256);
+    check_init_clean();
     expect_timeout = error_after ? 32'h1000 : 32'hD00;
     $display("  write across the end of reset: pslverr %0d", error_after);
     reg_expect(REG_ACK_TIMEOUT, expect_timeout, 32'hFFFF, "ACK_TIMEOUT");
     wait_quiet();
+    check_all_counters();
+
+    // Release a core reset at each phase of the controller's link-init round trip
+    for (int offset = 0; offset < LINK_INIT_ROUND_TRIP; offset++) begin
+      int credit = 100 + offset;
+      phase($sformatf("link init repeated through a core reset released %0d cycles after a copy",
+                      offset));
+      @(posedge pclk);
+      #3.1;
+      core_rst_n = 0;
+      #60.0;
+      fork
+        link_init(credit);
+        begin
+          tick(8);
+          while ((cycle - ctrl.init_copy_cycle) != offset) begin
+            tick();
+          end
+          #0.2;
+          core_rst_n = 1;
+        end
+      join
+      tick(20);
+      reg_expect(REG_STATUS, {3'b000, 13'(credit), 16'h0000}, 32'h1FFF0001, "STATUS");
+      check_init_clean();
+    end
+
+    // Reset the core again while the first frames after link init leave. Credit for a frame
+    // sent before that reset must not count after the next link init.
+    for (int delay = 1; delay <= 13; delay += 4) begin
+      phase($sformatf("core reset %0d cycles after link init, while the first frame leaves", delay));
+      @(posedge pclk);
+      #3.1;
+      core_rst_n = 0;
+      #60.0;
+      core_rst_n = 1;
+      tick(10);
+      driver[2].queue_transfer(24);
+      driver[5].queue_transfer(8);
+      wait_port_idle(2);
+      wait_port_idle(5);
+      tick(10);
+      link_init(64);
+      tick(delay);
+      #0.2;
+      core_rst_n = 0;
+      #60.0;
+      core_rst_n = 1;
+      link_init(100);
+      wait_quiet();
+      check_credit();
+      check_init_clean();
+    end
     check_all_counters();
   endtask
 
@@ -1453,6 +1524,7 @@ module etrog_rrb_tb;
     longint stalls = 0;
 
     link_init(256);
+    check_init_clean();
     set_modes(OFFER_13_OF_16);
     for (int p = 0; p < PORTS; p++) begin
       driver[p].queue_transfer(1024);
@@ -1562,6 +1634,7 @@ module etrog_rrb_tb;
         end
       end
     join
+    check_init_clean();
     reg_expect(REG_ACK_TIMEOUT, 32'h1000, 32'hFFFF, "ACK_TIMEOUT");
     wait_quiet();
     check_all_counters();

@@ -16,6 +16,10 @@ package rrb_controller_pkg;
   localparam int DROP_NAK_OTHER_PORT = 1;
   localparam int DROP_SILENT = 2;
 
+  // A link-init word on ak_data in cycle k shows as lk_init low in cycle k+2, which the bench
+  // samples at the end of that cycle, so the next copy may go in cycle k+3 at the earliest
+  localparam int LINK_INIT_ROUND_TRIP = 3;
+
   class rrb_controller;
     // Expected frames from the reference framing, and frames accepted since link init
     rrb_frame expected[PORTS][$];
@@ -77,6 +81,12 @@ package rrb_controller_pkg;
     int replay_last;
     bit replay_last_busy;
 
+    // Link init
+    bit init_wanted;
+    int init_credit;
+    longint init_copy_cycle;
+    int init_copies;
+
     // Acknowledge channel
     timed_word_t timed[$];
     logic [31:0] directed[$];
@@ -108,6 +118,10 @@ package rrb_controller_pkg;
       replay_busy_cases = 0;
       replay_last = -1;
       replay_last_busy = 0;
+      init_wanted = 0;
+      init_credit = 0;
+      init_copy_cycle = -LINK_INIT_ROUND_TRIP;
+      init_copies = 0;
       frames_accepted = 0;
       duplicates = 0;
       discarded = 0;
@@ -510,10 +524,15 @@ package rrb_controller_pkg;
       return amount;
     endfunction
 
-    // Acknowledge word for the cycle that starts
-    function void ak_step(output bit valid, output logic [31:0] word);
+    // Acknowledge word for the cycle that starts; init_level is lk_init in the cycle that ended
+    function void ak_step(bit init_level, output bit valid, output logic [31:0] word);
       valid = 0;
       word = 32'h0;
+
+      // Stop repeating link init once lk_init is seen low
+      if (init_wanted && !init_level && cycle >= init_copy_cycle + LINK_INIT_ROUND_TRIP) begin
+        init_wanted = 0;
+      end
 
       // Directed words at a given cycle come first
       for (int i = timed.size() - 1; i >= 0; i--) begin
@@ -532,6 +551,15 @@ package rrb_controller_pkg;
       end
       if (!valid && directed.size() > 0) begin
         word = directed.pop_front();
+        valid = 1;
+      end
+
+      // Repeat link init only after the previous copy's round trip
+      if (!valid && init_wanted && init_level &&
+          cycle >= init_copy_cycle + LINK_INIT_ROUND_TRIP) begin
+        word = ak_word(3, 0, init_credit, 0);
+        init_copy_cycle = cycle;
+        init_copies++;
         valid = 1;
       end
 
