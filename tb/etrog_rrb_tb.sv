@@ -772,6 +772,134 @@ module etrog_rrb_tb;
       wait_quiet();
     end
 
+    phase("replay: NAKs of ports 0 and 1 a few cycles apart on an idle link");
+    for (int gap = 1; gap <= 4; gap++) begin
+      int seq[2];
+      longint nak_at;
+      int after = -1;
+
+      for (int p = 0; p < 2; p++) begin
+        ctrl.hold_ack[p] = 1;
+        driver[p].queue_transfer(8);
+      end
+      wait_port_idle(0);
+      wait_port_idle(1);
+      wait_link_calm(30);
+      for (int p = 0; p < 2; p++) begin
+        seq[p] = (ctrl.next_seq[p] + SEQ_MODULO - 1) % SEQ_MODULO;
+      end
+
+      // NAK port 0 in cycle 0 and port 1 in cycle gap
+      nak_at = cycle + 14;
+      send_at(ak_word(2, 0, seq[0], 0), nak_at);
+      send_at(ak_word(2, 1, seq[1], 0), nak_at + gap);
+      while (cycle < nak_at + gap + 2) begin
+        tick();
+      end
+      wait_replay(0);
+      wait_replay(1);
+      $display("  gap %0d: port 0 replay after %0d cycles (%s link), port 1 after %0d (%s link)",
+               gap, ctrl.replay_cycles[0], ctrl.replay_was_busy[0] ? "busy" : "idle",
+               ctrl.replay_cycles[1], ctrl.replay_was_busy[1] ? "busy" : "idle");
+      if (ctrl.replay_was_busy[0]) begin
+        tb_error($sformatf("gap %0d: the link was not idle at the NAK of port 0", gap));
+      end
+      for (int p = 0; p < 2; p++) begin
+        if (!ctrl.replay_was_busy[p] && ctrl.replay_cycles[p] > 12) begin
+          tb_error($sformatf("gap %0d: port %0d replayed %0d cycles after its NAK on an idle link",
+                             gap, p, ctrl.replay_cycles[p]));
+        end
+      end
+
+      // Check that port 1's replay is the next frame after port 0's
+      foreach (ctrl.header_log[i]) begin
+        if (ctrl.header_log[i].at == ctrl.replay_header[0] && i + 1 < ctrl.header_log.size()) begin
+          after = i + 1;
+        end
+      end
+      if (after < 0 || ctrl.header_log[after].port != 1 ||
+          ctrl.header_log[after].seq != seq[1]) begin
+        tb_error($sformatf("gap %0d: port 1's replay does not follow port 0's", gap));
+      end
+      for (int p = 0; p < 2; p++) begin
+        ctrl.hold_ack[p] = 0;
+      end
+      wait_quiet();
+    end
+
+    phase("replay: NAK of port 0 around the grants of two-beat frames of ports 0 and 1");
+    ctrl.credit_auto = 0;
+    for (int offset = -2; offset <= 1; offset++) begin
+      int older;
+      int credit_delay;
+      int sent_before;
+      int first = -1;
+      longint credit_at;
+      longint grant_at;
+      longint nak_at;
+      string order = "";
+
+      // Send the port 0 frame that the NAK will name
+      set_credit(0);
+      ctrl.hold_ack[0] = 1;
+      older = ctrl.next_seq[0];
+      driver[0].queue_transfer(8);
+      return_credit(2);
+      wait_quiet();
+
+      // Serve port 7 last, and time its header from its credit word
+      driver[7].queue_transfer(8);
+      wait_port_idle(7);
+      tick(40);
+      sent_before = ctrl.frames_sent[7];
+      credit_at = cycle + 5;
+      send_at(ak_word(0, 0, 0, 2), credit_at);
+      for (int waited = 0; waited < 100 && ctrl.frames_sent[7] == sent_before; waited++) begin
+        tick();
+      end
+      credit_delay = int'(ctrl.header_cycle - credit_at);
+      wait_quiet();
+
+      // Grant port 0 in cycle g and port 1 in g+2, and NAK port 0 1+offset cycles after g+2
+      driver[0].queue_transfer(8);
+      driver[1].queue_transfer(8);
+      driver[1].queue_transfer(8);
+      wait_port_idle(0);
+      wait_port_idle(1);
+      tick(40);
+      credit_at = cycle + 5;
+      grant_at = credit_at + credit_delay - GRANT_TO_LINK;
+      nak_at = grant_at + 3 + offset;
+      send_at(ak_word(0, 0, 0, 10), credit_at);
+      send_at(ak_word(2, 0, older, 0), nak_at);
+      while (cycle < nak_at + 2) begin
+        tick();
+      end
+      wait_replay(0);
+      tick(20);
+
+      // Check that the first frame granted after the NAK is port 0's replay
+      foreach (ctrl.header_log[i]) begin
+        if (ctrl.header_log[i].at >= grant_at + GRANT_TO_LINK) begin
+          order = {order, $sformatf(" %0d:%0d@%0d", ctrl.header_log[i].port,
+                                    ctrl.header_log[i].seq, ctrl.header_log[i].at - nak_at)};
+        end
+        if (first < 0 && ctrl.header_log[i].at > nak_at + GRANT_TO_LINK) begin
+          first = i;
+        end
+      end
+      $display("  NAK %0d cycles after port 1's grant: port:seq@cycle from the NAK%0s",
+               1 + offset, order);
+      if (first < 0 || ctrl.header_log[first].port != 0 || ctrl.header_log[first].seq != older) begin
+        tb_error($sformatf("NAK %0d cycles after port 1's grant: another frame went ahead of port 0's replay",
+                           1 + offset));
+      end
+      ctrl.hold_ack[0] = 0;
+      wait_quiet();
+    end
+    ctrl.credit_auto = 1;
+    set_credit(512);
+
     phase("replay: NAKs of damaged frames on a busy link");
     set_modes(OFFER_13_OF_16);
     for (int p = 0; p < PORTS; p++) begin

@@ -16,9 +16,35 @@ package rrb_controller_pkg;
   localparam int DROP_NAK_OTHER_PORT = 1;
   localparam int DROP_SILENT = 2;
 
+  // Place of a header in its port's sequence
+  localparam int LINK_NEXT = 0;
+  localparam int LINK_REPLAY = 1;
+  localparam int LINK_TIMEOUT = 2;
+  localparam int LINK_WRONG = 3;
+
+  // A grant decided in cycle t puts its header on the pins in cycle t+7, and a NAK on ak_data in
+  // cycle n holds every grant in cycles n+1 to n+3 and gives the rewound port cycle n+4
+  localparam int GRANT_TO_LINK = 7;
+  localparam int WINDOW_FIRST = 1;
+  localparam int WINDOW_LAST = 3;
+  localparam int PRECEDENCE = 4;
+
   // A link-init word on ak_data in cycle k shows as lk_init low in cycle k+2, which the bench
   // samples at the end of that cycle, so the next copy may go in cycle k+3 at the earliest
   localparam int LINK_INIT_ROUND_TRIP = 3;
+
+  typedef struct {
+    longint at;
+    int port;
+    int seq;
+    int kind;
+  } header_entry_t;
+
+  typedef struct {
+    longint at;
+    int port;
+    bit acted;
+  } nak_entry_t;
 
   class rrb_controller;
     // Expected frames from the reference framing, and frames accepted since link init
@@ -54,6 +80,8 @@ package rrb_controller_pkg;
     int rewind_target[PORTS];
     bit timeout_allowed[PORTS];
     longint timeout_header[PORTS];
+    nak_entry_t nak_log[$];
+    header_entry_t header_log[$];
 
     // Counter predictions since the last core reset or clear
     int frames_sent[PORTS];
@@ -80,6 +108,9 @@ package rrb_controller_pkg;
     int replay_busy_cases;
     int replay_last;
     bit replay_last_busy;
+    int replay_cycles[PORTS];
+    bit replay_was_busy[PORTS];
+    longint replay_header[PORTS];
 
     // Link init
     bit init_wanted;
@@ -137,6 +168,9 @@ package rrb_controller_pkg;
       for (int p = 0; p < PORTS; p++) begin
         hold_ack[p] = 0;
         timeout_allowed[p] = 0;
+        replay_cycles[p] = -1;
+        replay_was_busy[p] = 0;
+        replay_header[p] = -1;
         drop_mode[p] = DROP_NAK;
         wrong_port[p] = 0;
         wrong_seq[p] = 0;
@@ -150,6 +184,7 @@ package rrb_controller_pkg;
       in_frame = 0;
       payload.delete();
       naks.delete();
+      nak_log.delete();
       for (int p = 0; p < PORTS; p++) begin
         while (expected[p].size() > 0 && expected[p][0].epoch < epoch) begin
           rrb_frame lost = expected[p].pop_front();
@@ -347,12 +382,24 @@ package rrb_controller_pkg;
         ecc_uncorrected[port] += sent.ecc_double;
       end
 
-      link_order(port, seq);
+      // Log the header with its place in the port's sequence
+      begin
+        header_entry_t entry;
+        entry.at = header_cycle;
+        entry.port = port;
+        entry.seq = seq;
+        entry.kind = link_order(port, seq);
+        window_order(port, seq, entry.kind);
+        header_log.push_back(entry);
+        if (header_log.size() > 64) begin
+          void'(header_log.pop_front());
+        end
+      end
       receive(port, seq, poison, word0, word1, word2, words);
     endfunction
 
     // Frames of one port leave in order, except where a rewind starts
-    function void link_order(int port, int seq);
+    function int link_order(int port, int seq);
       if (rewind_pending[port] && seq == rewind_target[port]) begin
         rewind_pending[port] = 0;
         next_on_link[port] = (seq + 1) % SEQ_MODULO;
@@ -360,6 +407,9 @@ package rrb_controller_pkg;
           replay_watch[port] = 0;
           replay_last = int'(header_cycle - nak_cycle[port]);
           replay_last_busy = replay_busy[port];
+          replay_cycles[port] = replay_last;
+          replay_was_busy[port] = replay_busy[port];
+          replay_header[port] = header_cycle;
           if (replay_busy[port]) begin
             replay_busy_cases++;
           end else begin
@@ -369,8 +419,10 @@ package rrb_controller_pkg;
             end
           end
         end
+        return LINK_REPLAY;
       end else if (seq == next_on_link[port]) begin
         next_on_link[port] = (seq + 1) % SEQ_MODULO;
+        return LINK_NEXT;
       end else if (timeout_allowed[port] && seq == oldest[port]) begin
         timeouts_seen[port]++;
         timeout_header[port] = header_cycle;
@@ -378,10 +430,37 @@ package rrb_controller_pkg;
         next_on_link[port] = (seq + 1) % SEQ_MODULO;
         $display("  cycle %0d: port %0d replays from seq %0d after the acknowledge timeout",
                  header_cycle, port, seq);
-      end else begin
-        tb_error($sformatf("port %0d sent seq %0d where %0d or a rewind was due", port, seq,
-                           next_on_link[port]));
-        next_on_link[port] = (seq + 1) % SEQ_MODULO;
+        return LINK_TIMEOUT;
+      end
+      tb_error($sformatf("port %0d sent seq %0d where %0d or a rewind was due", port, seq,
+                         next_on_link[port]));
+      next_on_link[port] = (seq + 1) % SEQ_MODULO;
+      return LINK_WRONG;
+    endfunction
+
+    // No grant inside the window of a NAK, except a rewound port in its own precedence cycle
+    function void window_order(int port, int seq, int kind);
+      longint decided = header_cycle - GRANT_TO_LINK;
+
+      // Forget windows long closed
+      while (nak_log.size() > 0 && nak_log[0].at + WINDOW_LAST < decided - 32) begin
+        void'(nak_log.pop_front());
+      end
+
+      foreach (nak_log[i]) begin
+        if (decided >= nak_log[i].at + WINDOW_FIRST && decided <= nak_log[i].at + WINDOW_LAST) begin
+          bit exempt = kind == LINK_TIMEOUT;
+          foreach (nak_log[j]) begin
+            if (kind == LINK_REPLAY && nak_log[j].acted && nak_log[j].port == port &&
+                nak_log[j].at + PRECEDENCE == decided) begin
+              exempt = 1;
+            end
+          end
+          if (!exempt) begin
+            tb_error($sformatf("port %0d seq %0d granted in cycle %0d, inside the window of the NAK of port %0d in cycle %0d",
+                               port, seq, decided, nak_log[i].port, nak_log[i].at));
+          end
+        end
       end
     endfunction
 
@@ -605,6 +684,14 @@ package rrb_controller_pkg;
       end
       if (kind != 3) begin
         credit_given += longint'(word[7:0]);
+      end
+      // Open a grant window for every NAK, acted on or ignored
+      if (kind == 2 && link_up) begin
+        nak_entry_t entry;
+        entry.at = cycle;
+        entry.port = port;
+        entry.acted = !rewind_pending[port] && in_window(port, seq);
+        nak_log.push_back(entry);
       end
       case (kind)
         1: begin
