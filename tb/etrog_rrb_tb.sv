@@ -1191,6 +1191,127 @@ module etrog_rrb_tb;
       check_counter(port, REWINDS);
     end
 
+    phase("acknowledge timeout from three cycles before to three after a grant, 2- and 3-beat frames");
+    reg_write(REG_ACK_TIMEOUT, 32'h0);
+    begin
+      localparam int CREDIT_GAP = 40;
+      bit landed[int];
+
+      for (int offset = -4; offset <= 4; offset++) begin
+        int short_seq;
+        int long_seq;
+        int stray;
+        int limit;
+        int sent_before;
+        int errors_before;
+        int rewinds_before;
+        int waited = 0;
+        int land = 0;
+        bit long_again = 0;
+        longint credit_at;
+        longint fire_at;
+        longint short_header;
+        longint long_header = -1;
+        string order = "";
+
+        set_credit(0);
+        ctrl.hold_ack[port] = 1;
+        short_seq = ctrl.next_seq[port];
+        long_seq = (short_seq + 1) % SEQ_MODULO;
+        stray = (short_seq + SEQ_MODULO / 2) % SEQ_MODULO;
+        driver[port].queue_transfer(8);
+        driver[port].queue_transfer(16);
+        wait_port_idle(port);
+        tick(40);
+
+        // Give the 3-beat frame its credit CREDIT_GAP cycles after the 2-beat frame's, and set
+        // the limit so that the timeout lands offset cycles from the 3-beat frame's grant
+        limit = CREDIT_GAP + offset + nak_latency - 1 - GRANT_TO_LINK - (timeout_delay - 200);
+        reg_write(REG_ACK_TIMEOUT, limit);
+        timeouts_before = ctrl.timeouts_seen[port];
+        rewinds_before = ctrl.rewinds[port];
+        sent_before = ctrl.frames_sent[port];
+        credit_at = cycle + 5;
+        send_at(ak_word(0, 0, 0, 2), credit_at);
+        while (ctrl.frames_sent[port] == sent_before && waited < 100) begin
+          tick();
+          waited++;
+        end
+        short_header = ctrl.header_cycle;
+        fire_at = short_header + timeout_delay - 200 - nak_latency + limit;
+        if (credit_at + CREDIT_GAP <= fire_at) begin
+          send_at(ak_word(0, 0, 0, 8), credit_at + CREDIT_GAP);
+        end
+
+        // Name the port in every cycle after the timeout, so that the timer cannot run out again
+        // before the replayed frames are acknowledged. Each of these words is ignored.
+        while (cycle < fire_at) begin
+          tick();
+        end
+        errors_before = ctrl.ack_errors[port];
+        waited = 0;
+        while (!long_again && waited < 300) begin
+          send_at(ak_word(1, port, stray, cycle + 1 == credit_at + CREDIT_GAP ? 8 : 0), cycle + 1);
+          tick();
+          waited++;
+          foreach (ctrl.header_log[i]) begin
+            if (ctrl.header_log[i].port == port && ctrl.header_log[i].seq == long_seq &&
+                ctrl.header_log[i].at > fire_at - 40) begin
+              if (long_header < 0) begin
+                long_header = ctrl.header_log[i].at;
+              end
+              if (ctrl.timeouts_seen[port] > timeouts_before &&
+                  ctrl.header_log[i].at > ctrl.timeout_header[port]) begin
+                long_again = 1;
+              end
+            end
+          end
+        end
+        send_at(ak_word(1, port, long_seq, 0), cycle + 1);
+        tick(2);
+        ctrl.ack_due[port] = 0;
+        ctrl.hold_ack[port] = 0;
+
+        foreach (ctrl.header_log[i]) begin
+          if (ctrl.header_log[i].port == port && ctrl.header_log[i].at > fire_at - 40) begin
+            order = {order, $sformatf(" %0d@%0d", ctrl.header_log[i].seq,
+                                      ctrl.header_log[i].at - fire_at)};
+          end
+        end
+        land = int'(fire_at + 1 - (short_header + CREDIT_GAP - GRANT_TO_LINK));
+        landed[land] = 1;
+        $display("  limit %0d: timeout lands %0d cycles from the 3-beat frame's grant, %0d words ignored; seq@cycle from the timeout%0s",
+                 limit, land, ctrl.ack_errors[port] - errors_before, order);
+
+        // Check that a timeout after the grant left the grant where its credit put it
+        if (land > 0 && long_header != short_header + CREDIT_GAP) begin
+          tb_error($sformatf("limit %0d: the 3-beat frame left %0d cycles after the 2-beat frame, expected %0d",
+                             limit, long_header - short_header, CREDIT_GAP));
+        end
+        if (!long_again) begin
+          tb_error($sformatf("limit %0d: the 3-beat frame was not sent after the timeout replay",
+                             limit));
+        end
+        if (ctrl.timeouts_seen[port] != timeouts_before + 1 ||
+            ctrl.rewinds[port] != rewinds_before + 1) begin
+          tb_error($sformatf("limit %0d: %0d timeout replays, expected 1", limit,
+                             ctrl.timeouts_seen[port] - timeouts_before));
+        end
+        reg_write(REG_ACK_TIMEOUT, 32'h0);
+        return_credit(10);
+        wait_quiet();
+        check_credit();
+        check_counter(port, REWINDS);
+        check_counter(port, ACK_ERRORS);
+        check_counter(port, FRAMES);
+      end
+      for (int offset = -3; offset <= 3; offset++) begin
+        if (!landed.exists(offset)) begin
+          tb_error($sformatf("no acknowledge timeout landed %0d cycles from a grant", offset));
+        end
+      end
+    end
+
     ctrl.credit_auto = 1;
     set_credit(256);
 
