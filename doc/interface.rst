@@ -403,9 +403,12 @@ Replay timing
 
 On an idle link, where no granted beat is still to come, the first beat of the
 replayed frame appears on ``lk_data`` at most 12 cycles after the cycle in
-which the NAK was on ``ak_data``. From the cycle after the NAK is sampled
-until the rewound port has shown its new frame count to the arbiter, no other
-port is granted on an idle link, and the rewound port is then served first.
+which the NAK was on ``ak_data``. For three cycles from the cycle after a NAK
+is sampled, or after an acknowledge timer reaches ``ACK_TIMEOUT``, no port is
+granted, on a busy link as on an idle one, except a rewound port in its own
+fourth cycle. In that fourth cycle the rewound port, which has then shown its
+new frame count to the arbiter, is served first, and a port that misses it
+keeps its precedence outside these windows, behind a port in its fourth cycle.
 A NAK or timeout that the port ignores holds the grants in the same way but
 does not move the port ahead of round-robin order.
 On a busy link the replay follows the frame that is being sent.

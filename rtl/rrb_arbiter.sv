@@ -24,11 +24,10 @@ module rrb_arbiter (
   logic [4:0]  granted_beats;
   logic [4:0]  beats_left;
   logic        decide;
-  logic        link_idle;
   logic [13:0] credit_count;
   logic [7:0]  round_robin_mask;
-  logic [7:0]  replay_first;
-  logic [7:0]  replay_check;
+  logic [7:0]  replay_new;
+  logic [7:0]  replay_held;
   logic [7:0]  frame_owner;
 
   // A port granted two cycles ago is not yet counted in its ar_* outputs,
@@ -36,6 +35,7 @@ module rrb_arbiter (
   logic [7:0][4:0] beats_wanted;
   logic [7:0]      frames_ready;
   logic [7:0]      credit_ready;
+  logic [7:0]      allowed;
   logic [7:0]      eligible;
   logic            credit_high;
 
@@ -52,30 +52,44 @@ module rrb_arbiter (
         frames_ready[port] = (ar_frames[port] != 5'd0);
         credit_ready[port] = credit_high || (credit_count[4:0] >= ar_beats[port]);
       end
-      eligible[port] = frames_ready[port] && credit_ready[port] && !exclude[port];
+      eligible[port] = frames_ready[port] && credit_ready[port] && allowed[port];
     end
   end
 
   // Drop the precedence of a rewind that the partition ignored. The partition
   // pulses st_ack_error for it in the cycle after rewound, the first decision
   // the precedence reaches, so the pulse is used there without a register.
-  // It meets the pick one gate ahead of the slower eligibility terms. A
-  // precedence held from an earlier, still pending rewind is kept.
+  // A precedence held from an earlier, still pending rewind is kept.
+  logic [7:0] replay_due_new;
   logic [7:0] replay_due;
   logic [7:0] replay_keep;
+  logic [7:0] replay_order;
 
-  assign replay_due = replay_first & ~(replay_check & ack_error);
+  assign replay_due_new = replay_new & ~ack_error;
+  assign replay_due = replay_due_new | replay_held;
   assign replay_keep = replay_due & ~ar_grant;
 
-  // On an idle link a pending rewind holds every port, so that it goes first
+  // Serve a precedence in its first decision ahead of a held one, so that a
+  // port still waiting for an earlier rewind cannot delay the new replay.
+  // The choice reads the registered flags and not st_ack_error, which would
+  // add an 8-input OR to the pick path. If every new precedence is dropped,
+  // the held ones go by round robin in that one decision.
+  assign replay_order = (replay_new != 8'd0) ? replay_due_new : replay_held;
+
+  // Hold every port during any rewind window, on a busy link as on an idle
+  // one. Only a precedence in its first decision passes another port's
+  // window, never its own.
+  assign allowed = ~exclude & (exclude_any ? replay_due_new : 8'hFF);
+
+  // Pick a rewound port first, then round robin
   logic [7:0] request;
   logic [7:0] request_first;
   logic [7:0] pick_first;
   logic [7:0] pick_any;
   logic [7:0] pick;
 
-  assign request = (decide && !(exclude_any && link_idle)) ? eligible : 8'd0;
-  assign request_first = request & replay_due;
+  assign request = decide ? eligible : 8'd0;
+  assign request_first = request & replay_order;
 
   function automatic logic [7:0] lowest(input logic [7:0] bits);
     logic [7:0] result;
@@ -152,20 +166,18 @@ module rrb_arbiter (
       granted_beats <= 5'd0;
       beats_left <= 5'd0;
       decide <= 1'b0;
-      link_idle <= 1'b1;
       round_robin_mask <= 8'd0;
       frame_owner <= 8'd0;
-      replay_first <= 8'd0;
-      replay_check <= 8'd0;
+      replay_new <= 8'd0;
+      replay_held <= 8'd0;
     end else begin
       ar_grant <= pick;
       granted_before <= ar_grant;
       granted_beats <= pick_beats;
       beats_left <= beats_left_next;
       decide <= (beats_left_next[4:1] == 4'd0) && (request == 8'd0) && !(lk_init && !link_init);
-      link_idle <= (beats_left_next == 5'd0) && (request == 8'd0);
-      replay_first <= replay_keep | rewound;
-      replay_check <= rewound & ~replay_keep;
+      replay_new <= rewound & ~replay_keep;
+      replay_held <= replay_keep;
       if (granted) begin
         round_robin_mask <= above(ar_grant);
         frame_owner <= ar_grant;
