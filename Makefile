@@ -22,10 +22,10 @@ test-model:
 
 # Bench and mutants of each level, from sources only
 bench-port:
-	signoff run signoff/rrb_port.toml --only lock,design,bench,mutants --out build/signoff/check_rrb_port
+	signoff run signoff/rrb_port.toml --only lock,design,bench,mutants,coverage --out build/signoff/check_rrb_port
 
 bench-top:
-	signoff run signoff/etrog_rrb.toml --only lock,design,bench,mutants --out build/signoff/check_etrog_rrb
+	signoff run signoff/etrog_rrb.toml --only lock,design,bench,mutants,coverage --out build/signoff/check_etrog_rrb
 
 # Partition through placement and scan stitching, then its gate
 gate-port: $(RRB_PORT_DIR)/place.odb
@@ -41,8 +41,8 @@ early-top: $(ETROG_RRB_DIR)/1_synth.v
 check:
 	python3 scripts/run_steps.py \
 	  "reference model=$(MAKE) --no-print-directory test-model" \
-	  "rrb_port bench and mutants=$(MAKE) --no-print-directory bench-port" \
-	  "etrog_rrb bench and mutants=$(MAKE) --no-print-directory bench-top" \
+	  "rrb_port bench, mutants and coverage=$(MAKE) --no-print-directory bench-port" \
+	  "etrog_rrb bench, mutants and coverage=$(MAKE) --no-print-directory bench-top" \
 	  "rrb_port placement gate=$(MAKE) --no-print-directory gate-port" \
 	  "rrb_port early sign-off=$(MAKE) --no-print-directory early-port" \
 	  "etrog_rrb early sign-off=$(MAKE) --no-print-directory early-top" \

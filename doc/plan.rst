@@ -330,3 +330,12 @@ Size
      -
 
 The synthesized counts are recorded in the run table under ``runs/``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 09be81d. At that commit the bench passes on both
+levels, mutants pass at both levels (27 of 30 and 20 of 20 at the top, 27 of
+30 and 19 of 20 in the partition), and coverage passes (the partition at 313 of
+313 lines and 133 of 133 branches). A later RTL change needs a reason from a
+report, a review finding or a failing test, and its commit message names it.
