@@ -5,24 +5,28 @@ ETROG_RRB_RTL ?= $(sort $(wildcard rtl/*.sv))
 ETROG_RRB_SDC := $(wildcard constraints/etrog_rrb/*.sdc)
 ETROG_RRB_COMMON := $(wildcard flow/common/*.tcl)
 ETROG_RRB_SETUP := flow/etrog_rrb/setup.tcl $(ETROG_RRB_COMMON) $(RRB_PORT_LIBS)
-ETROG_RRB_CORNER ?= SS
+ETROG_RRB_CORNERS ?= SS
 
-# Partition views: abstract and one Liberty model a corner, written from the
-# partition's placed database until its own flow writes them
+# Partition views: abstract and one Liberty model a corner from the partition
+# flow. To time the top against an earlier partition database, set
+# ETROG_RRB_VIEWS=$(ETROG_RRB_DIR)/partition_views and ETROG_RRB_PORT_DB.
 ETROG_RRB_PORT_DB ?= $(RRB_PORT_DIR)/place.odb
-ETROG_RRB_VIEWS ?= $(ETROG_RRB_DIR)/partition_views
+ETROG_RRB_VIEWS ?= $(RRB_PORT_DIR)/views
 ETROG_RRB_PORT_LEF ?= $(ETROG_RRB_VIEWS)/rrb_port.lef
-ETROG_RRB_PORT_LIB ?= $(ETROG_RRB_VIEWS)/rrb_port_$(ETROG_RRB_CORNER).lib
+ETROG_RRB_PORT_LIBS ?= $(foreach corner,SS TT FF,$(ETROG_RRB_VIEWS)/rrb_port_$(corner).lib)
 
 ETROG_RRB_ENV = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib TOP_BUILD=$(ETROG_RRB_DIR) \
-	TOP_CORNER=$(ETROG_RRB_CORNER) TOP_PORT_LEF=$(ETROG_RRB_PORT_LEF) TOP_PORT_LIB=$(ETROG_RRB_PORT_LIB) \
+	TOP_CORNERS="$(ETROG_RRB_CORNERS)" TOP_PORT_LEF=$(ETROG_RRB_PORT_LEF) TOP_PORT_VIEWS=$(ETROG_RRB_VIEWS) \
 	TOP_SDC=constraints/etrog_rrb/func.sdc
+
+# Hold is repaired at FF from the clock tree on
+$(ETROG_RRB_DIR)/10_cts.odb $(ETROG_RRB_DIR)/11_cts_repair.odb $(ETROG_RRB_DIR)/12_route.odb: ETROG_RRB_CORNERS = SS FF
 
 # Run one stage on four threads: progress and errors on the terminal, all in its log
 etrog_rrb_openroad = @mkdir -p $(ETROG_RRB_DIR)/logs $(ETROG_RRB_DIR)/reports && \
 	echo "etrog_rrb: $(1)" && \
-	$(ETROG_RRB_ENV) openroad -no_init -threads 4 -exit flow/etrog_rrb/$(1).tcl 2>&1 \
-	| tee $(ETROG_RRB_DIR)/logs/$(1).log | grep --line-buffered -E '^([a-z_]+: |\[ERROR|Error)'; \
+	$(ETROG_RRB_ENV) openroad -no_init -threads 4 -log $(ETROG_RRB_DIR)/logs/$(1).log -exit flow/etrog_rrb/$(1).tcl 2>&1 \
+	| grep --line-buffered -E '^([a-z_]+: |\[ERROR|Error)'; \
 	exit $${PIPESTATUS[0]}
 
 $(ETROG_RRB_DIR)/1_synth.v: $(ETROG_RRB_RTL) flow/etrog_rrb/synth.tcl $(ETROG_RRB_COMMON) $(RRB_PORT_LIBS)
@@ -31,21 +35,21 @@ $(ETROG_RRB_DIR)/1_synth.v: $(ETROG_RRB_RTL) flow/etrog_rrb/synth.tcl $(ETROG_RR
 	yosys -c flow/etrog_rrb/synth.tcl 2>&1 | tee $(ETROG_RRB_DIR)/logs/synth.log \
 	| grep --line-buffered -E '^(synth: |ERROR)'; exit $${PIPESTATUS[0]}
 
-$(ETROG_RRB_VIEWS)/written: $(ETROG_RRB_PORT_DB) flow/etrog_rrb/partition_views.tcl $(ETROG_RRB_COMMON) $(RRB_PORT_LIBS)
-	@mkdir -p $(ETROG_RRB_VIEWS) $(ETROG_RRB_DIR)/logs
+$(ETROG_RRB_DIR)/partition_views/written: $(ETROG_RRB_PORT_DB) flow/etrog_rrb/partition_views.tcl $(ETROG_RRB_COMMON) $(RRB_PORT_LIBS)
+	@mkdir -p $(@D) $(ETROG_RRB_DIR)/logs
 	@for corner in SS TT FF; do \
 	  echo "etrog_rrb: partition views at $$corner"; \
 	  KIT_LIB_DIR=$(RRB_PORT_DIR)/lib TOP_CORNER=$$corner TOP_PORT_DB=$(ETROG_RRB_PORT_DB) \
-	  TOP_VIEWS=$(ETROG_RRB_VIEWS) openroad -no_init -threads 4 -exit flow/etrog_rrb/partition_views.tcl \
+	  TOP_VIEWS=$(@D) openroad -no_init -threads 4 -exit flow/etrog_rrb/partition_views.tcl \
 	  > $(ETROG_RRB_DIR)/logs/partition_views_$$corner.log 2>&1 || exit 1; \
 	done
 	@touch $@
 
-$(ETROG_RRB_VIEWS)/rrb_port.lef $(ETROG_RRB_VIEWS)/rrb_port_SS.lib $(ETROG_RRB_VIEWS)/rrb_port_TT.lib \
-	$(ETROG_RRB_VIEWS)/rrb_port_FF.lib: $(ETROG_RRB_VIEWS)/written
+$(addprefix $(ETROG_RRB_DIR)/partition_views/,rrb_port.lef rrb_port_SS.lib rrb_port_TT.lib rrb_port_FF.lib): \
+	$(ETROG_RRB_DIR)/partition_views/written
 
 $(ETROG_RRB_DIR)/2_floorplan.odb: $(ETROG_RRB_DIR)/1_synth.v flow/etrog_rrb/floorplan.tcl \
-	flow/etrog_rrb/partitions.tcl $(ETROG_RRB_SETUP) $(ETROG_RRB_SDC) $(ETROG_RRB_PORT_LEF) $(ETROG_RRB_PORT_LIB)
+	flow/etrog_rrb/partitions.tcl $(ETROG_RRB_SETUP) $(ETROG_RRB_SDC) $(ETROG_RRB_PORT_LEF) $(ETROG_RRB_PORT_LIBS)
 	$(call etrog_rrb_openroad,floorplan)
 
 $(ETROG_RRB_DIR)/3_pins.odb: $(ETROG_RRB_DIR)/2_floorplan.odb flow/etrog_rrb/pins.tcl
@@ -68,6 +72,15 @@ $(ETROG_RRB_DIR)/8_detail_place.odb: $(ETROG_RRB_DIR)/7_stitch.odb flow/etrog_rr
 
 $(ETROG_RRB_DIR)/9_htree.odb: $(ETROG_RRB_DIR)/8_detail_place.odb flow/etrog_rrb/htree.tcl
 	$(call etrog_rrb_openroad,htree)
+
+$(ETROG_RRB_DIR)/10_cts.odb: $(ETROG_RRB_DIR)/9_htree.odb flow/etrog_rrb/cts.tcl
+	$(call etrog_rrb_openroad,cts)
+
+$(ETROG_RRB_DIR)/11_cts_repair.odb: $(ETROG_RRB_DIR)/10_cts.odb flow/etrog_rrb/cts_repair.tcl
+	$(call etrog_rrb_openroad,cts_repair)
+
+$(ETROG_RRB_DIR)/12_route.odb: $(ETROG_RRB_DIR)/11_cts_repair.odb flow/etrog_rrb/route.tcl
+	$(call etrog_rrb_openroad,route)
 
 $(ETROG_RRB_DIR)/reports/placed_timing.rpt: $(ETROG_RRB_DIR)/8_detail_place.odb flow/etrog_rrb/placed_report.tcl
 	$(call etrog_rrb_openroad,placed_report)

@@ -10,6 +10,11 @@ kit_read_liberty $corner
 read_db $::env(TOP_PORT_DB)
 kit_set_rc
 
+# Time a partition whose clk pin feeds only its root buffer on its built tree
+set clock_loads [llength [[[ord::get_db_block] findNet clk] getITerms]]
+set ::clock_tree_built [expr {$clock_loads == 1}]
+puts "partition_views: clk drives $clock_loads pins, tree [expr {$::clock_tree_built ? {built} : {not built}}]"
+
 # Read the partition's constraints without input drivers, because
 # write_timing_model would add the clock port's driver to every arc
 rename set_driving_cell set_driving_cell_kept
@@ -28,7 +33,7 @@ write_timing_model -library_name rrb_port_$corner -cell_name rrb_port $model
 # Drop the model's clock-tree paths while the partition has no tree. They
 # describe the unbuffered clock net, and with ideal clocks the top would
 # subtract them from every output arc.
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+if {!$::clock_tree_built} {
   set channel [open $model]
   set text [read $channel]
   close $channel

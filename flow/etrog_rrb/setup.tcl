@@ -6,9 +6,12 @@ source flow/common/kit.tcl
 kit_read_lef
 read_lef $::env(TOP_PORT_LEF)
 
-# Read the timing views of one corner
-kit_read_liberty $::env(TOP_CORNER)
-read_liberty -corner $::env(TOP_CORNER) $::env(TOP_PORT_LIB)
+# Read the timing views of the stage's corners: SS alone up to placement,
+# FF as well from the clock tree on, for hold
+kit_read_liberty $::env(TOP_CORNERS)
+foreach corner $::env(TOP_CORNERS) {
+  read_liberty -corner $corner $::env(TOP_PORT_VIEWS)/rrb_port_$corner.lib
+}
 
 # Load a stage's database, or the netlist for the first one
 proc load_stage {name} {
@@ -21,6 +24,15 @@ proc load_stage {name} {
   read_sdc $::env(TOP_SDC)
   kit_set_rc
   kit_set_dont_use
+}
+
+# Free scan_en from the tree on, so that repair also sees the shift paths,
+# whose hold crosses partitions on the H-tree. Its own paths to SE are left
+# out: both modes hold it still, and here it would join the clk and pclk
+# chains through one pin.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
 }
 
 # Save a stage
