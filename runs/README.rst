@@ -38,7 +38,7 @@ did not reach that stage.
      - -
      - 15,565 cells, 54.4%
    * - :doc:`r3_bench_mutants`
-     - both levels, RTL at 6b26903
+     - both levels, RTL at 09be81d
      - bench, coverage, mutants
      - -
      - -
@@ -48,13 +48,13 @@ did not reach that stage.
      - -
    * - :doc:`r4_port_routed`
      - ``rrb_port``, ``WBUF_DEPTH`` 8, 35f1bb5
-     - extraction after detailed routing
-     - +7.6
+     - GDS, whole sign-off run
+     - +9.7
      - 0
-     - +3.8, FF -1.8
+     - FF +0.8
      - 0
-     - see record
-     - 57.3% after the tree
+     - 0 judged
+     - 19,201 cells, 57.6%
    * - :doc:`r5_top_placed`
      - ``etrog_rrb``, ff4dcbe with partition views from r2
      - detailed placement, ideal clock
@@ -64,3 +64,12 @@ did not reach that stage.
      - -
      - -
      - 11,298 own cells, spine 11.5%
+   * - :doc:`r5_top_placed`
+     - ``etrog_rrb``, 09be81d with views of the routed partition
+     - detailed placement, ideal clock
+     - -49.4
+     - -49.4
+     - -
+     - -
+     - -
+     - 11,418 own cells, spine 11.5%

@@ -46,3 +46,18 @@ when it is held; an APB state reached only in the access phase; and, in the
 partition, the reset value of ``fb_data`` masked at the link mux, two
 clock-gate enables during reset, and a rewind count that is read only as
 non-zero in the one cycle it differs.
+
+The protocol models' counterexamples C2 and C3 then became bench cases in
+``replay`` and ``window``, which failed on the arbiter of 6b26903:
+
+::
+
+   test=replay: port 0 replays after 13 and 14 cycles, port 1's second frame goes ahead of the replay
+   test=window: a frame granted inside the window of port 1's NAK on a busy link
+
+The arbiter at 09be81d excludes every port in the three decisions after any
+NAK or timeout and lets a port in its fourth-cycle decision pass another
+port's window. All twelve runs pass there, with ``replay_cycles`` 12 (port 1
+NAKed one cycle after port 0 waits for port 0's 2-beat replay), ``stall_cycles``
+0 and ``link_idle_cycles`` 0, and the top's mutants stay at 27 of 30 and 20 of
+20. A clean clone of 09be81d passed the CI command (then without coverage) in 12 minutes.

@@ -14,44 +14,67 @@ control, the APB registers and a scripted clock H-tree.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/README.rst`. The design is not
-signed off: no level has had a whole `signoff` run yet.
+Figures come from the runs in `runs/README.rst`, each named below. The design
+is not signed off: `rrb_port` has had one whole `signoff` run, which failed
+two checks, and `etrog_rrb` has not been routed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| die-port back-pressure, sustained workload | 0 stall cycles | 0 | bench `+test=workload` on RTL |
-| idle link cycles under saturation | 0 | 0 | bench `+test=saturation` on RTL |
-| first replayed beat after a NAK, idle link | 12 cycles | 11 | bench `+test=replay` on RTL |
-| mutants caught (top, all / control) | 26 of 30 / 14 of 20 | 27 / 20 | R3 |
-| `rrb_port` setup at SS, placed | WNS >= -45 ps | +4.7 ps | R2 |
-| `rrb_port` utilization, placed | about 52% | 54.4% | R2 |
-| `rrb_port` setup / hold after routing | 0 ps | +7.6 ps SS / -1.8 ps FF (estimate) | R4 |
-| `etrog_rrb` setup at SS, placed | WNS >= -45 ps | +0.4 ps | R5 |
-| insertion delay | under 595 ps | not yet measured flat | |
-| flat skew | under 100 ps | not yet measured | |
-| tap arrivals | within 20 ps | 13.1 ps (H-tree script's own estimate) | R6 |
-| hold buffers, SLVT share, IR drop | 10%, 25%, 3% | not yet measured | |
+| die-port back-pressure, sustained workload | 0 stall cycles | 0 | r3, bench `+test=workload` on RTL |
+| idle link cycles under saturation | 0 | 0 | r3, bench `+test=saturation` on RTL |
+| first replayed beat after a NAK, idle link | 12 cycles | 12 | r3, bench `+test=replay` on RTL |
+| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 27 / 20 | r3 |
+| `rrb_port` setup at SS, routed | 0 ps | +9.7 ps (estimate) | r4 |
+| `rrb_port` hold at FF, routed | 0 ps | +0.8 ps (estimate) | r4 |
+| `rrb_port` static IR drop | 1% | 0.89% (estimate) | r4 |
+| `rrb_port` clock latency / skew | | 304 ps / 66 ps | r4 |
+| `etrog_rrb` setup at SS, placed | WNS >= -45 ps | -49.4 ps (one endpoint) | r5 |
+| insertion delay, flat | under 595 ps | not measured | |
+| flat skew | under 100 ps | not measured | |
+| tap arrivals | within 20 ps | not measured on a routed top | |
+| hold buffers, SLVT share | 10%, 25% | not measured on final databases | |
+| top static IR drop | 2% | not measured | |
 
-Timing figures rest on the typical-only SRAM views derated by 10%, so they
-are estimates.
+Timing, power and drop figures rest on the typical-only SRAM views (derated
+by 10% for timing), so they are estimates.
 
 ## Status
+
+The RTL is frozen at 09be81d (`doc/plan.rst`, RTL freeze).
 
 Closed:
 - specification (`doc/interface.rst`, `doc/plan.rst`), partition budgets
   (`doc/budgets.rst`), top floorplan (`doc/floorplan.rst`), review table
-  (`doc/design_review.rst`)
-- full RTL and self-checking testbench; `signoff --only lock,design,bench`
-  passes on both levels, and coverage and mutants pass on the partition
+  (`doc/design_review.rst`), protocol models (`doc/protocol_models.rst`,
+  `make model`)
+- full RTL and the self-checking testbench (twelve runs); bench, coverage
+  and mutants pass on both levels and run in CI
+- `rrb_port` routed to GDS; its whole `signoff` run passes 25 checks,
+  including slack in both modes at SS, TT and FF, DRC, LVS, IR drop, power,
+  equivalence, crossings and gate-level simulation
 - both levels placed at full size on their designed floorplans, with scan
-  chains stitched and flushed by the scan shift simulation
+  chains stitched and flushed by the scan shift simulation (`make checks`)
 - early sign-off (constraints and taps) passes on both levels
 
-Open (listed in `signoff/pending` once the whole runs have been made):
-- routing, GDS and a whole `signoff` run of `rrb_port`; the top's routing,
-  GDS and sign-off
-- flat timing across both levels, hold-buffer and SLVT shares, IR drop
-- RTL freeze
+Open (each in `signoff/pending` with its figure):
+- `rrb_port`: clock slew at TT on 33 gated leaves (117 ps against 60) and
+  the slew of the unbuffered `scan_en` net; a rerun of the flow that
+  addresses both was not finished
+- `etrog_rrb`: the arbiter's one-cycle grant from `u_port5` misses by
+  49.4 ps after placement; the H-tree, clock tree and routing of the top are
+  scripted but the top has not been routed to GDS, so its whole `signoff`
+  run, flat timing, tap spread, hold-buffer and SLVT shares and top IR drop
+  are not measured
+
+Known weaknesses, found by the mutant runs and listed rather than tested
+away: no legal input reaches a lane-0 syndrome compare for data bit 34
+(injection flips bits 0 and 1 only), a word of the holding stage that is
+always zero when held, an APB state entered only in the access phase, the
+reset value of `fb_data` (masked at the link mux), two clock-gate enables in
+reset (power only), and a rewind count read only as non-zero in the one cycle
+it differs. The protocol models leave out what `doc/protocol_models.rst`
+lists, and the pipeline model keeps a precedence for one cycle where the RTL
+holds it until the grant.
 
 ## Use
 
@@ -74,4 +97,6 @@ Other targets: `make rrb_port-place`, `make etrog_rrb-place`, `make model`,
 `make checks` (floorplan, scan shift and four-state reset simulations), and
 `make check-bad-inputs` (each own check failing on its bad input).
 
-Figures in this file come from commit `HEAD` as named in `runs/README.rst`.
+The figures in this file were taken at the commits that `runs/README.rst`
+names for each run; the file itself was last brought up to date at the RTL
+freeze plus the flow changes listed there.
