@@ -116,13 +116,16 @@ module rrb_arbiter (
   assign pick_any = round_robin(request, round_robin_mask);
   assign pick = (request_first != 8'd0) ? pick_first : pick_any;
 
-  // Select the granted frame's length
-  logic [4:0] pick_beats;
+  // Select the granted frame's length in the cycle after the decision. Every
+  // port's frame length is registered with the grant and picked by ar_grant,
+  // which keeps the length mux off the path through the round-robin pick.
+  // The result equals the length of the pick, and is zero without a grant.
+  logic [7:0][4:0] candidate_beats;
 
   always_comb begin
-    pick_beats = 5'd0;
+    granted_beats = 5'd0;
     for (int port = 0; port < 8; port++) begin
-      pick_beats = pick_beats | (pick[port] ? beats_wanted[port] : 5'd0);
+      granted_beats = granted_beats | (ar_grant[port] ? candidate_beats[port] : 5'd0);
     end
   end
 
@@ -163,7 +166,7 @@ module rrb_arbiter (
     if (!rst_n) begin
       ar_grant <= 8'd0;
       granted_before <= 8'd0;
-      granted_beats <= 5'd0;
+      candidate_beats <= '0;
       beats_left <= 5'd0;
       decide <= 1'b0;
       round_robin_mask <= 8'd0;
@@ -173,7 +176,7 @@ module rrb_arbiter (
     end else begin
       ar_grant <= pick;
       granted_before <= ar_grant;
-      granted_beats <= pick_beats;
+      candidate_beats <= beats_wanted;
       beats_left <= beats_left_next;
       decide <= (beats_left_next[4:1] == 4'd0) && (request == 8'd0) && !(lk_init && !link_init);
       replay_new <= rewound & ~replay_keep;
