@@ -339,3 +339,18 @@ levels, mutants pass at both levels (27 of 30 and 20 of 20 at the top, 27 of
 30 and 19 of 20 in the partition), and coverage passes (the partition at 313 of
 313 lines and 133 of 133 branches). A later RTL change needs a reason from a
 report, a review finding or a failing test, and its commit message names it.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Reason
+     - Change
+   * - 45bea69
+     - placed timing of the top, -49.4 ps from ``u_port5/ar_beats`` to the
+       arbiter's beat-count register
+     - the granted frame's beat count is selected in the cycle after the
+       grant, from registered candidates, with the same value in the same
+       cycle

@@ -73,3 +73,12 @@ did not reach that stage.
      - -
      - -
      - 11,418 own cells, spine 11.5%
+   * - :doc:`r5_top_placed`
+     - ``etrog_rrb``, 45bea69 with views of the routed partition
+     - detailed placement, ideal clock
+     - +8.7
+     - 0
+     - -
+     - -
+     - -
+     - 11,309 own cells, spine 11.5%

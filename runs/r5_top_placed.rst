@@ -47,3 +47,34 @@ R11's far partition. A second ``repair_timing`` with 20 ps of setup margin
 and 20 passes made it worse after legalization (-51.5 ps), so the fix must
 come from the arbiter's structure or its place in the spine, not from more
 repair. The target of -45 ps after placement is missed by 4.4 ps.
+
+A change after the RTL freeze, with this report as its reason (45bea69),
+takes the selection of the granted frame's beat count out of the decision
+cycle: each port's wanted length is registered every cycle and selected by
+the registered grant in the next one, which gives the same value in the same
+cycle as before. Bench, coverage and mutants pass as before (27 of 30 and 20
+of 20). Placed again in its own build folder with the same views:
+
+::
+
+   placed_report: SS setup WNS 8.7 ps, TNS 0.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 09be81d
+     - 45bea69
+   * - WNS / TNS at SS
+     - -49.4 / -49.4 ps
+     - +8.7 / 0 ps
+   * - own cells / area
+     - 11,418 / 1491.3 um2
+     - 11,309 / 1488.0 um2
+   * - SLVT cells
+     - 177
+     - 3
+
+The worst path is now the credit compare into ``ar_grant[4]``, the grant
+decision itself, with 8.7 ps to spare. It has not yet been through the clock
+tree or routing.
