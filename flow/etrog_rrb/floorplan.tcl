@@ -95,7 +95,7 @@ initialize_floorplan -site [$site getName] \
 source $kit_dir/openRoad/make_tracks.tcl
 
 # Route signals up to M7; M8 and M9 carry power only
-set_routing_layers -signal M2-M7 -clock M4-M7
+kit_set_layers M7
 
 # Block the notch on every layer
 set notch [odb::dbBlockage_create $block $notch_x $notch_y $die_width $die_height]
