@@ -15,10 +15,14 @@ estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout. A fanout limit of
 # 16 makes repair build trees for scan_en and rst_n, which reach every flop.
+# scan_en is freed from its functional 0 meanwhile, because a constant input
+# gets neither a port buffer nor a tree.
 puts "rrb_port place: repairing the design"
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 set_max_fanout 16 [current_design]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Repair setup at SS
