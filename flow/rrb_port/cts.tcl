@@ -55,7 +55,7 @@ check_placement -verbose
 set ::clock_tree_built 1
 read_sdc constraints/rrb_port/func.sdc
 estimate_parasitics -placement
-report_clock_latency -clock clk > $build/reports/cts_latency.txt
+report_clock_latency -clocks clk > $build/reports/cts_latency.txt
 set arrivals {}
 dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
     lappend arrivals [expr {[lindex [dict values $corners] 0] * 1e12}]

@@ -41,7 +41,7 @@ report_checks -path_delay max -scenes SS -group_path_count 20 -fields {slew cap 
     > $build/reports/cts_setup.txt
 report_checks -path_delay min -scenes FF -group_path_count 20 -digits 1 > $build/reports/cts_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/cts_electrical.txt
-report_clock_latency -clock clk > $build/reports/cts_latency.txt
+report_clock_latency -clocks clk -scenes SS > $build/reports/cts_repair_latency.txt
 puts [format "rrb_port cts_repair: setup WNS %.1f ps, TNS %.1f ps at SS" [worst_slack -max -corner SS] \
     [total_negative_slack -max -corner SS]]
 puts [format "rrb_port cts_repair: hold WNS %.1f ps at SS, %.1f ps at FF" [worst_slack -min -corner SS] \

@@ -37,7 +37,9 @@ read_sdc constraints/rrb_port/func.sdc
 report_checks -path_delay max -scenes SS -group_path_count 20 -digits 1 > $build/reports/final_setup.txt
 report_checks -path_delay min -scenes FF -group_path_count 20 -digits 1 > $build/reports/final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.txt
-report_clock_latency -clock clk > $build/reports/final_latency.txt
+foreach corner {SS FF} {
+    report_clock_latency -clocks clk -scenes $corner > $build/reports/final_latency_$corner.txt
+}
 puts [format "rrb_port final: setup WNS %.1f ps, TNS %.1f ps at SS" [worst_slack -max -corner SS] \
     [total_negative_slack -max -corner SS]]
 puts [format "rrb_port final: hold WNS %.1f ps at SS, %.1f ps at FF" [worst_slack -min -corner SS] \

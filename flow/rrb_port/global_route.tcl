@@ -17,22 +17,25 @@ read_sdc constraints/rrb_port/func.sdc
 puts "rrb_port global_route: routing"
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/global_route_congestion.rpt
 
-# Repair again on the routed estimates, keeping the routes of unchanged nets.
-# Hold keeps 12 ps to spare, because extraction after detailed routing read FF
-# hold 8 ps worse than this estimate.
+# Repair twice on the routed estimates, keeping the routes of unchanged nets.
+# Slew and capacitance keep 25% to spare and hold 12 ps, because extraction
+# after detailed routing read slews up to 11% above this estimate and FF hold
+# 8 ps worse. The second round takes up what legalizing the first one moved.
 puts "rrb_port global_route: repairing on routed parasitics"
 estimate_parasitics -global_routing
 puts [format "rrb_port global_route: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF before repair" \
     [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 12
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_repaired.rpt
+for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    repair_design -slew_margin 25 -cap_margin 25
+    repair_timing -setup -skip_last_gasp
+    repair_timing -hold -hold_margin 12
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion_$round.rpt
+    estimate_parasitics -global_routing
+}
 
 # Report both corners
-estimate_parasitics -global_routing
 report_checks -path_delay max -scenes SS -group_path_count 20 -digits 1 > $build/reports/global_route_setup.txt
 report_checks -path_delay min -scenes FF -group_path_count 20 -digits 1 > $build/reports/global_route_hold.txt
 puts [format "rrb_port global_route: setup WNS %.1f ps, TNS %.1f ps at SS" [worst_slack -max -corner SS] \
