@@ -68,7 +68,7 @@ source flow/common/kit.tcl
 suppress_msg 1212
 
 # Silence the black boxes made for fill, decap and tap cells, which have no
-# Liberty; any other cell without a model fails below. Silence the missing
+# Liberty. Any other cell without a model fails below. Silence the missing
 # common period of clk and pclk too, whose crossings are bounded by
 # set_max_delay.
 suppress_msg 198 1010
@@ -107,7 +107,7 @@ foreach instance $partitions {
   }
 }
 
-# Check that every leaf cell has a timing model; fill, decap and taps need none
+# Check that every leaf cell but fill, decap and taps has a timing model
 set unmodelled {}
 set iterator [sta::leaf_instance_iterator]
 while {[$iterator has_next]} {

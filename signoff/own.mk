@@ -13,8 +13,8 @@ OWN_SESSIONS ?= func_SS func_FF shift_SS shift_FF
 # Without a final netlist of the top, one is written from OWN_TOP_DB
 OWN_TOP_NETLIST := $(if $(wildcard $(OWN_TOP_FINAL_NETLIST)),$(OWN_TOP_FINAL_NETLIST),$(OWN_DIR)/etrog_rrb.v)
 
-# The checks read what the flows built and never start a flow, so they name
-# no flow output as a prerequisite: a missing file fails the check instead.
+# A missing flow output fails the check rather than starting the flow, so no
+# flow output is named as a prerequisite
 
 # One flat timing session on four threads: mode, corner, output folder and
 # more environment. Progress and every FAIL on the terminal, all in its log.
@@ -49,8 +49,8 @@ own-top-netlist:
 	  echo "own: FAIL no top netlist $(OWN_TOP_FINAL_NETLIST) and no database $(OWN_TOP_DB)"; exit 1; \
 	fi
 
-# Every mode at SS and FF, each session run even when one before it fails;
-# clears status on a failure
+# Every mode at SS and FF, each session run even when one before it fails,
+# with status set to 1 on any failure
 own_flat_timing_all = for session in $(OWN_SESSIONS); do \
 	  $(call own_flat_timing,$${session%_*},$${session#*_},$(OWN_DIR)) || status=1; \
 	done; \
