@@ -7,6 +7,7 @@ include flow/rrb_port.mk
 include flow/etrog_rrb.mk
 include scripts/checks.mk
 include model/model.mk
+include signoff/own.mk
 
 .PHONY: help check test-model bench-port bench-top gate-port early-port early-top
 
