@@ -291,7 +291,9 @@ dict for {point count} $inputs {
 }
 puts "htree: [dict size $stages] branch buffers, $padding load-matching buffers"
 
-# Mark the tree: clock nets on a double width and spacing rule, buffers kept
+# Mark the tree: clock nets on a double width and spacing rule, buffers kept.
+# The short clk stub from the pin keeps the default rule, because a double
+# width wire on the single-width M7 pin broke M7's rectangle-only rule.
 create_ndr -name htree_double -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
 foreach net [$block getNets] {
   if {[string match htree_* [$net getName]]} {
@@ -300,7 +302,6 @@ foreach net [$block getNets] {
     set_dont_touch [get_nets [$net getName]]
   }
 }
-assign_ndr -ndr htree_double -net clk
 foreach inst [$block getInsts] {
   if {[string match htree_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
