@@ -14,13 +14,15 @@ ETROG_RRB_PORT_DB ?= $(RRB_PORT_DIR)/place.odb
 ETROG_RRB_VIEWS ?= $(RRB_PORT_DIR)/views
 ETROG_RRB_PORT_LEF ?= $(ETROG_RRB_VIEWS)/rrb_port.lef
 ETROG_RRB_PORT_LIBS ?= $(foreach corner,SS TT FF,$(ETROG_RRB_VIEWS)/rrb_port_$(corner).lib)
+ETROG_RRB_PORT_GDS ?= $(RRB_PORT_DIR)/final.gds
 
 ETROG_RRB_ENV = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib TOP_BUILD=$(ETROG_RRB_DIR) \
 	TOP_CORNERS="$(ETROG_RRB_CORNERS)" TOP_PORT_LEF=$(ETROG_RRB_PORT_LEF) TOP_PORT_VIEWS=$(ETROG_RRB_VIEWS) \
-	TOP_SDC=constraints/etrog_rrb/func.sdc
+	TOP_PORT_GDS=$(ETROG_RRB_PORT_GDS) TOP_SDC=constraints/etrog_rrb/func.sdc
 
 # Hold is repaired at FF from the clock tree on
-$(ETROG_RRB_DIR)/10_cts.odb $(ETROG_RRB_DIR)/11_cts_repair.odb $(ETROG_RRB_DIR)/12_route.odb: ETROG_RRB_CORNERS = SS FF
+$(ETROG_RRB_DIR)/10_cts.odb $(ETROG_RRB_DIR)/11_cts_repair.odb $(ETROG_RRB_DIR)/12_route.odb \
+	$(ETROG_RRB_DIR)/final.odb: ETROG_RRB_CORNERS = SS FF
 
 # Run one stage on four threads: progress and errors on the terminal, all in its log
 etrog_rrb_openroad = @mkdir -p $(ETROG_RRB_DIR)/logs $(ETROG_RRB_DIR)/reports && \
@@ -82,15 +84,22 @@ $(ETROG_RRB_DIR)/11_cts_repair.odb: $(ETROG_RRB_DIR)/10_cts.odb flow/etrog_rrb/c
 $(ETROG_RRB_DIR)/12_route.odb: $(ETROG_RRB_DIR)/11_cts_repair.odb flow/etrog_rrb/route.tcl
 	$(call etrog_rrb_openroad,route)
 
+$(ETROG_RRB_DIR)/final.odb: $(ETROG_RRB_DIR)/12_route.odb flow/etrog_rrb/final.tcl
+	$(call etrog_rrb_openroad,final)
+
+$(ETROG_RRB_DIR)/final.gds: $(ETROG_RRB_DIR)/final.odb flow/etrog_rrb/gds.tcl flow/common/gds.py $(ETROG_RRB_PORT_GDS)
+	$(call etrog_rrb_openroad,gds)
+
 $(ETROG_RRB_DIR)/reports/placed_timing.rpt: $(ETROG_RRB_DIR)/8_detail_place.odb flow/etrog_rrb/placed_report.tcl
 	$(call etrog_rrb_openroad,placed_report)
 
-.PHONY: etrog_rrb-synth etrog_rrb-floorplan etrog_rrb-place etrog_rrb-report etrog_rrb-htree
+.PHONY: etrog_rrb-synth etrog_rrb-floorplan etrog_rrb-place etrog_rrb-report etrog_rrb-htree etrog_rrb-final
 etrog_rrb-synth: $(ETROG_RRB_DIR)/1_synth.v
 etrog_rrb-floorplan: $(ETROG_RRB_DIR)/4_pdn.odb
 etrog_rrb-place: $(ETROG_RRB_DIR)/8_detail_place.odb
 etrog_rrb-report: $(ETROG_RRB_DIR)/reports/placed_timing.rpt
 etrog_rrb-htree: $(ETROG_RRB_DIR)/9_htree.odb
+etrog_rrb-final: $(ETROG_RRB_DIR)/final.gds
 
 # Layout picture of the placed top, and a small copy for the documents. The
 # cells are drawn at 4000 pixels, where each is visible, and scaled down.

@@ -73,6 +73,7 @@ while {1} {
   incr added
 }
 puts "cts: $added delay buffers ahead of the top's tree"
+global_connect
 foreach inst [get_cells htree_delay_*] {
   set_dont_touch $inst
 }

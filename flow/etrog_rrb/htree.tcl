@@ -291,6 +291,9 @@ dict for {point count} $inputs {
 }
 puts "htree: [dict size $stages] branch buffers, $padding load-matching buffers"
 
+# Connect the new buffers' supplies while they may still be touched
+global_connect
+
 # Mark the tree: clock nets on a double width and spacing rule, buffers kept.
 # The short clk stub from the pin keeps the default rule, because a double
 # width wire on the single-width M7 pin broke M7's rectangle-only rule.
