@@ -75,3 +75,9 @@ max = 0
 [[goal]]
 figure = "bench_replay_cycles"
 max = 12
+
+# Outline at RTL freeze: the L's bounding box of 458.6 x 380.4 um around
+# partitions sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 174500

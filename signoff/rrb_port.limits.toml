@@ -31,3 +31,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze, sized for 52% utilization: 68.04 x 170.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 11580
