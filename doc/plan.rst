@@ -230,7 +230,8 @@ The lower row holds six partitions of 68.04 um with five channels of 8 um,
 The upper row holds ``u_port6`` and ``u_port7`` with an 8 um channel and 10 um
 to the notch, which puts the notch's inner corner at x = 159.1 um. Each row is
 175 um high with its margin, and the spine between them is 30 um, so the
-bounding box is 458.2 x 380.2 um (174,208 um2). The notch is 299 x 175 um,
+bounding box is about 458.2 x 380.2 um. Rounded up to the site and row grids
+it is 458.568 x 380.43 um (174,453 um2), the outline frozen at RTL freeze. The notch is 299 x 175 um,
 30% of the box, and the L that remains is 121,883 um2. All partitions keep one
 orientation family (R0 and MX), since ASAP7 rows cannot be turned by 90
 degrees.
@@ -325,21 +326,30 @@ Size
    * - Level
      - Cells (plan)
      - Macros
-     - Outline
+     - Outline, frozen
    * - ``rrb_port``
      - 21,000
      - 5
-     - 68.04 x 170.1 um
+     - 68.04 x 170.1 um (11,574 um2)
    * - ``etrog_rrb`` own logic
-     - 16,000
+     - 12,000
      - 8 partitions
-     - 458.2 x 380.2 um bounding box
+     - 458.568 x 380.43 um bounding box of the L (174,453 um2)
    * - all levels
-     - 184,000
+     - 180,000
      - 40
      -
 
-The synthesized counts are recorded in the run table under ``runs/``.
+The outlines were sized at RTL freeze for 52% utilization, and the
+specification holds each level to them as a goal on the die area (at most
+11,580 um2 and 174,500 um2). A new outline needs a reason from a report.
+
+The top was first planned at 16,000 cells. Synthesis of the frozen RTL gives
+10,806 cells for the top's own logic, and the clock tree, repair and hold
+buffers bring the routed top to 12,053 placed cells (run r16). The plan now
+reads 12,000, because the frame arbiter, output mux and acknowledge decoder
+need fewer cells than the first estimate. The function is unchanged. Placed
+counts of each run are in the run table under ``runs/``.
 
 RTL freeze
 ----------
