@@ -8,6 +8,7 @@ include flow/etrog_rrb.mk
 include scripts/checks.mk
 include model/model.mk
 include signoff/own.mk
+include scripts/clock_report.mk
 
 .PHONY: help check test-model bench-port bench-top gate-port early-port early-top
 .PHONY: signoff signoff-port signoff-top rrb_port-outputs etrog_rrb-outputs handoff restamp restamp-test
@@ -185,79 +186,8 @@ signoff:
 	run_step status floorplan-top "etrog_rrb-build" check-floorplan-top CHECKS_TOP_DB=$(ETROG_RRB_DIR)/final.odb; \
 	$(signoff_table)
 
-# Hand-off views, each as SOURCE:DESTINATION. The SDC files keep their paths,
-# because each sources its interface file by that path.
-HANDOFF_DIR ?= build/handoff
-HANDOFF_FILES := \
-	$(RRB_PORT_DIR)/final.gds:rrb_port/rrb_port.gds \
-	$(RRB_PORT_DIR)/views/rrb_port.lef:rrb_port/rrb_port.lef \
-	$(foreach corner,SS TT FF,$(RRB_PORT_DIR)/views/rrb_port_$(corner).lib:rrb_port/rrb_port_$(corner).lib) \
-	$(RRB_PORT_DIR)/views/rrb_port.v:rrb_port/rrb_port.v \
-	$(RRB_PORT_DIR)/views/rrb_port.spef:rrb_port/rrb_port.spef \
-	$(foreach view,gds v spef def,$(ETROG_RRB_DIR)/final.$(view):etrog_rrb/etrog_rrb.$(view)) \
-	$(foreach file,$(RRB_PORT_SDC) $(ETROG_RRB_SDC),$(file):$(file))
-
-# Self-contained SDC of each mode, resolved on a level's final database and
-# read back to the same setup slack, and the pin list from its final DEF
-HANDOFF_LOGS ?= build/handoff_logs
-HANDOFF_INPUTS := $(RRB_PORT_DIR)/final.odb $(RRB_PORT_DIR)/final.spef $(RRB_PORT_DIR)/final.def \
-	$(ETROG_RRB_DIR)/final.odb $(ETROG_RRB_PORT_LEF) $(ETROG_RRB_VIEWS)/rrb_port_SS.lib $(RRB_PORT_LIBS)
-
-handoff_sdc = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2)/final.odb HANDOFF_SPEF=$(2)/final.spef \
-	HANDOFF_PORT_VIEWS=$(ETROG_RRB_VIEWS) HANDOFF_SDC_DIR=$(HANDOFF_DIR)/$(1)/sdc HANDOFF_SDC_LOGS=$(HANDOFF_LOGS)/$(1) \
-	openroad -no_init -threads 4 -exit flow/common/handoff_sdc.tcl
-
-$(RRB_PORT_DIR)/final.def: $(RRB_PORT_DIR)/final.odb
-	@test -f $@ || { echo "$@ is missing: remove $< to rerun its stage"; exit 1; }
-
-# Copy the views, write the SDC and pin lists, then write the manifest:
-# commit, local changes, files that the SDC under constraints/ sources from
-# outside the hand-off, and the sha256 of each file
-handoff: $(foreach pair,$(HANDOFF_FILES),$(firstword $(subst :, ,$(pair)))) $(HANDOFF_INPUTS)
-	@rm -rf $(HANDOFF_DIR)
-	@for pair in $(HANDOFF_FILES); do \
-	  target=$(HANDOFF_DIR)/$${pair#*:}; \
-	  mkdir -p $$(dirname $$target) && cp $${pair%%:*} $$target || exit 1; \
-	  echo "handoff: $$target"; \
-	done
-	@$(call handoff_sdc,rrb_port,$(RRB_PORT_DIR))
-	@$(call handoff_sdc,etrog_rrb,$(ETROG_RRB_DIR))
-	@python3 scripts/pin_list.py rrb_port --def $(RRB_PORT_DIR)/final.def --out $(HANDOFF_DIR)/rrb_port/pins.csv
-	@python3 scripts/pin_list.py etrog_rrb --def $(ETROG_RRB_DIR)/final.def --out $(HANDOFF_DIR)/etrog_rrb/pins.csv
-	@commit=$$(git rev-parse HEAD) || { echo "handoff: FAIL no git commit for the manifest"; exit 1; }; \
-	changes=$$(git status --porcelain) || { echo "handoff: FAIL git status did not run"; exit 1; }; \
-	{ \
-	  echo "# Etrog-RRB hand-off"; \
-	  echo "# commit $$commit"; \
-	  if [ -n "$$changes" ]; then \
-	    echo "# tree dirty, $$(echo "$$changes" | wc -l) paths differ from the commit:"; \
-	    echo "$$changes" | sed 's/^/#   /'; \
-	  else \
-	    echo "# tree clean"; \
-	  fi; \
-	  grep -ho '^source /[^ ]*' $(HANDOFF_DIR)/constraints/*/*.sdc | sort -u | sed 's/^source /# SDC sources from outside: /'; \
-	  echo "# Self-contained SDC: rrb_port/sdc and etrog_rrb/sdc, one file a mode"; \
-	  echo "# Pin lists: rrb_port/pins.csv and etrog_rrb/pins.csv"; \
-	  echo "# sha256, for sha256sum -c from this folder:"; \
-	  (cd $(HANDOFF_DIR) && find . -type f ! -name 'MANIFEST.*' | sed 's|^\./||' | sort | xargs sha256sum); \
-	} > $(HANDOFF_DIR)/MANIFEST.tmp || { echo "handoff: FAIL could not write the manifest"; exit 1; }; \
-	mv $(HANDOFF_DIR)/MANIFEST.tmp $(HANDOFF_DIR)/MANIFEST.txt; \
-	echo "handoff: $(HANDOFF_DIR)/MANIFEST.txt, commit $$commit$${changes:+ with local changes}"
-
-# The SDC check and the pin list on bad inputs, each of which must fail.
-# Point the inputs at copies to test without the final databases.
-.PHONY: handoff-sdc-bad handoff-pins-bad
-HANDOFF_BAD_DIR ?= build/handoff_bad
-HANDOFF_BAD_DB ?= $(RRB_PORT_DIR)/final.odb
-HANDOFF_BAD_SPEF ?= $(RRB_PORT_DIR)/final.spef
-HANDOFF_BAD_DEF ?= $(RRB_PORT_DIR)/final.def
-
-handoff-sdc-bad: $(HANDOFF_BAD_DB) $(HANDOFF_BAD_SPEF) $(RRB_PORT_LIBS)
-	@KIT_LIB_DIR=$(RRB_PORT_DIR)/lib HANDOFF_DB=$(HANDOFF_BAD_DB) HANDOFF_SPEF=$(HANDOFF_BAD_SPEF) \
-	  tests/handoff/sdc_bad.sh $(HANDOFF_BAD_DIR)/sdc
-
-handoff-pins-bad: $(HANDOFF_BAD_DEF)
-	@tests/handoff/pins_bad.sh $< $(HANDOFF_BAD_DIR)/pins
+# Hand-off views, their checks and the checks on bad inputs
+include flow/handoff.mk
 
 # Source times from git, so that a kept build/ is redone only where a later
 # commit changed an input

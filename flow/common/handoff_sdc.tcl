@@ -20,44 +20,82 @@ set_thread_count 4
 set database [setting HANDOFF_DB build/$level/final.odb]
 set spef [setting HANDOFF_SPEF build/$level/final.spef]
 set port_views [setting HANDOFF_PORT_VIEWS build/rrb_port/views]
-set corner SS
+set setup_corner SS
+set hold_corner FF
+set corners [list $setup_corner $hold_corner]
 
-# Load the routed level at SS with its extracted parasitics
+# Load the routed level at both corners, each with the extracted parasitics
 proc load_level {} {
-  global level database spef port_views corner
+  global level database spef port_views corners
   if {$level eq "etrog_rrb"} {
     kit_read_lef
     read_lef $port_views/rrb_port.lef
   }
-  kit_read_liberty $corner
+  kit_read_liberty $corners
   if {$level eq "etrog_rrb"} {
-    read_liberty -corner $corner $port_views/rrb_port_$corner.lib
+    foreach corner $corners {
+      read_liberty -corner $corner $port_views/rrb_port_$corner.lib
+    }
   }
   read_db $database
-  read_spef $spef
+
+  # Name the corner of each read, because a read without one leaves the
+  # other corner without parasitics
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
 }
 
-# Print the worst setup slack of all paths, of paths from inputs and of paths
-# to outputs. A missing input or output delay often leaves the first figure
-# alone, so the other two are compared as well.
+# Worst slack of a corner and side, and the number of violating and of timed
+# endpoints, taking each endpoint's worst path over all path groups
+proc endpoint_figures {corner side} {
+  set worst {}
+  foreach path [find_timing_paths -corner $corner -path_delay $side -group_path_count 100000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $endpoint] || $slack < [dict get $worst $endpoint]} {
+      dict set worst $endpoint $slack
+    }
+  }
+  if {![dict size $worst]} {
+    return [list none 0 0]
+  }
+  set violating 0
+  foreach slack [dict values $worst] {
+    if {$slack < 0} {
+      incr violating
+    }
+  }
+  return [list [format %.4f [tcl::mathfunc::min {*}[dict values $worst]]] $violating [dict size $worst]]
+}
+
+# Print the setup figures at SS and the hold figures at FF. Besides the
+# worst slack of all paths, the worst setup slacks from inputs and to
+# outputs are printed, because a missing input or output delay often leaves
+# the first alone, and the endpoint counts catch a budget lost off the worst
+# paths.
 proc report_figures {label} {
-  global corner
-  set all [format %.4f [worst_slack -max]]
+  global setup_corner hold_corner
+  lassign [endpoint_figures $setup_corner max] all violating timed
   set inputs none
   set start ""
-  set path [lindex [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -sort_by_slack] 0]
+  set path [lindex [find_timing_paths -corner $setup_corner -from [all_inputs -no_clocks] -path_delay max -sort_by_slack] 0]
   if {$path ne ""} {
     set inputs [format %.4f [get_property $path slack]]
     set start " ([get_full_name [get_property $path startpoint]])"
   }
   set outputs none
   set end ""
-  set path [lindex [find_timing_paths -to [all_outputs] -path_delay max -sort_by_slack] 0]
+  set path [lindex [find_timing_paths -corner $setup_corner -to [all_outputs] -path_delay max -sort_by_slack] 0]
   if {$path ne ""} {
     set outputs [format %.4f [get_property $path slack]]
     set end " ([get_full_name [get_property $path endpoint]])"
   }
-  puts "handoff_sdc: $label, setup slack at $corner: all $all ps, from inputs $inputs ps$start, to outputs $outputs ps$end"
+  puts "handoff_sdc: $label, setup at $setup_corner: all $all ps, from inputs $inputs ps$start,\
+    to outputs $outputs ps$end, $violating of $timed endpoints violating"
+  lassign [endpoint_figures $hold_corner min] all violating timed
+  puts "handoff_sdc: $label, hold at $hold_corner: all $all ps, $violating of $timed endpoints violating"
 }
 
 # Resolve one mode: source the flow's SDC on the routed database and write
@@ -96,12 +134,17 @@ foreach mode $modes {
 if {[setting HANDOFF_SDC_CHECK ""] ne ""} {
   lappend inputs $::env(HANDOFF_SDC_CHECK)
 }
-if {[catch {lappend inputs {*}[kit_liberty $corner]} message]} {
-  puts "handoff_sdc: FAIL $message"
-  exit 1
+foreach corner $corners {
+  if {[catch {lappend inputs {*}[kit_liberty $corner]} message]} {
+    puts "handoff_sdc: FAIL $message"
+    exit 1
+  }
+  if {$level eq "etrog_rrb"} {
+    lappend inputs $port_views/rrb_port_$corner.lib
+  }
 }
 if {$level eq "etrog_rrb"} {
-  lappend inputs {*}[kit_lefs] $port_views/rrb_port.lef $port_views/rrb_port_$corner.lib
+  lappend inputs {*}[kit_lefs] $port_views/rrb_port.lef
 }
 set missing {}
 foreach file $inputs {
@@ -132,19 +175,28 @@ proc run_step {step mode log} {
   set ::env(HANDOFF_SDC_MODE) $mode
   set failed [catch {exec openroad -no_init -threads 4 -exit $script >& $log}]
   set text [read_text $log]
-  set figures [lsearch -inline -regexp [split $text \n] {^handoff_sdc: .*setup slack}]
-  if {$failed || $figures eq ""} {
+  set lines [split $text \n]
+  set setup [lsearch -inline -regexp $lines {^handoff_sdc: .*, setup at }]
+  set hold [lsearch -inline -regexp $lines {^handoff_sdc: .*, hold at }]
+  set setup_pattern {setup at \S+: all (\S+) ps, from inputs (\S+) ps.*, to outputs (\S+) ps.*, (\d+) of (\d+) endpoints violating$}
+  set hold_pattern {hold at \S+: all (\S+) ps, (\d+) of (\d+) endpoints violating$}
+  if {$failed || ![regexp $setup_pattern $setup -> all inputs outputs violating timed]
+      || ![regexp $hold_pattern $hold -> hold_all hold_violating hold_timed]} {
     puts "handoff_sdc: FAIL $level $mode $step, its session ended without figures:"
     puts [join [lrange [split [string trimright $text] \n] end-9 end] \n]
     return ""
   }
-  puts $figures
-  regexp {all (\S+) ps, from inputs (\S+) ps.*, to outputs (\S+) ps} $figures -> all inputs outputs
-  return [list worst $all "from inputs" $inputs "to outputs" $outputs]
+  puts $setup
+  puts $hold
+  return [list \
+    "setup worst" $all "setup from inputs" $inputs "setup to outputs" $outputs \
+    "setup violating endpoints" [list count $violating] "setup timed endpoints" [list count $timed] \
+    "hold worst" $hold_all \
+    "hold violating endpoints" [list count $hold_violating] "hold timed endpoints" [list count $hold_timed]]
 }
 
 # Resolve each mode, check that it stands alone and reads back to the same
-# slack, then put it into the hand-off
+# figures, then put it into the hand-off
 set failures {}
 foreach mode $modes {
   set resolved $log_dir/$mode.written.sdc
@@ -181,11 +233,18 @@ foreach mode $modes {
     continue
   }
 
-  # Compare the figures, where none means no constrained path
+  # Compare the figures, slacks within the tolerance and endpoint counts
+  # exactly, where none means no constrained path
   set worst 0.0
   set differ {}
   foreach {name value} $original {
     set other [dict get $readback $name]
+    if {[lindex $value 0] eq "count"} {
+      if {$value ne $other} {
+        lappend differ "$name [lindex $value 1], read back as [lindex $other 1]"
+      }
+      continue
+    }
     if {$value eq "none" || $other eq "none"} {
       if {$value ne $other} {
         lappend differ "$name $value, read back as $other"
@@ -203,7 +262,8 @@ foreach mode $modes {
     lappend failures "$mode slack differs"
     continue
   }
-  puts [format "handoff_sdc: %s %s, original and readback agree within %.4f ps (limit %.1f ps)" $level $mode $worst $tolerance]
+  puts [format "handoff_sdc: %s %s, original and readback agree within %.4f ps (limit %.1f ps), endpoint counts equal" \
+    $level $mode $worst $tolerance]
 
   if {$checked eq $staged} {
     file mkdir $sdc_dir

@@ -32,4 +32,19 @@ fi
 grep 'FAIL .*missing.def is missing' "$work/missing.log" \
   || { echo "pins_bad: FAIL pin_list.py failed for another reason:"; cat "$work/missing.log"; exit 1; }
 
-echo "pins_bad: PASS pin_list.py failed on both bad inputs"
+# Rename dp_valid, so that it belongs to no interface of the pin order tables
+echo "pins_bad: $def with dp_valid renamed, for the pin order tables"
+sed 's/^\( *- \)dp_valid /\1dq_valid /' "$def" > "$work/renamed.def" || exit 1
+if cmp -s "$def" "$work/renamed.def"; then
+  echo "pins_bad: FAIL no dp_valid to rename in $def"
+  exit 1
+fi
+if python3 scripts/pin_list.py rrb_port --def "$work/renamed.def" --run bad --rst "$work/renamed.rst" \
+  2> "$work/renamed.log"; then
+  echo "pins_bad: FAIL pin_list.py wrote tables with dq_valid in no interface"
+  exit 1
+fi
+grep 'FAIL pin dq_valid belongs to 0 interfaces of rrb_port' "$work/renamed.log" \
+  || { echo "pins_bad: FAIL pin_list.py failed for another reason:"; cat "$work/renamed.log"; exit 1; }
+
+echo "pins_bad: PASS pin_list.py failed on all three bad inputs"

@@ -42,6 +42,41 @@ fi
 grep '^handoff_sdc: FAIL' "$work/no_input_delay.log" | head -n 1 | grep 'times differently' \
   || { echo "sdc_bad: FAIL the check failed for another reason:"; tail -n 5 "$work/no_input_delay.log"; exit 1; }
 
+# Raise the hold uncertainty of clk, which leaves every setup figure alone
+echo "sdc_bad: checking a copy with a hold uncertainty of 30 ps on clk"
+sed 's/^set_clock_uncertainty -hold [0-9.]* clk$/set_clock_uncertainty -hold 30.0000 clk/' "$work/good/func.sdc" > "$work/hold_uncertainty.sdc"
+if cmp -s "$work/good/func.sdc" "$work/hold_uncertainty.sdc"; then
+  echo "sdc_bad: FAIL no hold uncertainty of clk in $work/good/func.sdc"
+  exit 1
+fi
+if run_check hold_uncertainty HANDOFF_SDC_CHECK="$work/hold_uncertainty.sdc" HANDOFF_SDC_DIR="$work/unused" \
+    HANDOFF_SDC_LOGS="$work/hold_uncertainty_logs"; then
+  echo "sdc_bad: FAIL the check passed an SDC with a hold uncertainty of 30 ps"
+  exit 1
+fi
+grep '^handoff_sdc: FAIL' "$work/hold_uncertainty.log" | head -n 1 | grep 'times differently.*hold worst.*hold violating endpoints' \
+  || { echo "sdc_bad: FAIL the check failed for another reason:"; tail -n 5 "$work/hold_uncertainty.log"; exit 1; }
+
+# Remove both output delays of one output off the worst paths, which leaves
+# the worst slacks alone and loses one timed endpoint
+end=$(sed -n 's/^handoff_sdc: func original,.* to outputs [^ ]* ps (\([^)]*\)).*/\1/p' "$work/good.log")
+output=$(grep -e '^set_output_delay .* -max ' "$work/good/func.sdc" | grep -vF -e "[get_ports {$end}]" \
+  | sed -n 's/.*\[get_ports {\([^}]*\)}\]$/\1/p' | tail -n 1)
+if [ -z "$end" ] || [ -z "$output" ]; then
+  echo "sdc_bad: FAIL no output off the worst output path in $work/good/func.sdc"
+  exit 1
+fi
+port="[get_ports {$output}]"
+awk -v port="$port" '!(/^set_output_delay / && index($0, port))' "$work/good/func.sdc" > "$work/no_output_delay.sdc"
+echo "sdc_bad: checking a copy without the output delays of $output"
+if run_check no_output_delay HANDOFF_SDC_CHECK="$work/no_output_delay.sdc" HANDOFF_SDC_DIR="$work/unused" \
+    HANDOFF_SDC_LOGS="$work/no_output_delay_logs"; then
+  echo "sdc_bad: FAIL the check passed an SDC without the output delays of $output"
+  exit 1
+fi
+grep '^handoff_sdc: FAIL' "$work/no_output_delay.log" | head -n 1 | grep 'times differently.*timed endpoints' \
+  || { echo "sdc_bad: FAIL the check failed for another reason:"; tail -n 5 "$work/no_output_delay.log"; exit 1; }
+
 # Point at a database that does not exist
 echo "sdc_bad: checking with a missing database"
 if run_check missing_database HANDOFF_DB="$work/missing.odb" HANDOFF_SDC_DIR="$work/unused" \
@@ -52,4 +87,4 @@ fi
 grep '^handoff_sdc: FAIL' "$work/missing_database.log" | grep 'missing.odb' \
   || { echo "sdc_bad: FAIL the check failed for another reason:"; tail -n 5 "$work/missing_database.log"; exit 1; }
 
-echo "sdc_bad: PASS the check failed on both bad inputs"
+echo "sdc_bad: PASS the check failed on all four bad inputs"
