@@ -227,3 +227,141 @@ notch, and ``scripts/bump_sources.py`` turns the bumps into the feed points of
 the top's sign-off configuration. At the first grid's 21.6 um pitch a trial on
 the first routed top dropped 2.67% on VDD, worst beyond the last bump column
 over ``u_port5``, against the top's 2%. The pitch was halved for that reason.
+
+Clock H-tree
+------------
+
+The script ``flow/etrog_rrb/htree.tcl`` builds the top's clock tree from the
+``clk`` pin at the notch corner to nine taps: the ``clk`` pin of each
+partition and one tap for the top's own registers. It finds the taps by query
+and derives every point of the tree from them, so the tree follows the
+partitions when the floorplan moves them. The figures below are those of run
+r16, from its H-tree stage and from the clock report.
+
+The partition taps stand in six columns along the spine's edges. The two
+columns with a partition on both sides of the spine form group A
+(``u_port0``, ``u_port1``, ``u_port6``, ``u_port7``), an H across the spine
+centred at x = 77.20 um with 53.12 um of wire to each tap. The four single
+columns form group B (``u_port2`` to ``u_port5``), a binary tree along the
+spine centred at x = 305.29 um with 129.15 um to each tap. The script puts
+the balance point on the middle of the spine where both groups are equally
+far away, at (229.26, 190.22) um. The trunk runs 84.25 um from the root down
+into the spine and east to that point, and every branch is 205.18 um long, so
+each tap is 289.43 um of wire from the root.
+
+A ``BUFx12f_ASAP7_75t_L`` stands at every branch point and wherever a stretch
+would exceed 80 um. That gives two trunk stages and four branch stages, at
+0, 76.0, 152.1 and 190.1 um from the balance point, so every tap is six
+buffers from the root. Equal wire does not give equal delay when the stages
+drive different loads, so the script pads every branch point with unloaded
+buffers (five in all) until every branch net drives two buffer inputs.
+
+Horizontal runs lie on M6 along the middle of the spine and vertical runs on
+M7. ``flow/etrog_rrb/htree_guides.tcl`` replaces the global router's guides
+of the tree nets, so that the detailed router keeps them on these two layers.
+Every tree net carries the rule ``htree_double``, which keeps the layers' own
+width of 0.032 um and doubles the spacing to 0.064 um on M6 and M7. A double
+width was tried first and left jogs of an even multiple of the minimum width,
+which the deck rejects (M6.W.3 and M7.W.3 in runs r12 and r14). The buffers
+and nets are kept from repair.
+
+The top's own tap hangs from the root through a branch of its own, a replica
+of the path to ``u_port0``. It has the same six buffers, the same wire
+between stages (42.1, 42.1, 76.0, 76.0, 38.0 and 15.6 um) and the same number
+of buffer inputs on each stage net. Its stages run east or west along the
+spine so that it ends at x = 128.6 um, near the middle of the top's
+registers. Its last net ``clk_top`` drives one ``BUFx16f_ASAP7_75t_L``
+(``htree_top``), the load that a partition's root buffer puts behind its
+``clk`` pin. A chain of delay cells could match the partition taps at one
+corner only, while the replica tracks them at every corner. The top's own
+trees are built below ``htree_top`` to the partitions' internal insertion
+delay.
+
+.. list-table:: Routed H-tree of run r16, by stage (wire from the database, load from the SPEF at SS)
+   :header-rows: 1
+
+   * - Stage
+     - Nets to the partitions
+     - Wire (um)
+     - Load (fF)
+     - Replica net, wire (um)
+   * - 1
+     - ``htree_trunk_net_1``
+     - 41.1
+     - 7.07
+     - 40.2
+   * - 2
+     - ``htree_balance_net``
+     - 42.6
+     - 9.90
+     - 42.9
+   * - 3
+     - 2 branch nets
+     - 75.6 to 77.5
+     - 14.99 to 15.10
+     - 75.5
+   * - 4
+     - 3 branch nets
+     - 75.4 to 76.8
+     - 14.49 to 15.72
+     - 78.1
+   * - 5
+     - 6 branch nets
+     - 35.4 to 42.6
+     - 8.95 to 10.42
+     - 42.1
+   * - 6
+     - 8 tap nets
+     - 15.3 to 16.7
+     - 4.04 to 4.45
+     - 13.8
+
+The routed tree holds 1117.3 um of wire, 95.4% of it on M6 and M7 and the
+rest in the short stacks down to the buffer pins. The wire from the root to a
+tap is 288.6 to 295.6 um.
+
+You can write the clock report of a final database with ``make clock-report``
+(``scripts/clock_report.tcl``, one session for each corner). It lists each
+tree net with its driver, loads, wire by layer and load, the arrival at every
+tap, and the top's own trees leaf by leaf. Arrivals are the latest rising
+edge from the ``clk`` pin on the extracted wires, with the 5% late derate of
+the functional constraints. The flat figures add the partition's own tree
+from its timing view (``max_clock_tree_path`` and ``min_clock_tree_path``,
+taken with the same derate) to each partition tap, so they are estimates.
+
+.. list-table:: Clock report of run r16
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - SS
+     - FF
+   * - arrival at the nine taps
+     -
+     - 189.7 to 192.8 ps
+     - 122.8 to 126.0 ps
+   * - tap spread
+     - within 20 ps
+     - 3.1 ps
+     - 3.2 ps
+   * - partition's own tree, from its view
+     -
+     - 257.2 to 336.5 ps
+     - 153.3 to 214.5 ps
+   * - top's own ``clk`` registers
+     -
+     - 477.3 to 519.8 ps
+     - 296.7 to 336.5 ps
+   * - flat insertion, from the views
+     - under 595 ps
+     - 546.1 ps
+     - 351.2 ps
+   * - flat skew, from the views
+     - under 100 ps
+     - 86.3 ps
+     - 67.4 ps
+
+The view's ``min_clock_tree_path`` is the earliest register's arrival on the
+min path, so the skew from the views errs high. Flat timing of both levels'
+netlists (``make own-checks``) measures every register and is the figure that
+sign-off holds to the targets.

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Pin list of a level from its final DEF."""
+"""Pin list and pin order tables of a level from its final DEF."""
 
 import argparse
 import csv
 import math
 import os
+import re
+import shlex
 import sys
 
 LEVELS = ("rrb_port", "etrog_rrb")
@@ -242,24 +244,49 @@ def nearest_edge(box, edges):
     return ranked[0][0], ranked[0][3]
 
 
-def main(arguments):
-    parser = argparse.ArgumentParser(description="Write the pin list of a level as CSV.")
-    parser.add_argument("level", choices=LEVELS)
-    parser.add_argument("--def", dest="def_path", help="final DEF (default build/LEVEL/final.def)")
-    parser.add_argument("--out", help="CSV to write (default build/handoff/LEVEL/pins.csv)")
-    options = parser.parse_args(arguments)
-    def_path = options.def_path or f"build/{options.level}/final.def"
-    out_path = options.out or f"build/handoff/{options.level}/pins.csv"
+# Interfaces of each level, each a pattern of pin names without the bus index
+INTERFACES = {
+    "etrog_rrb": [(f"Die port {port}", rf"dp{port}_\w+") for port in range(8)] + [
+        ("Link output", r"lk_\w+"),
+        ("Acknowledge", r"ak_\w+"),
+        ("Clock root", r"clk"),
+        ("APB", r"pclk|presetn|paddr|psel|penable|pwrite|pwdata|prdata|pready|pslverr"),
+        ("Scan", r"scan_en|scan_in|scan_out"),
+        ("Core reset", r"core_rst_n"),
+    ],
+    "rrb_port": [
+        ("Die port", r"dp_\w+"),
+        ("Frame bus", r"fb_\w+"),
+        ("Arbiter", r"ar_\w+"),
+        ("Replay", r"rp_\w+"),
+        ("Configuration", r"cf_\w+"),
+        ("Status", r"st_\w+"),
+        ("Clock and reset", r"clk|rst_n"),
+        ("Scan", r"scan_en|scan_in|scan_out"),
+    ],
+}
 
-    # Read the DEF
+# What a reader of each level's tables must know about its frame
+LEVEL_NOTES = {
+    "etrog_rrb": "Positions are in the top's frame, from the lower-left corner of its bounding box.",
+    "rrb_port": "Positions are in the partition's own frame (R0). The upper row places it mirrored "
+                "about the x axis (MX), which moves its pins in y only, so the order along each "
+                "edge is the same in all eight placements.",
+}
+
+
+def read_level(level, def_path):
+    """Read a level's final DEF and place each signal pin on its edge;
+    return the pins in order, the DEF units, the edges and the count of
+    supply pins."""
     if not os.path.isfile(def_path):
         raise DefError(f"{def_path} is missing")
     print(f"pin_list: reading {def_path}", flush=True)
     header, sections, declared = read_sections(def_path)
     values = {words[0]: words[1:] for words in header if words}
     design = values.get("DESIGN", ["?"])[0]
-    if design != options.level:
-        raise DefError(f"{def_path} holds design {design}, not {options.level}")
+    if design != level:
+        raise DefError(f"{def_path} holds design {design}, not {level}")
     units = values.get("UNITS", [])
     if units[:2] != ["DISTANCE", "MICRONS"]:
         raise DefError("no UNITS DISTANCE MICRONS")
@@ -304,8 +331,12 @@ def main(arguments):
     for row in rows:
         counts[row["edge"]] = counts.get(row["edge"], 0) + 1
         row["index"] = counts[row["edge"]]
+    summary = ", ".join(f"{name} {count}" for name, count in counts.items())
+    print(f"pin_list: {len(rows)} pins ({summary}), {len(supplies)} supply pins left out", flush=True)
+    return rows, per_um, edges, len(supplies)
 
-    # Write the CSV
+
+def write_csv(rows, per_um, out_path):
     os.makedirs(os.path.dirname(out_path) or ".", exist_ok=True)
     with open(out_path, "w", newline="") as stream:
         writer = csv.writer(stream)
@@ -313,9 +344,125 @@ def main(arguments):
         for row in rows:
             writer.writerow([row["name"], row["direction"], row["layer"], f"{row['x'] / per_um:.4f}",
                              f"{row['y'] / per_um:.4f}", row["edge"], row["index"]])
-    summary = ", ".join(f"{name} {count}" for name, count in counts.items())
-    print(f"pin_list: {len(rows)} pins ({summary}), {len(supplies)} supply pins left out", flush=True)
     print(f"pin_list: wrote {out_path}", flush=True)
+
+
+def group_interfaces(level, rows):
+    """Sort the pins of a level into its interfaces, in the order of the
+    interface table, each keeping the order along its edge."""
+    groups = {name: [] for name, _ in INTERFACES[level]}
+    for row in rows:
+        base = re.sub(r"\[\d+\]$", "", row["name"])
+        matches = [name for name, pattern in INTERFACES[level] if re.fullmatch(pattern, base)]
+        if len(matches) != 1:
+            raise DefError(f"pin {row['name']} belongs to {len(matches)} interfaces of {level}, not one")
+        groups[matches[0]].append(row)
+    for name, members in groups.items():
+        if not members:
+            raise DefError(f"interface {name} of {level} has no pin")
+    return groups
+
+
+def simple_table(header, lines):
+    """A reStructuredText simple table."""
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *lines)]
+    rule = "  ".join("=" * width for width in widths)
+    text = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for line in lines:
+        text.append("  ".join(str(cell).ljust(width) for cell, width in zip(line, widths)).rstrip())
+    text.append(rule)
+    return text
+
+
+def edge_extent(members, per_um):
+    """Say where an interface's pins lie: edge, layer and span."""
+    parts = []
+    for edge in dict.fromkeys(row["edge"] for row in members):
+        on_edge = [row for row in members if row["edge"] == edge]
+        horizontal = on_edge[0]["along"] == on_edge[0]["x"]
+        axis = "x" if horizontal else "y"
+        layers = "/".join(dict.fromkeys(row["layer"] for row in on_edge))
+        first = on_edge[0]["along"] / per_um
+        last = on_edge[-1]["along"] / per_um
+        span = f"at {axis} = {first:.3f} um" if len(on_edge) == 1 else f"from {axis} = {first:.3f} to {last:.3f} um"
+        count = f"{len(on_edge)} pin{'s' if len(on_edge) > 1 else ''}"
+        parts.append(f"{count} on the {edge.replace('_', ' ')} edge, {layers}, {span}")
+    return "; ".join(parts)
+
+
+def write_rst(levels, out_path, command):
+    """Write the pin order of every interface of the levels as tables."""
+    runs = " and ".join(f"run {run} (``{level}``)" for level, run, _, _, _ in levels)
+    text = ["Pin orders", "==========", "",
+            f"This page is generated from the final DEFs of {runs} by::", "", f"   {command}", "",
+            "Rerun the command after a new pin placement rather than editing the tables.", "",
+            "The pins of each level are grouped by interface, each in its order along the edge that",
+            "carries it: left to right on a horizontal edge, bottom to top on a vertical one. The",
+            "order column counts within the interface. The edge order counts every signal pin of",
+            "that edge in the same direction, as the level's pin list (``pins.csv`` in the hand-off)",
+            "does. Positions are pin centres in um, and supply pins are left out.", ""]
+    for level, run, rows, per_um, edges in levels:
+        groups = group_interfaces(level, rows)
+        notch = [edge for edge in edges if edge["name"].startswith("notch_")]
+        inner = ""
+        if notch:
+            places = [f"{edge['name'].replace('_', ' ')} ({'y' if edge['horizontal'] else 'x'} = "
+                      f"{edge['start'][1 if edge['horizontal'] else 0] / per_um:g} um)" for edge in notch]
+            inner = f" The notch's inner edges are named {' and '.join(places)}."
+        text += [f"``{level}``", "-" * (len(level) + 4), "",
+                 f"The level has {len(rows)} signal pins in run {run}. {LEVEL_NOTES[level]}{inner}", ""]
+        overview = [[name, str(len(members)), edge_extent(members, per_um)] for name, members in groups.items()]
+        text += simple_table(["Interface", "Pins", "Place"], overview) + [""]
+        for name, members in groups.items():
+            title = f"{name} (``{level}``)"
+            text += [title, "~" * len(title), "", edge_extent(members, per_um) + ".", ""]
+            lines = [[str(order), f"``{row['name']}``", row["direction"].replace("put", ""), row["layer"],
+                      f"{row['x'] / per_um:.3f}", f"{row['y'] / per_um:.3f}", row["edge"].replace("_", " "),
+                      str(row["index"])]
+                     for order, row in enumerate(members, 1)]
+            text += simple_table(["Order", "Pin", "Dir", "Layer", "x (um)", "y (um)", "Edge", "Edge order"], lines)
+            text.append("")
+        print(f"pin_list: {level}, {len(groups)} interfaces", flush=True)
+    os.makedirs(os.path.dirname(out_path) or ".", exist_ok=True)
+    with open(out_path, "w") as stream:
+        stream.write("\n".join(text).rstrip() + "\n")
+    print(f"pin_list: wrote {out_path}", flush=True)
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(description="Write the pin list of a level as CSV, or the pin order of "
+                                                 "every interface of one or more levels as reStructuredText.")
+    parser.add_argument("levels", nargs="+", metavar="level", help=f"one of {', '.join(LEVELS)}")
+    parser.add_argument("--def", dest="def_paths", action="append",
+                        help="final DEF, once for each level in the same order (default build/LEVEL/final.def)")
+    parser.add_argument("--out", help="CSV to write, for one level (default build/handoff/LEVEL/pins.csv "
+                                      "unless --rst is given)")
+    parser.add_argument("--rst", help="reStructuredText to write, with the pin tables of every level")
+    parser.add_argument("--run", dest="runs", action="append",
+                        help="run that wrote each level's DEF, named in the --rst file, once for each level")
+    options = parser.parse_args(arguments)
+    for level in options.levels:
+        if level not in LEVELS:
+            parser.error(f"level {level} is not one of {', '.join(LEVELS)}")
+    if len(set(options.levels)) != len(options.levels):
+        parser.error("a level is named twice")
+    def_paths = options.def_paths or [f"build/{level}/final.def" for level in options.levels]
+    if len(def_paths) != len(options.levels):
+        parser.error(f"{len(def_paths)} --def for {len(options.levels)} levels")
+    if options.rst is None and len(options.levels) != 1 or options.out and len(options.levels) != 1:
+        parser.error("the CSV takes one level")
+    if options.rst is not None and len(options.runs or []) != len(options.levels):
+        parser.error("--rst needs one --run for each level")
+
+    levels = []
+    for position, level in enumerate(options.levels):
+        rows, per_um, edges, _ = read_level(level, def_paths[position])
+        if options.out or options.rst is None:
+            write_csv(rows, per_um, options.out or f"build/handoff/{level}/pins.csv")
+        if options.rst is not None:
+            levels.append((level, options.runs[position], rows, per_um, edges))
+    if options.rst is not None:
+        write_rst(levels, options.rst, shlex.join(["python3", "scripts/pin_list.py"] + list(arguments)))
     return 0
 
 
