@@ -2,7 +2,7 @@
 
 ETROG_RRB_DIR := build/etrog_rrb
 ETROG_RRB_RTL ?= $(sort $(wildcard rtl/*.sv))
-ETROG_RRB_SDC := $(wildcard constraints/etrog_rrb/*.sdc)
+ETROG_RRB_SDC := $(filter-out %/views.sdc,$(wildcard constraints/etrog_rrb/*.sdc))
 ETROG_RRB_COMMON := flow/common/kit.tcl
 ETROG_RRB_SETUP := flow/etrog_rrb/setup.tcl $(ETROG_RRB_COMMON) $(RRB_PORT_LIBS)
 ETROG_RRB_CORNERS ?= SS
@@ -18,7 +18,8 @@ ETROG_RRB_PORT_GDS ?= $(RRB_PORT_DIR)/final.gds
 
 ETROG_RRB_ENV = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib TOP_BUILD=$(ETROG_RRB_DIR) \
 	TOP_CORNERS="$(ETROG_RRB_CORNERS)" TOP_PORT_LEF=$(ETROG_RRB_PORT_LEF) TOP_PORT_VIEWS=$(ETROG_RRB_VIEWS) \
-	TOP_PORT_GDS=$(ETROG_RRB_PORT_GDS) TOP_SDC=constraints/etrog_rrb/func.sdc
+	TOP_PORT_GDS=$(ETROG_RRB_PORT_GDS) TOP_SDC=constraints/etrog_rrb/func.sdc \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 # Hold is repaired at FF from the clock tree on
 $(ETROG_RRB_DIR)/10_cts.odb $(ETROG_RRB_DIR)/11_cts_repair.odb $(ETROG_RRB_DIR)/12_route.odb $(ETROG_RRB_DIR)/13_eco.odb \
@@ -84,14 +85,18 @@ $(ETROG_RRB_DIR)/11_cts_repair.odb: $(ETROG_RRB_DIR)/10_cts.odb flow/etrog_rrb/c
 $(ETROG_RRB_DIR)/12_route.odb: $(ETROG_RRB_DIR)/11_cts_repair.odb flow/etrog_rrb/route.tcl
 	$(call etrog_rrb_openroad,route)
 
-$(ETROG_RRB_DIR)/12_route.spef: $(ETROG_RRB_DIR)/12_route.odb flow/etrog_rrb/extract.tcl
-	$(call etrog_rrb_openroad,extract)
+# Extraction of the routed database in a session of its own, and the ECO
+# round that both levels share, which copies the database when nothing is to
+# fix
+$(ETROG_RRB_DIR)/12_route.spef: $(ETROG_RRB_DIR)/12_route.odb flow/common/extract.tcl
+	@echo "etrog_rrb: extract"
+	@ECO_DB=$< ECO_SPEF=$@ FLOW_THREADS=4 $(ETROG_RRB_ENV) openroad -no_init -threads 4 \
+	-log $(ETROG_RRB_DIR)/logs/extract.log -exit flow/common/extract.tcl 2>&1 \
+	| grep --line-buffered -E '^([a-z_]+: |\[ERROR|Error)'; exit $${PIPESTATUS[0]}
 
-$(ETROG_RRB_DIR)/13_eco_swaps.txt: $(ETROG_RRB_DIR)/12_route.odb $(ETROG_RRB_DIR)/12_route.spef flow/etrog_rrb/eco.tcl
+$(ETROG_RRB_DIR)/13_eco.odb: $(ETROG_RRB_DIR)/12_route.odb $(ETROG_RRB_DIR)/12_route.spef flow/etrog_rrb/eco.tcl \
+	flow/common/eco.tcl
 	$(call etrog_rrb_openroad,eco)
-
-$(ETROG_RRB_DIR)/13_eco.odb: $(ETROG_RRB_DIR)/13_eco_swaps.txt flow/etrog_rrb/eco_apply.tcl
-	$(call etrog_rrb_openroad,eco_apply)
 
 $(ETROG_RRB_DIR)/final.odb: $(ETROG_RRB_DIR)/13_eco.odb flow/etrog_rrb/final.tcl
 	$(call etrog_rrb_openroad,final)

@@ -1,6 +1,6 @@
 # rrb_port partition flow
 
-RRB_PORT_DIR := build/rrb_port
+RRB_PORT_DIR ?= build/rrb_port
 RRB_PORT_RTL ?= $(sort $(wildcard rtl/*.sv))
 RRB_PORT_SDC := $(wildcard constraints/rrb_port/*.sdc)
 # The kit settings that every stage reads; the scan and clock procedures are
@@ -18,13 +18,19 @@ $(RRB_PORT_DIR)/lib/%.lib: $(RRB_PORT_KIT_LIB)/%.lib.gz
 
 # Run one stage script on eight threads: progress and errors on the terminal,
 # everything in its log. A second argument names a corner for the script.
+# The post-route ECO repairs hold below ECO_HOLD_MARGIN at FF and setup below
+# ECO_SETUP_MARGIN at SS, in ps, and every slew or capacitance violation.
+ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 10
+RRB_PORT_ENV = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib PORT_BUILD=$(RRB_PORT_DIR) FLOW_THREADS=8 \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 rrb_port_openroad = @mkdir -p $(RRB_PORT_DIR)/logs && set -o pipefail && \
-	KIT_LIB_DIR=$(RRB_PORT_DIR)/lib VIEW_CORNER=$(2) openroad -no_init -threads 8 -exit flow/rrb_port/$(1).tcl 2>&1 \
-	| tee $(RRB_PORT_DIR)/logs/$(1)$(2).log | { grep --line-buffered -E '^(rrb_port |\[ERROR|Error)' || true; }
+	$(RRB_PORT_ENV) VIEW_CORNER=$(2) openroad -no_init -threads 8 -exit $(or $(3),flow/rrb_port/$(1).tcl) 2>&1 \
+	| tee $(RRB_PORT_DIR)/logs/$(1)$(2).log | { grep --line-buffered -E '^(rrb_port |eco: |extract: |\[ERROR|Error)' || true; }
 
 $(RRB_PORT_DIR)/synth.v: $(RRB_PORT_RTL) flow/rrb_port/synth.tcl $(RRB_PORT_COMMON) $(RRB_PORT_LIBS)
 	@mkdir -p $(RRB_PORT_DIR)/logs && set -o pipefail && \
-	KIT_LIB_DIR=$(RRB_PORT_DIR)/lib RRB_PORT_RTL="$(RRB_PORT_RTL)" yosys -c flow/rrb_port/synth.tcl 2>&1 \
+	$(RRB_PORT_ENV) RRB_PORT_RTL="$(RRB_PORT_RTL)" yosys -c flow/rrb_port/synth.tcl 2>&1 \
 	| tee $(RRB_PORT_DIR)/logs/synth.log | { grep --line-buffered -E '^(rrb_port |ERROR)' || true; }
 
 $(RRB_PORT_DIR)/floorplan.odb: $(RRB_PORT_DIR)/synth.v flow/rrb_port/floorplan.tcl $(RRB_PORT_SDC) $(RRB_PORT_COMMON)
@@ -63,7 +69,19 @@ $(RRB_PORT_DIR)/global_route.odb: $(RRB_PORT_DIR)/cts_repair.odb flow/rrb_port/g
 $(RRB_PORT_DIR)/detail_route.odb: $(RRB_PORT_DIR)/global_route.odb flow/rrb_port/detail_route.tcl
 	$(call rrb_port_openroad,detail_route)
 
-$(RRB_PORT_DIR)/final.odb: $(RRB_PORT_DIR)/detail_route.odb flow/rrb_port/final.tcl $(RRB_PORT_SDC)
+# Extraction of the routed database in a session of its own, and the ECO
+# round that both levels share, which copies the database when nothing is to
+# fix
+$(RRB_PORT_DIR)/detail_route.spef: $(RRB_PORT_DIR)/detail_route.odb flow/common/extract.tcl
+	@mkdir -p $(RRB_PORT_DIR)/logs && set -o pipefail && \
+	ECO_DB=$< ECO_SPEF=$@ $(RRB_PORT_ENV) openroad -no_init -threads 8 -exit flow/common/extract.tcl 2>&1 \
+	| tee $(RRB_PORT_DIR)/logs/extract.log | { grep --line-buffered -E '^(extract: |\[ERROR|Error)' || true; }
+
+$(RRB_PORT_DIR)/eco.odb: $(RRB_PORT_DIR)/detail_route.odb $(RRB_PORT_DIR)/detail_route.spef flow/rrb_port/eco.tcl \
+	flow/common/eco.tcl $(RRB_PORT_SDC)
+	$(call rrb_port_openroad,eco)
+
+$(RRB_PORT_DIR)/final.odb: $(RRB_PORT_DIR)/eco.odb flow/rrb_port/final.tcl $(RRB_PORT_SDC)
 	$(call rrb_port_openroad,final)
 
 $(RRB_PORT_DIR)/final.gds: $(RRB_PORT_DIR)/final.odb flow/rrb_port/gds.tcl flow/common/gds.py
@@ -87,7 +105,7 @@ rrb_port-views: $(foreach corner,SS TT FF,$(RRB_PORT_DIR)/views/rrb_port_$(corne
 # Picture of the placed partition, drawn off screen
 $(RRB_PORT_DIR)/place.png: $(RRB_PORT_DIR)/place.odb flow/rrb_port/image.tcl
 	@mkdir -p -m 700 $(RRB_PORT_DIR)/xdg && set -o pipefail && \
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(RRB_PORT_DIR)/xdg openroad -no_init -exit flow/rrb_port/image.tcl 2>&1 \
+	PORT_BUILD=$(RRB_PORT_DIR) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(RRB_PORT_DIR)/xdg openroad -no_init -exit flow/rrb_port/image.tcl 2>&1 \
 	| tee $(RRB_PORT_DIR)/logs/image.log | { grep --line-buffered -E '^(rrb_port |\[ERROR|Error)' || true; }
 
 rrb_port-place: $(RRB_PORT_DIR)/place.png
@@ -95,7 +113,7 @@ rrb_port-place: $(RRB_PORT_DIR)/place.png
 # Picture of the routed partition, and a copy for the documents
 $(RRB_PORT_DIR)/final.png: $(RRB_PORT_DIR)/final.odb flow/rrb_port/image.tcl
 	@mkdir -p -m 700 $(RRB_PORT_DIR)/xdg && set -o pipefail && \
-	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(RRB_PORT_DIR)/xdg openroad -no_init -exit flow/rrb_port/image.tcl 2>&1 \
+	IMAGE_STAGE=final PORT_BUILD=$(RRB_PORT_DIR) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(RRB_PORT_DIR)/xdg openroad -no_init -exit flow/rrb_port/image.tcl 2>&1 \
 	| tee $(RRB_PORT_DIR)/logs/image_final.log | { grep --line-buffered -E '^(rrb_port |\[ERROR|Error)' || true; }
 	@mkdir -p doc/images
 	convert $@ -resize 300x -colors 64 doc/images/rrb_port_routed.png

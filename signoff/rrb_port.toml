@@ -2,10 +2,14 @@ include = "signoff/rrb_port.limits.toml"
 design = "designs/rrb_port.json"
 patience = 3
 
+# Build folder of the partition; -D port_dir=FOLDER judges a trial build
+[vars]
+port_dir = "build/rrb_port"
+
 [files]
-synth = "build/rrb_port/synth.v"
-odb = "build/rrb_port/final.odb"
-gds = "build/rrb_port/final.gds"
+synth = "$port_dir/synth.v"
+odb = "$port_dir/final.odb"
+gds = "$port_dir/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@
 source flow/common/kit.tcl
 source flow/common/clock.tcl
 source flow/common/scan.tcl
-set_thread_count 8
-set build build/rrb_port
+set_thread_count $::env(FLOW_THREADS)
+set build $::env(PORT_BUILD)
 file mkdir $build/reports
 
 read_db $build/place.odb

@@ -1,11 +1,11 @@
 # rrb_port fill and final database
 
 source flow/common/kit.tcl
-set_thread_count 8
-set build build/rrb_port
+set_thread_count $::env(FLOW_THREADS)
+set build $::env(PORT_BUILD)
 file mkdir $build/reports
 
-read_db $build/detail_route.odb
+read_db $build/eco.odb
 kit_read_liberty {SS FF}
 kit_set_rc
 

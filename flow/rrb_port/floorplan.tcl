@@ -1,8 +1,8 @@
 # rrb_port floorplan
 
 source flow/common/kit.tcl
-set_thread_count 8
-set build build/rrb_port
+set_thread_count $::env(FLOW_THREADS)
+set build $::env(PORT_BUILD)
 
 # Load the netlist
 puts "rrb_port floorplan: reading the netlist"

@@ -1,7 +1,7 @@
 # rrb_port GDS
 
 source flow/common/kit.tcl
-set build build/rrb_port
+set build $::env(PORT_BUILD)
 
 # Merge the routed DEF with the cells' GDS. The ring macros have no layout in
 # the kit and stay abstract.

@@ -1,6 +1,6 @@
 # rrb_port layout picture
 
-set build build/rrb_port
+set build $::env(PORT_BUILD)
 set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place"}]
 read_db $build/$stage.odb
 

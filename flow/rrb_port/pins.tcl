@@ -1,8 +1,8 @@
 # rrb_port pin placement
 
 source flow/common/kit.tcl
-set_thread_count 8
-set build build/rrb_port
+set_thread_count $::env(FLOW_THREADS)
+set build $::env(PORT_BUILD)
 
 read_db $build/macros.odb
 set block [ord::get_db_block]

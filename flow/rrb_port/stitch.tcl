@@ -2,8 +2,8 @@
 
 source flow/common/kit.tcl
 source flow/common/scan.tcl
-set_thread_count 8
-set build build/rrb_port
+set_thread_count $::env(FLOW_THREADS)
+set build $::env(PORT_BUILD)
 
 read_db $build/global_place.odb
 

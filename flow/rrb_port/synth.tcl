@@ -3,7 +3,7 @@
 yosys -import
 source flow/common/kit.tcl
 
-set build build/rrb_port
+set build $::env(PORT_BUILD)
 file mkdir $build/reports
 
 # Read cells and macros as black boxes

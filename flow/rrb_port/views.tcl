@@ -1,8 +1,8 @@
 # rrb_port views for the top
 
 source flow/common/kit.tcl
-set_thread_count 8
-set build build/rrb_port
+set_thread_count $::env(FLOW_THREADS)
+set build $::env(PORT_BUILD)
 file mkdir $build/views
 
 # Load one corner only, so that the model gets that corner's delays
