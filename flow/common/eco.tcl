@@ -161,9 +161,7 @@ proc eco_round {args} {
     puts $report "net $name"
   }
 
-  # Fill, connect the supplies, and save the database before routing
-  filler_placement $::kit_fill_cells
-  global_connect
+  # Save the database before routing
   if {[info exists option(-pre_route)]} {
     write_db $option(-pre_route)
     eco_log $report "wrote $option(-pre_route) before detailed routing"
@@ -204,6 +202,13 @@ proc eco_round {args} {
   set markers [$block findMarkerCategory DRC]
   set count [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
   eco_log $report "detailed route: $count violations left"
+
+  # Fill after routing, as the levels' own flows do. Fill placed before it
+  # gave the router decap shapes beside wires that it keeps, which left 318
+  # spacing markers against VDD and VSS and a pin without access in the first
+  # trial.
+  filler_placement $::kit_fill_cells
+  global_connect
 
   # Every touched net with two or more pins has wires again
   set open {}
