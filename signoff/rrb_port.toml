@@ -28,16 +28,36 @@ load_ff = 4
 
 [[timing.port]]
 name = ["dp_valid", "dp_data*", "dp_first", "dp_last", "dp_tag*", "dp_die", "dp_ready"]
-input_ns = [0.0, 0.440]
-output_ns = [0.0, 0.440]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
 
 [[timing.port]]
-name = ["fb_*", "ar_frames*", "ar_beats*", "ar_unacked", "st_*", "scan_out*"]
-output_ns = [0.0, 0.650]
+name = "fb_*"
+output_ns = [-0.020, 0.700]
 
 [[timing.port]]
-name = ["ar_grant", "rp_*", "cf_*", "scan_en"]
+name = ["ar_frames*", "ar_beats*", "ar_unacked"]
+output_ns = [-0.030, 0.720]
+
+[[timing.port]]
+name = "st_*"
+output_ns = [-0.030, 0.650]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [-0.060, 0.650]
+
+[[timing.port]]
+name = ["ar_grant", "rp_*"]
 input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "cf_*"
+input_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.750]
 
 # Scan hops arrive from the neighbouring partition's last flop, whose clock
 # can lead this one's by up to 20 ps

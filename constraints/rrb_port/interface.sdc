@@ -9,25 +9,28 @@ set outside [at_mean_arrival clk]
 
 # Die port
 # The PHY takes 410 ps outside the top, and the top's port buffer and its short
-# wire to the outer edge take up to 30 ps more.
-set_input_delay {*}$outside -max 440 [get_ports {dp_valid dp_data[*] dp_first dp_last dp_tag[*] dp_die}]
+# wire to the outer edge take up to 40 ps more (34 ps in flat timing of r16).
+set_input_delay {*}$outside -max 450 [get_ports {dp_valid dp_data[*] dp_first dp_last dp_tag[*] dp_die}]
 set_input_delay {*}$outside -min 0 [get_ports {dp_valid dp_data[*] dp_first dp_last dp_tag[*] dp_die}]
-set_output_delay {*}$outside -max 440 [get_ports dp_ready]
+set_output_delay {*}$outside -max 450 [get_ports dp_ready]
 set_output_delay {*}$outside -min 0 [get_ports dp_ready]
 
 # Frame bus
-# The top gets 650 ps from the pin to its link register for up to 325 um of
+# The top gets 700 ps from the pin to its link register for up to 325 um of
 # repeated wire, the owner AND gate and the OR tree of its leg. That leaves
-# 234 ps for the register, the inverter after its QN and the pin buffer.
-set_output_delay {*}$outside -max 650 [get_ports {fb_valid fb_first fb_last fb_poison fb_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {fb_valid fb_first fb_last fb_poison fb_data[*]}]
+# 184 ps for the register, the inverter after its QN and the pin buffer. The
+# partition holds the bus 20 ps past its mean clock, because the link register
+# is clocked later than the partition's registers.
+set_output_delay {*}$outside -max 700 [get_ports {fb_valid fb_first fb_last fb_poison fb_data[*]}]
+set_output_delay {*}$outside -min -20 [get_ports {fb_valid fb_first fb_last fb_poison fb_data[*]}]
 
 # Arbiter
-# Frame counts go to the arbiter's grant logic at the spine like the frame bus.
-# The grant comes from an arbiter register up to 325 um of wire away, which
-# takes 500 ps with its clock-to-output.
-set_output_delay {*}$outside -max 650 [get_ports {ar_frames[*] ar_beats[*] ar_beats_next[*] ar_unacked}]
-set_output_delay {*}$outside -min 0 [get_ports {ar_frames[*] ar_beats[*] ar_beats_next[*] ar_unacked}]
+# Frame counts go to the arbiter's grant logic at the spine like the frame bus,
+# and take 720 ps there (up to 714 ps in flat timing of r16). The grant comes
+# from an arbiter register up to 325 um of wire away, which takes 500 ps with
+# its clock-to-output. Counts are held 30 ps past the mean clock.
+set_output_delay {*}$outside -max 720 [get_ports {ar_frames[*] ar_beats[*] ar_beats_next[*] ar_unacked}]
+set_output_delay {*}$outside -min -30 [get_ports {ar_frames[*] ar_beats[*] ar_beats_next[*] ar_unacked}]
 set_input_delay {*}$outside -max 500 [get_ports ar_grant]
 set_input_delay {*}$outside -min 0 [get_ports ar_grant]
 
@@ -36,12 +39,12 @@ set_input_delay {*}$outside -max 500 [get_ports {rp_valid rp_nak rp_oldest rp_se
 set_input_delay {*}$outside -min 0 [get_ports {rp_valid rp_nak rp_oldest rp_seq[*]}]
 
 # Configuration
-set_input_delay {*}$outside -max 500 [get_ports {cf_port_id[*] cf_enable cf_inject[*]}]
+set_input_delay {*}$outside -max 510 [get_ports {cf_port_id[*] cf_enable cf_inject[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {cf_port_id[*] cf_enable cf_inject[*]}]
 
 # Status pulses
 set_output_delay {*}$outside -max 650 [get_ports {st_frame st_rewind st_ecc_corrected st_ecc_uncorrected st_dp_error st_ack_error}]
-set_output_delay {*}$outside -min 0 [get_ports {st_frame st_rewind st_ecc_corrected st_ecc_uncorrected st_dp_error st_ack_error}]
+set_output_delay {*}$outside -min -30 [get_ports {st_frame st_rewind st_ecc_corrected st_ecc_uncorrected st_dp_error st_ack_error}]
 
 # Reset
 # The last stage of the top's reset pipeline is a register of its own for each
@@ -51,9 +54,13 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
 # A chain hop joins neighbouring partitions with no logic between them, so a
-# scan input may arrive up to 20 ps early, the spread of the clock taps.
-set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in[*]}]
+# scan input may arrive up to 20 ps early, the spread of the clock taps. The
+# last hop of each chain enters the top's own flops, which are clocked up to
+# 60 ps after the partition's mean, so scan outputs are held that long.
+# scan_en crosses the spine from one top register and takes up to 750 ps.
+set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 750 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -min -20 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 650 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -60 [get_ports {scan_out[*]}]
