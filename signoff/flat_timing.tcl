@@ -8,7 +8,10 @@ set session flat_timing_${mode}_$corner
 file mkdir $output_dir
 set result_file $output_dir/$session.txt
 set paths_file $output_dir/${session}_paths.rpt
-file delete -force $result_file $paths_file
+set classes_file $output_dir/${session}_classes.txt
+set budgets_file $output_dir/${session}_boundary.csv
+file delete -force $result_file $paths_file $classes_file $budgets_file
+source signoff/path_classes.tcl
 
 # Record a target or a read as PASS or FAIL
 set results {}
@@ -203,6 +206,13 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
   stop read "$sdc: $message"
 }
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+  progress "reading extra constraints $::env(FLAT_EXTRA_SDC)"
+  if {[catch {read_sdc $::env(FLAT_EXTRA_SDC)} message]} {
+    stop read "$::env(FLAT_EXTRA_SDC): $message"
+  }
+  note "extra constraints $::env(FLAT_EXTRA_SDC) read after $sdc"
+}
 
 # Hold the scan flops' SE pins at 1 in place of the scan_en port. OpenSTA
 # passes no rising edge through a clock gate whose SE is held at 1, which
@@ -337,10 +347,10 @@ foreach check {setup hold} {
   }
 }
 
-# Latest arrival of the rising clk edge at a pin, from the clock source, or
-# nothing where no rising edge arrives
-proc clock_arrival {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+# Latest (or, with min, earliest) arrival of the rising clk edge at a pin,
+# from the clock source, or nothing where no rising edge arrives
+proc clock_arrival {pin {side max}} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
   if {$path eq "NULL"} {
     return ""
   }
@@ -437,5 +447,178 @@ set partition_spread [expr {[tcl::mathfunc::max {*}$partition_arrivals] - [tcl::
 note "the eight partition taps alone spread [ps $partition_spread] ps"
 result [expr {[sta::time_sta_ui [expr {$high - $low}]] <= 20}] "tap spread $mode $corner" \
   "[ps [expr {$high - $low}]] ps over [dict size $tap_arrivals] taps, [ps $low] to [ps $high] ps, target within 20 ps"
+
+# Mean clk arrival at each partition's registers, late at SS and early at
+# FF. The partition's constraints count every budget from the register
+# nearest its mean, at that register's late arrival for setup and its early
+# one for hold, as OpenSTA applies a reference pin.
+set side [expr {$corner eq "SS" ? "max" : "min"}]
+progress "mean [expr {$side eq "max" ? "late" : "early"}] clock arrival of each partition"
+set partition_arrivals {}
+foreach pin [lrange $sinks 0 end-$sram_count] {
+  set instance [path_classes::level_of [get_full_name $pin]]
+  set arrival [clock_arrival $pin $side]
+  if {$instance ne "top" && $arrival ne ""} {
+    dict lappend partition_arrivals $instance $arrival
+  }
+}
+set means {}
+foreach instance $partitions {
+  if {![dict exists $partition_arrivals $instance]} {
+    stop "budgets $instance" "no register of $instance gets the rising clk edge"
+  }
+  set values [dict get $partition_arrivals $instance]
+  dict set means $instance [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+note "mean [expr {$side eq "max" ? "late" : "early"}] clk arrival at the registers:\
+  [join [lmap instance $partitions {format "%s %.1f ps" $instance [dict get $means $instance]}] {, }]"
+
+# Partition budgets and the partition's clock uncertainty of the mode
+set budget_toml [expr {[info exists ::env(FLAT_BUDGETS)] ? $::env(FLAT_BUDGETS) : "signoff/rrb_port.toml"}]
+if {[catch {path_classes::read_budgets $budget_toml} budgets]} {
+  stop budgets $budgets
+}
+set partition_sdc constraints/rrb_port/$mode.sdc
+if {[catch {open $partition_sdc} channel]} {
+  stop budgets "no partition constraints $partition_sdc"
+}
+set partition_constraints [read $channel]
+close $channel
+foreach kind {setup hold} {
+  if {![regexp "set_clock_uncertainty\\s+-$kind\\s+(\\S+)" $partition_constraints -> uncertainty($kind)]} {
+    stop budgets "no $kind uncertainty in $partition_sdc"
+  }
+}
+set period [sta::time_sta_ui [[sta::find_clock clk] period]]
+note "budgets from $budget_toml, uncertainty $uncertainty(setup) ps setup and $uncertainty(hold) ps hold from $partition_sdc"
+
+# Margin in ps that the top leaves within a pin's budget on one path,
+# negative where the top takes more than the budget gives it. The net that
+# crosses the pin counts to the top.
+proc top_margin {direction delay mean budget pin_arrival end_arrival end_required} {
+  global period uncertainty
+  lassign $budget low high
+  if {$direction eq "input"} {
+    return [expr {$delay eq "max" ? $mean + $high - $pin_arrival : $pin_arrival - ($mean + $low)}]
+  }
+  set outside [expr {$end_arrival - $pin_arrival}]
+  if {$delay eq "max"} {
+    return [expr {$end_required - $outside - ($mean + $period - $uncertainty(setup) - $high)}]
+  }
+  return [expr {$mean + $uncertainty(hold) - $low + $outside - $end_required}]
+}
+
+# Budgets of each pin group in each placement, setup at SS and hold at FF
+set delay [expr {$corner eq "SS" ? "max" : "min"}]
+set check [expr {$delay eq "max" ? "setup" : "hold"}]
+proc csv_line {fields} {
+  return [join [lmap field $fields {
+    expr {[regexp {[,"]} $field] ? "\"[string map {\" \"\"} $field]\"" : $field}}] ,]
+}
+set rows [list [csv_line {mode corner check placement group pins endpoints slack_ps startpoint endpoint \
+                          budget_margin_ps margin_pin partition_ps status note}]]
+foreach instance $partitions {
+  progress "budgets of $instance"
+  set mean [dict get $means $instance]
+  foreach group [dict keys $path_classes::groups] {
+    set group_pins {}
+    foreach pin [get_pins $instance/*] {
+      if {[path_classes::group_of [$pin port_name]] eq $group} {
+        lappend group_pins $pin
+      }
+    }
+    set label "budget $check $instance $group"
+    if {![llength $group_pins]} {
+      stop $label "$instance has no pin of the group"
+    }
+    set worst ""
+    set margin ""
+    set count 0
+    set problem ""
+    foreach end [find_timing_paths -through $group_pins -path_delay $delay -group_path_count 1000000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      incr count
+      set slack [get_property $end slack]
+      set description [path_classes::describe $end flat $delay]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [dict get $description start]] [get_full_name [dict get $description finish]]]
+      }
+      set crossing ""
+      foreach candidate [dict get $description crossings] {
+        if {[lindex $candidate 0] eq $instance && [path_classes::group_of [lindex $candidate 1]] eq $group} {
+          set crossing $candidate
+          break
+        }
+      }
+      if {$crossing eq ""} {
+        set problem "a path to [get_full_name [dict get $description finish]] crosses no pin of the group"
+        continue
+      }
+      lassign $crossing - port direction index
+      set budget [path_classes::budget_of $budgets $port $direction]
+      if {$budget eq ""} {
+        set problem "no $direction budget for $port in $budget_toml"
+        continue
+      }
+      set share [top_margin $direction $delay $mean $budget [lindex [dict get $description points] $index 1] \
+                   [sta::time_sta_ui [$end data_arrival_time]] [sta::time_sta_ui [$end data_required_time]]]
+      if {$margin eq "" || $share < [lindex $margin 0]} {
+        set margin [list $share $port [expr {$slack - $share}]]
+      }
+    }
+    set reason [path_classes::untimed_reason $mode $group]
+    if {!$count} {
+      if {$reason ne ""} {
+        note "$label: no timed path, as expected: $reason"
+        set status untimed
+        set text $reason
+      } else {
+        result 0 $label "no timed path crosses the group"
+        set status FAIL
+        set text "no timed path"
+      }
+      lappend rows [csv_line [list $mode $corner $check $instance $group [llength $group_pins] 0 "" "" "" "" "" "" $status $text]]
+      continue
+    }
+    lassign $worst slack startpoint endpoint
+    if {$margin eq ""} {
+      set margin {"" "" ""}
+    }
+    lassign $margin share margin_pin partition_side
+    set passed [expr {$problem eq "" && $slack >= 0 && $share >= 0}]
+    set text [format "worst slack %.1f ps, %s to %s, %d endpoints" $slack $startpoint $endpoint $count]
+    if {$share ne ""} {
+      append text [format "; top's margin to the budget %.1f ps at %s" $share $margin_pin]
+      set share [format %.1f $share]
+      set partition_side [format %.1f $partition_side]
+    }
+    if {$problem ne ""} {
+      append text "; $problem"
+    } elseif {$share < 0} {
+      append text "; the top takes more than the budget leaves it"
+    }
+    result $passed $label $text
+    lappend rows [csv_line [list $mode $corner $check $instance $group [llength $group_pins] $count \
+                              [format %.1f $slack] $startpoint $endpoint $share $margin_pin \
+                              $partition_side [expr {$passed ? "PASS" : "FAIL"}] $problem]]
+  }
+}
+set channel [open $budgets_file w]
+puts $channel [join $rows \n]
+close $channel
+progress "wrote $budgets_file"
+
+# Worst path of each class
+set class_lines [path_classes::report flat $delay "$mode $corner" progress]
+path_classes::write $class_lines $classes_file
+foreach line $class_lines {
+  lassign $line status label text
+  if {$status eq "note"} {
+    note "$label: $text"
+  } else {
+    result [expr {$status eq "PASS"}] $label $text
+  }
+}
+progress "wrote $classes_file"
 
 finish
