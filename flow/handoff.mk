@@ -63,6 +63,16 @@ handoff: $(foreach pair,$(HANDOFF_FILES),$(firstword $(subst :, ,$(pair)))) $(HA
 	@$(call handoff_sdc,etrog_rrb,$(ETROG_RRB_DIR))
 	@python3 scripts/pin_list.py rrb_port --def $(RRB_PORT_DIR)/final.def --out $(HANDOFF_DIR)/rrb_port/pins.csv
 	@python3 scripts/pin_list.py etrog_rrb --def $(ETROG_RRB_DIR)/final.def --out $(HANDOFF_DIR)/etrog_rrb/pins.csv
+	@$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DIR=$(HANDOFF_LOGS)/clock_report
+	@mkdir -p $(HANDOFF_DIR)/reports/flat_timing
+	@cp $(HANDOFF_LOGS)/clock_report/clock_report.txt $(HANDOFF_DIR)/reports/clock_report.txt
+	@for session in $(OWN_SESSIONS); do \
+	  for part in .txt _boundary.csv _classes.txt _paths.rpt; do \
+	    cp $(OWN_DIR)/flat_timing_$${session}$$part $(HANDOFF_DIR)/reports/flat_timing/ \
+	    || { echo "handoff: FAIL no flat timing $(OWN_DIR)/flat_timing_$${session}$$part; run make own-checks"; exit 1; }; \
+	  done; \
+	done
+	@echo "handoff: $(HANDOFF_DIR)/reports, clock report and flat timing of $(OWN_DIR)"
 	@commit=$$(git rev-parse HEAD) || { echo "handoff: FAIL no git commit for the manifest"; exit 1; }; \
 	changes=$$(git status --porcelain) || { echo "handoff: FAIL git status did not run"; exit 1; }; \
 	phases=$$(sed -n 's/^views: mean arrival at the top.s registers at \([A-Z]*\), clk \([-0-9.]*\) ps, pclk \([-0-9.]*\) ps$$/\1 clk \2 ps, pclk \3 ps/p' \
@@ -81,6 +91,8 @@ handoff: $(foreach pair,$(HANDOFF_FILES),$(firstword $(subst :, ,$(pair)))) $(HA
 	  echo "# Self-contained SDC: rrb_port/sdc and etrog_rrb/sdc, one file a mode"; \
 	  echo "# Pin lists: rrb_port/pins.csv and etrog_rrb/pins.csv"; \
 	  echo "# Databases: rrb_port/rrb_port.odb and etrog_rrb/etrog_rrb.odb"; \
+	  echo "# Reports: reports/clock_report.txt, and reports/flat_timing with each mode at SS and FF"; \
+	  echo "#   (results, per-placement boundary slack, worst path of each class, worst paths)"; \
 	  echo "# Top abstract: etrog_rrb/etrog_rrb.lef, the notch obstructed on every routing and cut layer,"; \
 	  echo "#   VDD and VSS pins on M9 at the bumps that the top's IR-drop analysis assumed"; \
 	  echo "# Top timing models: etrog_rrb/etrog_rrb_SS.lib, _TT.lib and _FF.lib, functional mode."; \

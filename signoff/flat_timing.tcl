@@ -403,6 +403,13 @@ if {[llength $edgeless]} {
 if {![llength $arrivals]} {
   stop "clock arrivals" "no clk sink gets the rising clk edge"
 }
+
+# Count the unconstrained endpoints, for the integration report
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained_text [sta::redirect_string_end]
+set unconstrained [lsearch -all -inline -not -regexp [split $unconstrained_text \n] {^\s*$|^Warning:}]
+note "[llength $unconstrained] unconstrained endpoints in $mode at $corner[expr {[llength $unconstrained] ? ", such as [string trim [lindex $unconstrained 0]]" : ""}]"
 set arrivals [lsort -real -index 0 $arrivals]
 lassign [lindex $arrivals 0] earliest earliest_pin
 lassign [lindex $arrivals end] latest latest_pin
