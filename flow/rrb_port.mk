@@ -20,7 +20,9 @@ $(RRB_PORT_DIR)/lib/%.lib: $(RRB_PORT_KIT_LIB)/%.lib.gz
 # everything in its log. A second argument names a corner for the script.
 # The post-route ECO repairs hold below ECO_HOLD_MARGIN at FF and setup below
 # ECO_SETUP_MARGIN at SS, in ps, and every slew or capacitance violation.
-ECO_HOLD_MARGIN ?= 5
+# Hold keeps 10 ps, because the partition of run r18 left routing at 5.9 ps
+# and flat timing reads hold inside a partition a few ps worse than alone.
+ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 10
 RRB_PORT_ENV = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib PORT_BUILD=$(RRB_PORT_DIR) FLOW_THREADS=8 \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)

@@ -147,10 +147,12 @@ proc clock_upsize_leaves {root_net from to} {
 }
 
 # Split every leaf of the ungated tree below root_net that drives more than
-# most registers: the half farther from the leaf's driver, cut across the
-# leaf's longer side, moves to a copy of the driver fed from the same net,
-# and each buffer goes to the middle of its half. Returns the count of splits.
-proc clock_split_leaves {root_net most} {
+# most registers, or whose registers span more than longest (in database
+# units) along either side: the half farther from the leaf's driver, cut
+# across the leaf's longer side, moves to a copy of the driver fed from the
+# same net, and each buffer goes to the middle of its half. Returns the count
+# of splits.
+proc clock_split_leaves {root_net most longest} {
     set block [ord::get_db_block]
     set splits 0
     foreach net [clock_leaves $root_net] {
@@ -162,13 +164,14 @@ proc clock_split_leaves {root_net most} {
                 lappend sinks [list $iterm $x $y]
             }
         }
-        if {[llength $sinks] <= $most} {
-            continue
-        }
         set xs [lmap sink $sinks {lindex $sink 1}]
         set ys [lmap sink $sinks {lindex $sink 2}]
-        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $sinks] <= $most && max($width, $height) <= $longest || [llength $sinks] < 2} {
+            continue
+        }
+        set wide [expr {$width >= $height}]
         set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
         set half [expr {[llength $sorted] / 2}]
         set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]

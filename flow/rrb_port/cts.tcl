@@ -47,9 +47,10 @@ foreach hung [clock_hang_macros $root_net $macro_clocks BUFx12_ASAP7_75t_L] {
 # of 15 to 25 registers reached 55 to 61 ps of slew at TT, against 60
 puts "rrb_port cts: [clock_upsize_leaves $root_net BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L] register leaves upsized to BUFx12"
 
-# Split the leaves of more than 14 registers: in run r7, one of 24 registers
-# still reached 68 ps at TT on its far flops
-puts "rrb_port cts: [clock_split_leaves $root_net 14] register leaves split"
+# Split the leaves of more than 14 registers or longer than 30 um: in run r7,
+# one of 24 registers still reached 68 ps at TT on its far flops, and in run
+# r18 one of 12 registers over 43 um, driven from its end, reached 67 ps
+puts "rrb_port cts: [clock_split_leaves $root_net 14 [expr {30 * $dbu}]] register leaves split"
 
 # Stitch the chains again, now that each flop's clock leaf is known, so that a
 # chain runs through the flops of one leaf before it moves to the next
