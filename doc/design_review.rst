@@ -244,3 +244,52 @@ model-bad`` shows the trace again with the rule switched off.
      - low
      - The precedence is dropped when the partition reports the NAK ignored.
      - pipeline model (decision 10); ``order``
+
+Signed-off design
+-----------------
+
+The design signed off in runs r9 and r16 was checked against what an
+integration team needs, and four gaps were found. Each now has a check or a
+record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Nothing showed that the partition budgets hold in all eight
+       placements. Flat timing of r16, split at each partition pin, found the
+       top taking more than its budget on the frame bus, the frame counts,
+       the die port, configuration and ``scan_en``, and short of hold on the
+       frame counts, status pulses, frame bus and the last scan hop, though
+       every flat slack was positive.
+     - medium
+     - The budgets were corrected (``doc/budgets.rst``, section Budgets in
+       the eight placements) and the partition rebuilt on them.
+     - ``make own-checks`` (flat timing, one line for each group and
+       placement in both modes); run r18
+   * - S2
+     - The run records gave slacks but no paths.
+     - low
+     - Flat timing and ``make path-classes`` give the worst setup and hold
+       path of each class with its largest stages.
+     - run r18 record
+   * - S3
+     - No placed-cell total stood against the plan, and the top was planned
+       at 16,000 cells where it needs about 12,000.
+     - low
+     - The plan reads 12,000 for the top (``doc/plan.rst``, section Size),
+       and the README gives the placed cells of each level.
+     - README, run r18
+   * - S4
+     - The self-contained hand-off SDC was compared with the project's
+       constraints by the worst setup slack at SS only.
+     - medium
+     - The comparison also covers the worst hold at FF and the number of
+       violating and timed endpoints in each mode.
+     - ``make handoff``; ``make handoff-sdc-bad``

@@ -172,3 +172,21 @@ did not reach that stage.
      - 0
      - 0
      - 12,053 own cells, 54.5%
+   * - :doc:`r17_eco_trial`
+     - ``rrb_port``, routed r9 with the shared ECO stage at 15 ps hold margin (a138684, trial)
+     - ECO, GDS, sign-off routing, drc and timing (PASS)
+     - +11.7
+     - 0
+     - FF +14.6
+     - 0
+     - 0 judged
+     - 283 hold buffers added
+   * - :doc:`r18_clean_signoff`
+     - both levels, 26bdcf8, ``make signoff`` from a clean checkout
+     - GDS, ECO, whole sign-off runs (FAIL: partition clock slew, top levels), own checks
+     - +10.4 / +17.2
+     - 0
+     - FF +5.4 / +7.0
+     - 0
+     - 0
+     - 20,799 and 12,060 cells
