@@ -15,85 +15,87 @@ control, the APB registers and a scripted clock H-tree.
 
 ## Targets and results
 
-Figures come from the runs in `runs/README.rst`, each named below with its
-commit. `rrb_port` is signed off (SIGNOFF PASS, run r9 at 900cd77, recorded
-in `runs/signoff.csv`). `etrog_rrb` is signed off too
-(SIGNOFF PASS, 29 checks, run r16 at 1101a2e, recorded in
-`runs/signoff.csv`). Its earlier whole run r12 had failed electrical, DRC
-and levels; `runs/r12_top_signoff.rst` and `runs/r14_top_trials.rst` give
-the causes and fixes.
+The last whole build is the clean run r18 (`make signoff` from a fresh clone
+at 26bdcf8, `runs/r18_clean_signoff.rst`). It is not signed off: the
+partition misses the clock slew limit on one leaf, and the top, which passes
+every other check, fails `levels` with it. The signed-off databases remain
+those of r9 (partition, 900cd77) and r16 (top, 1101a2e), built stage by
+stage before the budgets were corrected. Release 1.0 has not been made.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | r18 (26bdcf8) | r9 / r16 |
 |---|---|---|---|
-| die-port back-pressure, sustained workload | 0 stall cycles | 0 | r3, bench `+test=workload` on RTL |
-| idle link cycles under saturation | 0 | 0 | r3, bench `+test=saturation` on RTL |
-| first replayed beat after a NAK, idle link | 12 cycles | 12 | r3, bench `+test=replay` on RTL |
-| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 27 / 20 | r3 |
-| `rrb_port` setup at SS / hold at FF | 0 ps | +11.3 ps / +8.9 ps | r9 (900cd77) |
-| `rrb_port` register clock slew at TT | 60 ps | 47.6 ps | r9 |
-| `rrb_port` static IR drop | 1% | 0.37% | r9 |
-| `rrb_port` clock latency / skew at SS | | 302 ps / 67 ps | r9 |
-| `rrb_port` power, sustained workload | | 27.1 mW (22.3 mW in SRAMs) | r9 |
-| `etrog_rrb` setup at SS / hold at FF, routed | 0 ps | +13.3 ps / +8.2 ps | r16 (1101a2e) |
-| `etrog_rrb` power, sustained workload, all levels | | 223 mW | r16 |
-| flat setup / hold, func | 0 ps | +11.3 ps at SS / +8.2 ps at FF | r16, `make own-checks` |
-| insertion delay, flat, SS | under 595 ps | 549.5 ps | r16 |
-| flat skew, SS / FF | under 100 ps | 73.3 ps / 60.4 ps | r16 |
-| spread of the nine tap arrivals, SS / FF | within 20 ps | 3.2 ps / 3.2 ps | r16 |
-| top static IR drop, bumps over the L | 2% | 0.92% (6.4 mV) | r16 |
-| hold-buffer area, partition / top | under 10% | 6.70% / 0.80% | r9, r16 |
-| SLVT cells, partition / top | under 25% | 1.12% / 0.57% | r9, r16 |
+| die-port back-pressure, idle link, replay (bench) | 0 / 0 / 12 cycles | 0 / 0 / 12 | same |
+| `rrb_port` setup at SS / hold at FF | 0 ps | +10.4 / +5.4 ps | +11.3 / +8.9 ps |
+| `rrb_port` register clock slew at TT | 60 ps | **67.1 ps** | 47.6 ps |
+| `rrb_port` static IR drop | 1% | 0.45% | 0.37% |
+| `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 | 11,574 um2 |
+| `etrog_rrb` setup at SS / hold at FF | 0 ps | +17.2 / +7.0 ps | +13.3 / +8.2 ps |
+| `etrog_rrb` static IR drop, bumps over the L | 2% | 0.93% | 0.92% |
+| `etrog_rrb` outline (goal) | 174,500 um2 | 174,453 um2 | 174,453 um2 |
+| power, sustained workload, all levels | | 223 mW | 223 mW |
+| flat setup / hold | 0 ps | +17.4 / +7.0 ps | +11.3 / +8.2 ps |
+| flat insertion at SS | under 595 ps | 553.8 ps | 549.5 ps |
+| flat skew SS / FF | under 100 ps | 81.3 / 60.2 ps | 73.3 / 60.4 ps |
+| tap spread SS / FF | within 20 ps | 6.1 / 5.3 ps | 3.2 / 3.2 ps |
+| partition budgets in all eight placements | top within its budget | **3 groups over** | 21 groups over the first budgets |
+| hold-buffer area, partition / top | under 10% | 6.02% / 0.91% | 6.70% / 0.80% |
+| SLVT cells, partition / top | under 25% | 1.13% / 0.54% | 1.12% / 0.57% |
+
+Placed cells against the plan (`doc/plan.rst`, section Size):
+
+| Level | Plan | r18 | r9 / r16 |
+|---|---|---|---|
+| `rrb_port`, each | 21,000 | 20,799 | 21,062 |
+| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,060 | 12,053 |
+| all levels | 180,000 | 178,452 | 180,549 |
 
 Timing, power and drop figures rest on the typical-only SRAM views (derated
 by 10% for timing), so they are estimates.
 
 ## Status
 
-The RTL is frozen at 09be81d (`doc/plan.rst`, RTL freeze). One change has
-followed, with its reason from a placement report (45bea69, run r5).
+The RTL is frozen at 09be81d (`doc/plan.rst`, RTL freeze).
 
 Closed:
-- specification (`doc/interface.rst`, `doc/plan.rst`), partition budgets
-  (`doc/budgets.rst`), top floorplan (`doc/floorplan.rst`), review table
-  (`doc/design_review.rst`), protocol models (`doc/protocol_models.rst`,
-  `make model`)
-- full RTL and the self-checking testbench (twelve runs); bench, coverage
-  (100% of lines and branches in the partition) and mutants pass on both
-  levels and run in CI
-- `rrb_port` routed to GDS with its views and signed off: every check of its
-  whole `signoff run` passes (r9)
-- `etrog_rrb` signed off: the scripted H-tree with a replica branch for the
-  top's own tap, its own trees balanced to the partitions' insertion, routing,
-  a threshold-swap ECO stage and GDS; every check of its whole `signoff run`
-  passes (r16)
-- flat timing of both levels (`make own-checks`): setup, hold, insertion
-  delay, flat skew and tap spread meet their targets in both modes at SS and
-  FF, and the hold-buffer and SLVT shares of both levels are in limits (r16)
-- scan shift simulation through every chain of both levels' final
-  databases, each top chain of 10,729 flops end to end through all eight
-  partitions; four-state reset simulation of the RTL
-- `make signoff` (both levels to GDS, both sign-off runs, own checks) and
-  `make handoff` (GDS, LEF, Liberty, netlist, SPEF, DEF, self-contained SDC
-  and pin lists with a checksum manifest)
+- specification, budgets, floorplans, review table, protocol models, RTL,
+  bench, coverage and mutants on both levels, in CI
+- both levels signed off once (r9, r16), and `make signoff` run whole from a
+  clean checkout (r18), which built both levels with their ECO stages and
+  passed every check but the two below
+- the ECO stage shared by both levels, shown inserting 283 hold buffers into
+  a routed partition with a clean route (r17), and repairing setup on both
+  levels in r18
+- partition budgets corrected from flat timing of all eight placements, and
+  flat timing that checks every boundary group of every placement and
+  reports the worst path of each class
+- hand-off: the top's LEF abstract of the L and Liberty at three corners,
+  both databases, the SDC read-back of setup, hold and endpoint counts, the
+  clock report, flat timing reports, pin orders and the integration guide
 
-Open: `signoff/pending` is empty. `make signoff` has not been run whole from
-a clean checkout; the signed-off databases were built by the same make rules
-stage by stage, the top's last run starting from the placement of run r15.
+Open (in `signoff/pending`, or listed here):
+- `rrb_port` clock slew at TT, 67.1 ps on one leaf in r18. The flow splits
+  such leaves since c2f4a8d; a clean run with it (r19) had not finished.
+- `etrog_rrb` `levels`, which follows the partition.
+- three budget groups (`ar` of `u_port0`, `fb` and `st` of `u_port5`) run 9
+  to 21 ps over their corrected budgets in r18, though their flat slack is
+  positive; the budgets need another correction with margin.
+- release 1.0: no `signoff run --release` has passed, `make handoff` has not
+  been run on r18, and the commit is not tagged.
+- the ECO's detailed route can stop on a pin without an access point
+  (DRT-1231) on a net it did not touch; the stage then reroutes that net,
+  up to three passes of about 30 minutes each. The router's own report on
+  such a database lists spacing markers that sign-off's routing and DRC
+  checks do not find (r17).
 
 Known weaknesses, found by the mutant runs, probes or reasoning, and listed
 rather than tested away: no legal input reaches a lane-0 syndrome compare for
-data bit 34 (injection flips bits 0 and 1 only), a word of the holding stage
-that is always zero when held, an APB state entered only in the access phase,
-the reset value of `fb_data` (masked at the link mux), two clock-gate enables
-in reset (power only), and a rewind count read only as non-zero in the one
-cycle it differs. The protocol models leave out what `doc/protocol_models.rst`
-lists, and the pipeline model keeps a precedence for one cycle where the RTL
-holds it until the grant. The ECO stage of the top only swaps cells for
-same-footprint flavours, so a hold miss after routing would need a rerun of
-the flow rather than an ECO. The self-contained hand-off SDC is checked by
-comparing worst setup slacks at SS only, so a changed delay off the worst
-paths, or a hold budget, would pass that comparison. The partition's flat
-hold margin inside the top is 8.2 ps at FF in the top's flat run (r16).
+data bit 34, a word of the holding stage that is always zero when held, an
+APB state entered only in the access phase, the reset value of `fb_data`
+(masked at the link mux), two clock-gate enables in reset (power only), and
+a rewind count read only as non-zero in the one cycle it differs. The
+protocol models leave out what `doc/protocol_models.rst` lists. The budget
+check splits each path at the partition pin, and on-chip variation of the
+H-tree makes that split uncertain by about 15 ps.
 
 ## Use
 
@@ -120,18 +122,34 @@ Other targets: `make rrb_port-place`, `make etrog_rrb-place`,
 `make check-bad-inputs` (each own check failing on its bad input).
 
 `make signoff` builds both levels to GDS, runs `signoff run` on `rrb_port`
-and then `etrog_rrb`, followed by the own checks, and ends with a table of
-every step (pass, open or fail). `make handoff` copies the GDS, LEF, Liberty,
-netlist, SPEF, DEF and SDC files into `build/handoff` with a manifest of
-checksums and the commit. It also writes one self-contained SDC file for
-each level and mode (`<level>/sdc/func.sdc` and `shift.sdc`), with every
-budget resolved on the final database, and checks that each reads back to the
-same setup slack at SS within 0.5 ps. The pin list of each level for the PHY
-and package teams goes to `<level>/pins.csv`, with each pin's direction,
-layer, centre, edge and order along that edge. `make handoff-sdc-bad` and
-`make handoff-pins-bad` show both scripts failing on bad inputs. If you reuse
-a `build/` folder in a new checkout, run `make restamp` first, so that make
-redoes only the stages whose inputs changed in a later commit.
+and then `etrog_rrb`, followed by the own checks and simulations, and ends
+with a table of every step (pass, open or fail). Both levels end their flow
+with the same ECO stage (`flow/common/eco.tcl`): it times the routed
+database on its own extraction, copies it when nothing is to fix, and
+otherwise repairs slew, setup and hold by resizing and inserting buffers,
+legalizes only the new cells and reroutes the nets that changed
+(`runs/r17_eco_trial.rst`).
+
+`make handoff` writes `build/handoff` for chip integration: both levels'
+GDS, databases, netlists and SPEF, the partition's LEF and Liberty, the
+top's DEF, its LEF abstract of the L and its Liberty models at SS, TT and
+FF, the SDC files and one self-contained SDC for each level and mode, the
+pin lists, the clock report and the flat timing reports, with a manifest of
+checksums and the commit. Each view is read back: the resolved SDC must give
+the same worst setup at SS, hold at FF and violating and timed endpoint
+counts, the abstract must match the DEF's pins and the bumps, and each model
+must carry every timed port. `make handoff-bad-inputs` shows each of these
+checks failing on bad inputs. `doc/integration.rst` is the integrator's
+guide, and `doc/pin_orders.rst` gives the pin order of every interface.
+
+`make clock-report` writes the clock report of the top (H-tree branches,
+the nine tap arrivals at SS and FF, the top's own trees), `make
+path-classes` the worst path of each class for each level alone, and `make
+budget-table` the per-placement budget tables of `doc/budgets.rst` from the
+flat timing. If you reuse a `build/` folder in a new checkout, run `make
+restamp` first, so that make redoes only the stages whose inputs changed in
+a later commit.
 
 The figures in this file were taken at the commits that the tables name
-(partition r9 at 900cd77, top r16 at 1101a2e); the records are in `runs/`.
+(r18 at 26bdcf8, partition r9 at 900cd77, top r16 at 1101a2e); the records
+are in `runs/`.
