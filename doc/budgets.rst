@@ -76,22 +76,22 @@ Budgets
      - 434
    * - ``fb_*``
      - out
-     - 700
+     - 715
      - -20
      - link path, see below
-     - 184
+     - 169
    * - ``ar_frames``, ``ar_beats``, ``ar_beats_next``, ``ar_unacked``
      - out
-     - 720
-     - -30
+     - 740
+     - -40
      - 325 um to the arbiter, then its grant logic
-     - 164
+     - 144
    * - ``st_*``
      - out
-     - 650
+     - 665
      - -30
      - 450 um to the port counters, then their increment
-     - 234
+     - 219
    * - ``scan_out``
      - out
      - 650
@@ -156,20 +156,32 @@ whose frame-bus path is the longest one on the die:
      - 75
    * - setup of the link register
      - 30
-   * - total, against the 700 ps budget
+   * - total, against the 715 ps budget
      - 330
 
-The remaining 370 ps covers the flat skew between the partition's clock tap
+The remaining 385 ps covers the flat skew between the partition's clock tap
 and the link register (under 100 ps by the clock targets) and the repeaters
-that the top inserts along the spine. ``ar_*`` and ``st_*`` have the same
-budget because the arbiter and the counters are as far away and need logic
+that the top inserts along the spine. ``ar_*`` and ``st_*`` have budgets of
+the same size because the arbiter and the counters are as far away and need logic
 after the wire.
 
 The first budgets gave every output 650 ps. Flat timing of r16 showed the top
 taking up to 696 ps on the frame bus (``u_port5``) and 714 ps on the frame
 counts (``u_port5`` and ``u_port4``), while the partition kept 95 to 113 ps of
-its 234 ps unused on those pins. The frame bus now has 700 ps and the counts
+its 234 ps unused on those pins. The frame bus then got 700 ps and the counts
 720 ps (section Budgets in the eight placements).
+
+The clean runs r18 and r19 still found the top taking up to 721 ps on the
+frame bus (``u_port5``, r18), 733 ps on the frame counts (``u_port0`` in r18,
+``u_port5`` in r19) and 659 ps on the status pulses (``u_port5``, r18), while
+the partition left routing with 13 to 24 ps beyond those budgets. The cause is
+in the flows: each level repaired setup only to zero slack, and the top sees
+the partitions through timing models that are faster than their budgets, so
+its repair stopped before its own side met them. The frame bus now has 715 ps,
+the counts 740 ps and the status pulses 665 ps; the partition repairs setup
+with 15 ps to spare so that it keeps the smaller share, and the top repairs
+with 20 ps to spare so that it stays within the larger one. The inside figures
+above follow from these budgets.
 
 Inputs from the top
 ~~~~~~~~~~~~~~~~~~~
@@ -219,7 +231,10 @@ pulses, 11 ps on the frame bus and 52 ps on the last scan hop of a chain
 (``u_port5`` into the top's flops), while the partition held those pins 53 to
 68 ps beyond its budget. The partition now holds the frame bus 20 ps, the
 counts and status pulses 30 ps, and the scan outputs 60 ps past its mean
-clock, so that every placement keeps hold within its budget.
+clock, so that every placement keeps hold within its budget. In r19 the
+arbiter's shortest path from the counts of ``u_port4`` took 4 ps more than
+the 30 ps allowed, with the partition holding its counts 24 ps beyond the
+budget at FF, so the counts are now held 40 ps.
 
 Budgets in the eight placements
 -------------------------------

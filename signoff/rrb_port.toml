@@ -33,15 +33,15 @@ output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "fb_*"
-output_ns = [-0.020, 0.700]
+output_ns = [-0.020, 0.715]
 
 [[timing.port]]
 name = ["ar_frames*", "ar_beats*", "ar_unacked"]
-output_ns = [-0.030, 0.720]
+output_ns = [-0.040, 0.740]
 
 [[timing.port]]
 name = "st_*"
-output_ns = [-0.030, 0.650]
+output_ns = [-0.030, 0.665]
 
 [[timing.port]]
 name = "scan_out*"

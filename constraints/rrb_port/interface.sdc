@@ -16,21 +16,23 @@ set_output_delay {*}$outside -max 450 [get_ports dp_ready]
 set_output_delay {*}$outside -min 0 [get_ports dp_ready]
 
 # Frame bus
-# The top gets 700 ps from the pin to its link register for up to 325 um of
-# repeated wire, the owner AND gate and the OR tree of its leg. That leaves
-# 184 ps for the register, the inverter after its QN and the pin buffer. The
-# partition holds the bus 20 ps past its mean clock, because the link register
-# is clocked later than the partition's registers.
-set_output_delay {*}$outside -max 700 [get_ports {fb_valid fb_first fb_last fb_poison fb_data[*]}]
+# The top gets 715 ps from the pin to its link register for up to 325 um of
+# repeated wire, the owner AND gate and the OR tree of its leg (it took up to
+# 721 ps in flat timing of r18). That leaves 169 ps for the register, the
+# inverter after its QN and the pin buffer. The partition holds the bus 20 ps
+# past its mean clock, because the link register is clocked later than the
+# partition's registers.
+set_output_delay {*}$outside -max 715 [get_ports {fb_valid fb_first fb_last fb_poison fb_data[*]}]
 set_output_delay {*}$outside -min -20 [get_ports {fb_valid fb_first fb_last fb_poison fb_data[*]}]
 
 # Arbiter
 # Frame counts go to the arbiter's grant logic at the spine like the frame bus,
-# and take 720 ps there (up to 714 ps in flat timing of r16). The grant comes
-# from an arbiter register up to 325 um of wire away, which takes 500 ps with
-# its clock-to-output. Counts are held 30 ps past the mean clock.
-set_output_delay {*}$outside -max 720 [get_ports {ar_frames[*] ar_beats[*] ar_beats_next[*] ar_unacked}]
-set_output_delay {*}$outside -min -30 [get_ports {ar_frames[*] ar_beats[*] ar_beats_next[*] ar_unacked}]
+# and take 740 ps there (up to 733 ps in flat timing of r18 and r19). The grant
+# comes from an arbiter register up to 325 um of wire away, which takes 500 ps
+# with its clock-to-output. Counts are held 40 ps past the mean clock, since
+# the arbiter's shortest path took 4 ps more than 30 ps allowed in r19.
+set_output_delay {*}$outside -max 740 [get_ports {ar_frames[*] ar_beats[*] ar_beats_next[*] ar_unacked}]
+set_output_delay {*}$outside -min -40 [get_ports {ar_frames[*] ar_beats[*] ar_beats_next[*] ar_unacked}]
 set_input_delay {*}$outside -max 500 [get_ports ar_grant]
 set_input_delay {*}$outside -min 0 [get_ports ar_grant]
 
@@ -43,7 +45,8 @@ set_input_delay {*}$outside -max 510 [get_ports {cf_port_id[*] cf_enable cf_inje
 set_input_delay {*}$outside -min 0 [get_ports {cf_port_id[*] cf_enable cf_inject[*]}]
 
 # Status pulses
-set_output_delay {*}$outside -max 650 [get_ports {st_frame st_rewind st_ecc_corrected st_ecc_uncorrected st_dp_error st_ack_error}]
+# The port counters took up to 659 ps in flat timing of r18
+set_output_delay {*}$outside -max 665 [get_ports {st_frame st_rewind st_ecc_corrected st_ecc_uncorrected st_dp_error st_ack_error}]
 set_output_delay {*}$outside -min -30 [get_ports {st_frame st_rewind st_ecc_corrected st_ecc_uncorrected st_dp_error st_ack_error}]
 
 # Reset

@@ -148,10 +148,9 @@ proc clock_upsize_leaves {root_net from to} {
 
 # Split every leaf of the ungated tree below root_net that drives more than
 # most registers, or whose registers span more than longest (in database
-# units) along either side: the half farther from the leaf's driver, cut
-# across the leaf's longer side, moves to a copy of the driver fed from the
-# same net, and each buffer goes to the middle of its half. Returns the count
-# of splits.
+# units) along either side: the part farther from the leaf's driver, cut at
+# the widest gap along the leaf's longer side, moves to a copy of the driver
+# fed from the same net. Returns the count of splits.
 proc clock_split_leaves {root_net most longest} {
     set block [ord::get_db_block]
     set splits 0
@@ -171,35 +170,53 @@ proc clock_split_leaves {root_net most longest} {
         if {[llength $sinks] <= $most && max($width, $height) <= $longest || [llength $sinks] < 2} {
             continue
         }
-        set wide [expr {$width >= $height}]
-        set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
-        set half [expr {[llength $sorted] / 2}]
-        set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-
-        # The half whose middle lies farther from the driver moves
-        lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
-        set middles {}
-        foreach part $halves {
-            lappend middles [list [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}] \
-                [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]]
+        # Cut the sinks at the widest gap along the longer side. The original
+        # driver stays where the tree builder balanced it, and the copy goes
+        # beside the sink of the other part that lies nearest to it, so the
+        # parent net gains little wire. In run r19 each driver moved to the
+        # middle of its half, and one copy 50 um from its parent clocked its
+        # registers 47 ps after the mean of the port registers (limit 45).
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $sinks]
+        set cut 1
+        set widest -1
+        for {set i 1} {$i < [llength $sorted]} {incr i} {
+            set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $i
+            }
         }
-        set distances [lmap middle $middles {expr {abs([lindex $middle 0] - $driver_x) + abs([lindex $middle 1] - $driver_y)}}]
-        set far [expr {[lindex $distances 1] > [lindex $distances 0]}]
+        set parts [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+
+        # The part whose nearest sink lies farther from the driver moves
+        lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+        set nearest {}
+        foreach part $parts {
+            set best {}
+            foreach sink $part {
+                set distance [expr {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance [lindex $sink 1] [lindex $sink 2]]
+                }
+            }
+            lappend nearest $best
+        }
+        set far [expr {[lindex $nearest 1 0] > [lindex $nearest 0 0]}]
 
         set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
         set copy_net [odb::dbNet_create $block [$net getName]_split]
         $copy_net setSigType CLOCK
         [$copy findITerm A] connect [[$driver findITerm A] getNet]
         [$copy findITerm Y] connect $copy_net
-        foreach sink [lindex $halves $far] {
+        foreach sink [lindex $parts $far] {
             [lindex $sink 0] disconnect
             [lindex $sink 0] connect $copy_net
         }
-        foreach inst [list $driver $copy] middle [list [lindex $middles [expr {1 - $far}]] [lindex $middles $far]] {
-            $inst setLocation [expr {int([lindex $middle 0]) - [[$inst getMaster] getWidth] / 2}] \
-                [expr {int([lindex $middle 1]) - [[$inst getMaster] getHeight] / 2}]
-            $inst setPlacementStatus PLACED
-        }
+        lassign [lrange [lindex $nearest $far] 1 2] copy_x copy_y
+        $copy setLocation [expr {int($copy_x) - [[$copy getMaster] getWidth] / 2}] \
+            [expr {int($copy_y) - [[$copy getMaster] getHeight] / 2}]
+        $copy setPlacementStatus PLACED
         incr splits
     }
     return $splits

@@ -29,9 +29,12 @@ puts "cts_repair: repairing the design"
 repair_design
 estimate_parasitics -placement
 
-# Repair setup, then hold at SS and FF with a margin for flat timing
+# Repair setup with 20 ps to spare, then hold at SS and FF with a margin for
+# flat timing. The partitions' models are faster than their budgets, so a
+# repair to zero slack let the top take up to 13 ps more than the frame
+# counts' budget (r18, r19); the margin keeps the top's side within it.
 puts "cts_repair: repairing setup"
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 set after_setup [cell_area]
 puts "cts_repair: repairing hold"
 repair_timing -hold -hold_margin 10

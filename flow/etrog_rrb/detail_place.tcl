@@ -15,8 +15,8 @@ repair_design
 # Legalize, then repair setup on the legal placement
 detailed_placement
 estimate_parasitics -placement
-puts "detail_place: repairing setup"
-repair_timing -setup -repair_tns 100
+puts "detail_place: repairing setup, 20 ps to spare as at the tree"
+repair_timing -setup -setup_margin 20 -repair_tns 100
 detailed_placement
 check_placement -verbose
 

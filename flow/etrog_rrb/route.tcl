@@ -22,7 +22,7 @@ puts [format "route: after global routing, setup WNS %.1f ps, hold WNS %.1f ps" 
 puts "route: repairing on the global routes"
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental

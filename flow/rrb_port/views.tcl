@@ -16,20 +16,24 @@ read_sdc constraints/rrb_port/views.sdc
 puts "rrb_port views: timing model at $corner"
 write_timing_model -library_name rrb_port_$corner -cell_name rrb_port $build/views/rrb_port_$corner.lib
 
-# Give every input the cells' slew limit of 320 ps, which the model leaves
-# out. Without it the top's repair never saw a NOR2x1 driving 300 um of wire
-# into a partition input at 512 ps, found only by flat timing.
+# Give every input a slew limit of 80 ps, which the model leaves out. The
+# model's setup and hold constraints are single values, taken with an ideal
+# slew at the pin, so a slow slew into a partition goes unseen at the top: in
+# r19 the top drove u_port5/rst_n over a long wire at 222 ps, and the reset
+# path into a clock gate missed setup by 23.7 ps in flat timing while the top
+# alone saw +31.2 ps. Without any limit, the top's repair never saw a NOR2x1
+# driving 300 um of wire into a partition input at 512 ps.
 set channel [open $build/views/rrb_port_$corner.lib]
 set model [read $channel]
 close $channel
-set limited [regsub -all {(\n(\s*)direction : input;)} $model "\\1\n\\2max_transition : 320;" model]
+set limited [regsub -all {(\n(\s*)direction : input;)} $model "\\1\n\\2max_transition : 80;" model]
 if {$limited == 0} {
     error "rrb_port views: no input pin in the model"
 }
 set channel [open $build/views/rrb_port_$corner.lib w]
 puts -nonewline $channel $model
 close $channel
-puts "rrb_port views: slew limit of 320 ps on $limited input pins and buses"
+puts "rrb_port views: slew limit of 80 ps on $limited input pins and buses"
 
 # Write the abstract, netlist and parasitics once, with the slow corner
 if {$corner eq "SS"} {
