@@ -190,3 +190,12 @@ did not reach that stage.
      - 0
      - 0
      - 20,799 and 12,060 cells
+   * - :doc:`r19_clean_signoff`
+     - both levels, c2f4a8d, ``make signoff`` from a clean checkout
+     - GDS, ECO, whole sign-off runs (FAIL: partition port skew, top levels), own checks (FAIL: flat setup, budgets)
+     - +13.0 / +16.5
+     - 0
+     - FF +9.3 / +10.1
+     - 0
+     - 0
+     - 20,982 and 12,064 cells

@@ -15,39 +15,45 @@ control, the APB registers and a scripted clock H-tree.
 
 ## Targets and results
 
-The last whole build is the clean run r18 (`make signoff` from a fresh clone
-at 26bdcf8, `runs/r18_clean_signoff.rst`). It is not signed off: the
-partition misses the clock slew limit on one leaf, and the top, which passes
-every other check, fails `levels` with it. The signed-off databases remain
-those of r9 (partition, 900cd77) and r16 (top, 1101a2e), built stage by
-stage before the budgets were corrected. Release 1.0 has not been made.
+The last whole builds are the clean runs r18 and r19 (`make signoff` from a
+fresh clone at 26bdcf8 and c2f4a8d, `runs/r18_clean_signoff.rst`,
+`runs/r19_clean_signoff.rst`). Neither is signed off: r18's partition missed
+the clock slew limit on one leaf, and r19's, with that fixed, missed the
+port-register skew by 1.1 ps; the top passed every other check both times
+and failed `levels` with the partition. r19's flat timing also found a
+setup miss at a partition's reset input that the top alone did not see. The
+fixes of both misses are in c8b0a9d, whose clean run has not finished. The
+signed-off databases remain those of r9 (partition, 900cd77) and r16 (top,
+1101a2e), built stage by stage before the budgets were corrected. Release
+1.0 has not been made.
 
-| Target | Limit | r18 (26bdcf8) | r9 / r16 |
-|---|---|---|---|
-| die-port back-pressure, idle link, replay (bench) | 0 / 0 / 12 cycles | 0 / 0 / 12 | same |
-| `rrb_port` setup at SS / hold at FF | 0 ps | +10.4 / +5.4 ps | +11.3 / +8.9 ps |
-| `rrb_port` register clock slew at TT | 60 ps | **67.1 ps** | 47.6 ps |
-| `rrb_port` static IR drop | 1% | 0.45% | 0.37% |
-| `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 | 11,574 um2 |
-| `etrog_rrb` setup at SS / hold at FF | 0 ps | +17.2 / +7.0 ps | +13.3 / +8.2 ps |
-| `etrog_rrb` static IR drop, bumps over the L | 2% | 0.93% | 0.92% |
-| `etrog_rrb` outline (goal) | 174,500 um2 | 174,453 um2 | 174,453 um2 |
-| power, sustained workload, all levels | | 223 mW | 223 mW |
-| flat setup / hold | 0 ps | +17.4 / +7.0 ps | +11.3 / +8.2 ps |
-| flat insertion at SS | under 595 ps | 553.8 ps | 549.5 ps |
-| flat skew SS / FF | under 100 ps | 81.3 / 60.2 ps | 73.3 / 60.4 ps |
-| tap spread SS / FF | within 20 ps | 6.1 / 5.3 ps | 3.2 / 3.2 ps |
-| partition budgets in all eight placements | top within its budget | **3 groups over** | 21 groups over the first budgets |
-| hold-buffer area, partition / top | under 10% | 6.02% / 0.91% | 6.70% / 0.80% |
-| SLVT cells, partition / top | under 25% | 1.13% / 0.54% | 1.12% / 0.57% |
+| Target | Limit | r19 (c2f4a8d) | r18 (26bdcf8) | r9 / r16 |
+|---|---|---|---|---|
+| die-port back-pressure, idle link, replay (bench) | 0 / 0 / 12 cycles | 0 / 0 / 12 | 0 / 0 / 12 | same |
+| `rrb_port` setup at SS / hold at FF | 0 ps | +13.0 / +9.3 ps | +10.4 / +5.4 ps | +11.3 / +8.9 ps |
+| `rrb_port` register clock slew at TT | 60 ps | 30.8 ps | **67.1 ps** | 47.6 ps |
+| `rrb_port` port-register skew at SS | 45.45 ps | **46.5 ps** | within | within |
+| `rrb_port` static IR drop | 1% | 0.45% | 0.45% | 0.37% |
+| `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 | 11,574 um2 | 11,574 um2 |
+| `etrog_rrb` setup at SS / hold at FF | 0 ps | +16.5 / +10.1 ps | +17.2 / +7.0 ps | +13.3 / +8.2 ps |
+| `etrog_rrb` static IR drop, bumps over the L | 2% | 0.97% | 0.93% | 0.92% |
+| `etrog_rrb` outline (goal) | 174,500 um2 | 174,453 um2 | 174,453 um2 | 174,453 um2 |
+| power, sustained workload, all levels | | 224 mW | 223 mW | 223 mW |
+| flat setup / hold | 0 ps | **-23.7** / +9.3 ps | +17.4 / +7.0 ps | +11.3 / +8.2 ps |
+| flat insertion at SS | under 595 ps | 563.1 ps | 553.8 ps | 549.5 ps |
+| flat skew SS / FF | under 100 ps | 74.9 / 64.0 ps | 81.3 / 60.2 ps | 73.3 / 60.4 ps |
+| tap spread SS / FF | within 20 ps | 4.9 / 4.1 ps | 6.1 / 5.3 ps | 3.2 / 3.2 ps |
+| partition budgets in all eight placements | top within its budget | **3 groups over** | **3 groups over** | 21 groups over the first budgets |
+| hold-buffer area, partition / top | under 10% | 6.55% / 0.92% | 6.02% / 0.91% | 6.70% / 0.80% |
+| SLVT cells, partition / top | under 25% | 1.10% / 0.36% | 1.13% / 0.54% | 1.12% / 0.57% |
 
 Placed cells against the plan (`doc/plan.rst`, section Size):
 
-| Level | Plan | r18 | r9 / r16 |
-|---|---|---|---|
-| `rrb_port`, each | 21,000 | 20,799 | 21,062 |
-| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,060 | 12,053 |
-| all levels | 180,000 | 178,452 | 180,549 |
+| Level | Plan | r19 | r18 | r9 / r16 |
+|---|---|---|---|---|
+| `rrb_port`, each | 21,000 | 20,982 | 20,799 | 21,062 |
+| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,064 | 12,060 | 12,053 |
+| all levels | 180,000 | 179,920 | 178,452 | 180,549 |
 
 Timing, power and drop figures rest on the typical-only SRAM views (derated
 by 10% for timing), so they are estimates.
@@ -60,8 +66,9 @@ Closed:
 - specification, budgets, floorplans, review table, protocol models, RTL,
   bench, coverage and mutants on both levels, in CI
 - both levels signed off once (r9, r16), and `make signoff` run whole from a
-  clean checkout (r18), which built both levels with their ECO stages and
-  passed every check but the two below
+  clean checkout twice (r18, r19), each building both levels with their ECO
+  stages and passing every sign-off check but one clock check of the
+  partition and the top's `levels`
 - the ECO stage shared by both levels, shown inserting 283 hold buffers into
   a routed partition with a clean route (r17), and repairing setup on both
   levels in r18
@@ -73,14 +80,20 @@ Closed:
   clock report, flat timing reports, pin orders and the integration guide
 
 Open (in `signoff/pending`, or listed here):
-- `rrb_port` clock slew at TT, 67.1 ps on one leaf in r18. The flow splits
-  such leaves since c2f4a8d; a clean run with it (r19) had not finished.
+- `rrb_port` port-register skew at SS, 46.5 ps against 45.45 in r19, on one
+  split clock leaf (the clock slew of r18 passed there at 30.8 ps). The split
+  keeps the driver in place since c8b0a9d, not yet confirmed by a clean run.
 - `etrog_rrb` `levels`, which follows the partition.
-- three budget groups (`ar` of `u_port0`, `fb` and `st` of `u_port5`) run 9
-  to 21 ps over their corrected budgets in r18, though their flat slack is
-  positive; the budgets need another correction with margin.
+- flat setup, -23.7 ps at SS in r19 from the top's reset register into a
+  clock gate of `u_port5`, behind a 222 ps slew at the partition pin that
+  the partition's timing model does not see (its constraints are single
+  values). The model limits partition inputs to 80 ps since c8b0a9d.
+- budget groups over their budgets with positive flat slack: `ar` of
+  `u_port0`, `fb` and `st` of `u_port5` in r18, `ar` of `u_port5` (setup)
+  and `u_port4` (hold) in r19. Budgets and repair margins corrected in
+  c8b0a9d (`doc/budgets.rst`).
 - release 1.0: no `signoff run --release` has passed, `make handoff` has not
-  been run on r18, and the commit is not tagged.
+  been run on a clean run, and the commit is not tagged.
 - the ECO's detailed route can stop on a pin without an access point
   (DRT-1231) on a net it did not touch; the stage then reroutes that net,
   up to three passes of about 30 minutes each. The router's own report on
@@ -151,5 +164,5 @@ restamp` first, so that make redoes only the stages whose inputs changed in
 a later commit.
 
 The figures in this file were taken at the commits that the tables name
-(r18 at 26bdcf8, partition r9 at 900cd77, top r16 at 1101a2e); the records
-are in `runs/`.
+(r19 at c2f4a8d, r18 at 26bdcf8, partition r9 at 900cd77, top r16 at
+1101a2e); the records are in `runs/`.
