@@ -249,8 +249,8 @@ Signed-off design
 -----------------
 
 The design signed off in runs r9 and r16 was checked against what an
-integration team needs, and four gaps were found. Each now has a check or a
-record.
+integration team needs, and four gaps were found (S1 to S4); the clean runs
+r18 and r19 found a fifth (S5). Each now has a check or a record.
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +293,16 @@ record.
      - The comparison also covers the worst hold at FF and the number of
        violating and timed endpoints in each mode.
      - ``make handoff``; ``make handoff-sdc-bad``
+   * - S5
+     - The partition's timing model gives each input's setup and hold
+       constraint as one value, taken with an ideal slew at the pin. In r19
+       the top drove ``u_port5/rst_n`` at 222 ps of slew over a long wire;
+       the top alone read +31.2 ps on the reset path into a clock gate, and
+       flat timing -23.7 ps. 113 partition inputs arrived with more than
+       100 ps.
+     - high
+     - The model limits every partition input to 80 ps, so that the top's
+       repair buffers long wires into the partitions and the sign-off of the
+       top judges the limit (``flow/rrb_port/views.tcl``).
+     - ``make own-checks`` (flat setup and the boundary groups); run r19
+       record
