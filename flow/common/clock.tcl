@@ -150,7 +150,8 @@ proc clock_upsize_leaves {root_net from to} {
 # most registers, or whose registers span more than longest (in database
 # units) along either side: the part farther from the leaf's driver, cut at
 # the widest gap along the leaf's longer side, moves to a copy of the driver
-# fed from the same net. Returns the count of splits.
+# fed from the same net and placed halfway toward that part. Returns the count
+# of splits.
 proc clock_split_leaves {root_net most longest} {
     set block [ord::get_db_block]
     set splits 0
@@ -172,10 +173,14 @@ proc clock_split_leaves {root_net most longest} {
         }
         # Cut the sinks at the widest gap along the longer side. The original
         # driver stays where the tree builder balanced it, and the copy goes
-        # beside the sink of the other part that lies nearest to it, so the
-        # parent net gains little wire. In run r19 each driver moved to the
-        # middle of its half, and one copy 50 um from its parent clocked its
-        # registers 47 ps after the mean of the port registers (limit 45).
+        # halfway from it to the nearest sink of the part that moves. In run
+        # r19 each driver moved to the middle of its half, and one copy 50 um
+        # from its parent clocked its registers 47 ps after the mean (limit
+        # 45). On the placement of r20, with the clock wires estimated on M3,
+        # a copy beside that nearest sink left the latest register 67 ps
+        # after the mean, since the parent net grew, and a copy beside the
+        # driver left 55 ps of clock slew at TT on the far part; halfway gave
+        # 45 ps and 42 ps.
         set axis [expr {$width >= $height ? 1 : 2}]
         set sorted [lsort -integer -index $axis $sinks]
         set cut 1
@@ -213,7 +218,9 @@ proc clock_split_leaves {root_net most longest} {
             [lindex $sink 0] disconnect
             [lindex $sink 0] connect $copy_net
         }
-        lassign [lrange [lindex $nearest $far] 1 2] copy_x copy_y
+        lassign [lrange [lindex $nearest $far] 1 2] sink_x sink_y
+        set copy_x [expr {($sink_x + $driver_x) / 2}]
+        set copy_y [expr {($sink_y + $driver_y) / 2}]
         $copy setLocation [expr {int($copy_x) - [[$copy getMaster] getWidth] / 2}] \
             [expr {int($copy_y) - [[$copy getMaster] getHeight] / 2}]
         $copy setPlacementStatus PLACED
