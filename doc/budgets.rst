@@ -178,10 +178,12 @@ the partition left routing with 13 to 24 ps beyond those budgets. The cause is
 in the flows: each level repaired setup only to zero slack, and the top sees
 the partitions through timing models that are faster than their budgets, so
 its repair stopped before its own side met them. The frame bus now has 715 ps,
-the counts 740 ps and the status pulses 665 ps; the partition repairs setup
-with 15 ps to spare so that it keeps the smaller share, and the top repairs
-with 20 ps to spare so that it stays within the larger one. The inside figures
-above follow from these budgets.
+the counts 740 ps and the status pulses 665 ps, and the top repairs setup with
+20 ps to spare so that it stays within the larger share. The partition keeps
+the smaller share through its post-route ECO, which repairs setup below 10 ps;
+a partition flow that repaired with 15 ps to spare from placement on (run r20)
+overflowed global routing with hold buffers. The inside figures above follow
+from these budgets.
 
 Inputs from the top
 ~~~~~~~~~~~~~~~~~~~

@@ -23,14 +23,17 @@ set_max_fanout 16 [current_design]
 repair_design
 detailed_placement
 
-# Repair setup at SS with 15 ps to spare, so that the outputs to the top keep
-# their budgets after routing (the frame bus and counts left routing at +13 to
-# +16 ps in r19, and their budgets then moved 15 to 20 ps toward the top),
-# then hold at SS and FF with 6 ps to spare for the flat timing of the top,
-# which reads hold a few ps worse than the block alone
+# Repair setup at SS, then hold at SS and FF with 6 ps to spare for the flat
+# timing of the top, which reads hold a few ps worse than the block alone.
+# Setup is repaired to zero slack here and at global routing: with 15 ps to
+# spare at placement, the tree and global routing (run r20), hold at FF read
+# -23 ps after global routing against -4 ps in r19, and the second round of
+# hold buffers overflowed global routing (GRT-0232). The outputs whose
+# budgets moved toward the top in c8b0a9d get their last picoseconds from
+# the post-route ECO, which repairs setup below 10 ps.
 puts "rrb_port cts_repair: repairing setup"
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 15 -skip_last_gasp
+repair_timing -setup -skip_last_gasp
 puts "rrb_port cts_repair: repairing hold"
 repair_timing -hold -hold_margin 6
 detailed_placement

@@ -63,7 +63,7 @@ puts [format "rrb_port global_route: setup WNS %.1f ps at SS, hold WNS %.1f ps a
 for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 70
-    repair_timing -setup -setup_margin 15 -skip_last_gasp
+    repair_timing -setup -skip_last_gasp
     repair_timing -hold -hold_margin 12
     puts "rrb_port global_route: round $round, [pad_macro_inputs 25 60] SRAM inputs given a hold buffer"
     detailed_placement

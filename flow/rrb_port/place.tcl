@@ -28,7 +28,7 @@ detailed_placement
 # Repair setup at SS
 puts "rrb_port place: repairing setup at SS"
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 15 -skip_last_gasp
+repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose
