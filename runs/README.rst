@@ -199,3 +199,12 @@ did not reach that stage.
      - 0
      - 0
      - 20,982 and 12,064 cells
+   * - :doc:`r20_partition_margin`
+     - ``rrb_port``, c8b0a9d, ``make signoff`` from a clean checkout
+     - global routing (GRT-0232 after two rounds of hold buffers)
+     - -
+     - -
+     - FF -23.0 before repair
+     - too high
+     - -
+     - -
