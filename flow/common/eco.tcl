@@ -169,7 +169,7 @@ proc eco_round {args} {
 
   # Route in detail. The router can stop on a pin that has no access point
   # (DRT-1231); the wires of that pin's net are then destroyed too, and the
-  # route is run again.
+  # route is run again, up to five times in all (run r19 needed three).
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $option(-drc_report) -verbose 0} message]
@@ -178,7 +178,7 @@ proc eco_round {args} {
       break
     }
     set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]
-    if {$attempt == 3 || ![llength $pins]} {
+    if {$attempt == 5 || ![llength $pins]} {
       close $report
       error "eco_round: detailed routing failed on attempt $attempt: $message"
     }
