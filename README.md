@@ -22,7 +22,8 @@ the clock slew limit on one leaf, and r19's, with that fixed, missed the
 port-register skew by 1.1 ps; the top passed every other check both times
 and failed `levels` with the partition. r19's flat timing also found a
 setup miss at a partition's reset input that the top alone did not see. The
-fixes of both misses are in c8b0a9d, whose clean run has not finished. The
+fixes of both misses are in c8b0a9d to 087921e, whose clean run (r22) has
+not finished. The
 signed-off databases remain those of r9 (partition, 900cd77) and r16 (top,
 1101a2e), built stage by stage before the budgets were corrected. Release
 1.0 has not been made.
@@ -79,7 +80,9 @@ Closed:
   both databases, the SDC read-back of setup, hold and endpoint counts, the
   clock report, flat timing reports, pin orders and the integration guide
 
-Open (in `signoff/pending`, or listed here):
+Open (listed here; `signoff/pending` was emptied at 087921e so that the
+next clean run judges the fixes, and a row under which nothing fails would
+fail it):
 - `rrb_port` port-register skew at SS, 46.5 ps against 45.45 in r19, on one
   split clock leaf (the clock slew of r18 passed there at 30.8 ps). The split
   keeps the driver in place since c8b0a9d, not yet confirmed by a clean run.
