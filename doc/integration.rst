@@ -545,13 +545,19 @@ partition ``func`` +11.255 ps, run r16). That comparison covers setup at SS
 only, so a hold budget or a delay off the worst paths is not compared.
 
 The ``rrb_port`` Liberty carries no clock uncertainty, which the top adds once
-at its checks, and it gives each input a slew limit of 320 ps.
+at its checks, and it gives each input a slew limit of 80 ps. Its setup and
+hold constraints are single values, taken with an ideal slew at the pin, so a
+slower input would be timed optimistically: in run r19 a 222 ps slew at a
+reset input hid a 23.7 ps setup miss that only flat timing found. The top's
+own Liberty (``etrog_rrb_<corner>.lib``) is written the same way and gives
+its inputs the cells' limit of 320 ps; drive its inputs with sharp edges, as
+the top's constraints assume (a ``BUFx4`` driver).
 
 Not done
 ~~~~~~~~
 
-``make signoff`` has not been run whole from a clean checkout. The
-signed-off databases were built by the same make rules stage by stage, the
-top's last run starting from the placement of run r15. Only the shift of the
-scan chains was simulated, and no figure here was measured with real memory
+The figures in this guide come from the signed-off runs r9 and r16, built
+stage by stage; the clean runs r18 and r19 rebuilt both levels with
+``make signoff`` but did not sign off (``runs/``). Only the shift of the scan
+chains was simulated, and no figure here was measured with real memory
 views.
