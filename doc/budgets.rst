@@ -205,7 +205,11 @@ neither mode times it against the clock. Flat timing of the shift mode with
 the pin free reached the partitions' clock gates 710 ps after the clock, so
 its budget is 750 ps, and the partition keeps 134 ps for the gates' enable
 path. The configuration inputs arrived 7 ps later than their first 500 ps at
-``u_port5`` and now have 510 ps.
+``u_port5`` and now have 510 ps. In run r22 the partition's model limited
+``scan_en`` to 80 ps like the timed inputs; the top then buffered it toward
+every partition without timing it, and it reached the gates of ``u_port7``
+835 ps after the clock. The model now gives ``scan_en`` the cells' 320 ps, as
+in r19, where it arrived within 750 ps in every placement.
 
 Die port
 ~~~~~~~~
@@ -255,13 +259,19 @@ positive, and so does a group without a timed path. The exception is
 ``scan_en`` in the functional mode, which case analysis holds at 0.
 
 The tables below give the flat slack and the top's margin of every group and
-placement in ps, with failures in bold. They come from the flat timing of r16
-(partition r9), judged against the first budgets, and they are the reason for
-the corrections in the sections above. ``make budget-table`` writes them from the
+placement in ps, with failures in bold. They come from the flat timing of the
+clean run r22 (commit 087921e), judged against the budgets above. Every group
+holds its budget in every placement except ``scan_en`` in the shift mode at
+``u_port1`` and ``u_port7``, where the top buffered the pin for the 80 ps limit
+of the partition's model; the model gives ``scan_en`` the cells' 320 ps again
+since then (section Inputs from the top), not yet judged by a clean run. The
+tables of r16, judged against the first budgets, were the reason for the
+corrections in the sections above (run records r16 and r18). ``make
+budget-table`` writes the tables from the
 ``flat_timing_<mode>_<corner>_boundary.csv`` files of ``make flat-timing``.
 
 .. budget table begin
-   Generated from the flat timing of r16 by: python3 scripts/budget_table.py --dir build/flat_h --run r16 --update doc/budgets.rst
+   Generated from the flat timing of r22 by: python3 scripts/budget_table.py --dir build/own --run r22 (in the build folder of the clean run r22) --update doc/budgets.rst
 
 .. list-table:: func, setup at SS: flat slack / top's margin to the budget (ps)
    :header-rows: 1
@@ -277,77 +287,77 @@ the corrections in the sections above. ``make budget-table`` writes them from th
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 112.7 / **-1.2**
-     - 113.0 / **-1.4**
-     - 115.2 / **-3.9**
-     - 112.9 / **-1.8**
-     - 113.6 / **-2.0**
-     - 112.6 / **-1.0**
-     - 113.0 / **-1.5**
-     - 113.4 / **-1.7**
+     - 109.3 / 8.3
+     - 109.0 / 8.9
+     - 111.4 / 5.9
+     - 108.5 / 8.7
+     - 109.9 / 7.6
+     - 107.9 / 9.5
+     - 109.6 / 8.0
+     - 109.5 / 8.3
    * - ``fb``
-     - 143.3 / 35.6
-     - 130.2 / 21.9
-     - 83.0 / **-24.3**
-     - 123.9 / 9.6
-     - 143.6 / 48.3
-     - 66.7 / **-46.2**
-     - 102.3 / **-6.2**
-     - 131.0 / 24.2
+     - 173.2 / 122.2
+     - 141.1 / 91.6
+     - 128.0 / 74.0
+     - 186.9 / 132.2
+     - 164.2 / 127.1
+     - 72.4 / 17.4
+     - 101.6 / 61.7
+     - 171.8 / 124.4
    * - ``ar``
-     - 115.9 / 13.5
-     - 110.8 / 23.6
-     - 110.7 / 33.8
-     - 81.5 / **-5.3**
-     - 22.0 / **-56.0**
-     - 29.6 / **-64.2**
-     - 72.0 / **-14.9**
-     - 154.2 / 68.2
+     - 121.4 / 89.4
+     - 125.5 / 101.6
+     - 134.3 / 115.3
+     - 105.0 / 66.2
+     - 81.3 / 64.6
+     - 51.0 / 9.1
+     - 153.8 / 132.5
+     - 180.4 / 152.4
    * - ``rp``
-     - 312.8 / 204.9
-     - 408.4 / 293.4
-     - 420.9 / 311.5
-     - 279.8 / 181.3
-     - 238.4 / 145.9
-     - 160.6 / 43.5
-     - 315.3 / 207.7
-     - 405.2 / 291.2
+     - 282.1 / 184.5
+     - 394.1 / 304.8
+     - 432.3 / 342.2
+     - 315.9 / 216.0
+     - 168.0 / 61.4
+     - 109.8 / 23.6
+     - 283.2 / 185.4
+     - 371.3 / 268.9
    * - ``cf``
-     - 391.8 / 371.9
-     - 324.9 / 302.7
-     - 258.3 / 239.3
-     - 95.0 / 76.4
-     - 114.2 / 94.7
-     - 68.4 / **-7.4**
-     - 369.9 / 353.2
-     - 255.6 / 252.5
+     - 397.9 / 378.7
+     - 311.3 / 288.5
+     - 266.9 / 247.0
+     - 184.3 / 164.7
+     - 119.5 / 99.7
+     - 49.3 / 27.5
+     - 376.5 / 347.9
+     - 259.0 / 230.8
    * - ``st``
-     - 156.0 / 91.9
-     - 251.7 / 151.3
-     - 202.9 / 123.4
-     - 205.6 / 93.6
-     - 97.2 / 11.7
-     - 110.2 / 21.7
-     - 248.5 / 173.5
-     - 339.8 / 243.7
+     - 156.4 / 94.6
+     - 246.2 / 162.5
+     - 202.1 / 126.6
+     - 183.0 / 84.2
+     - 87.6 / 26.3
+     - 81.5 / 3.2
+     - 257.1 / 196.1
+     - 331.8 / 248.9
    * - ``rst_n``
-     - 176.5 / 170.6
-     - 178.8 / 171.4
-     - 192.0 / 185.0
-     - 132.3 / 128.7
-     - 27.2 / 42.9
-     - 110.3 / 115.2
-     - 177.5 / 171.7
-     - 177.4 / 170.8
+     - 160.8 / 175.4
+     - 162.6 / 175.0
+     - 153.3 / 168.9
+     - 97.2 / 114.6
+     - 99.1 / 117.2
+     - 40.5 / 53.7
+     - 139.0 / 153.4
+     - 158.7 / 171.3
    * - ``scan``
-     - 353.0 / 294.9
-     - 353.0 / 310.9
-     - 346.5 / 278.0
-     - 344.3 / 291.8
-     - 344.3 / 295.0
-     - 346.6 / 296.6
-     - 288.3 / 245.9
-     - 346.5 / 282.9
+     - 301.2 / 254.9
+     - 301.2 / 249.7
+     - 232.7 / 195.9
+     - 295.7 / 250.7
+     - 288.7 / 241.8
+     - 288.7 / 256.7
+     - 260.9 / 225.4
+     - 232.7 / 187.5
    * - ``scan_en``
      - untimed
      - untimed
@@ -372,77 +382,77 @@ the corrections in the sections above. ``make budget-table`` writes them from th
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 16.2 / 10.7
-     - 15.6 / 10.5
-     - 13.1 / 7.9
-     - 15.4 / 9.9
-     - 15.7 / 10.0
-     - 16.6 / 10.6
-     - 15.7 / 10.6
-     - 15.2 / 10.2
+     - 21.8 / 11.1
+     - 22.2 / 11.4
+     - 19.5 / 9.1
+     - 22.2 / 11.6
+     - 21.6 / 10.7
+     - 22.9 / 11.9
+     - 21.8 / 11.1
+     - 21.6 / 11.0
    * - ``fb``
-     - 92.8 / 32.0
-     - 80.1 / 23.7
-     - 47.8 / **-11.1**
-     - 94.6 / 42.1
-     - 117.5 / 54.9
-     - 149.6 / 90.6
-     - 100.7 / 38.2
-     - 69.5 / 6.7
+     - 93.1 / 51.2
+     - 68.9 / 36.8
+     - 38.3 / 7.9
+     - 86.7 / 53.6
+     - 107.2 / 68.4
+     - 138.2 / 100.3
+     - 84.8 / 47.8
+     - 61.0 / 32.0
    * - ``ar``
-     - 79.6 / 17.3
-     - 38.2 / **-23.7**
-     - 39.0 / **-18.7**
-     - 75.5 / 15.6
-     - 113.1 / 53.6
-     - 140.7 / 78.1
-     - 69.7 / 5.6
-     - 42.2 / **-14.5**
+     - 74.1 / 57.2
+     - 33.1 / 19.2
+     - 33.6 / 23.0
+     - 62.1 / 51.5
+     - 106.0 / 93.7
+     - 121.7 / 106.3
+     - 58.0 / 43.9
+     - 35.5 / 22.0
    * - ``rp``
-     - 43.0 / 32.9
-     - 58.9 / 46.1
-     - 50.3 / 38.5
-     - 91.4 / 77.8
-     - 62.1 / 50.7
-     - 61.9 / 51.4
-     - 44.0 / 33.1
-     - 54.8 / 39.2
+     - 60.3 / 35.8
+     - 67.0 / 42.0
+     - 56.2 / 36.3
+     - 119.4 / 93.0
+     - 79.3 / 60.6
+     - 88.2 / 67.3
+     - 54.3 / 32.9
+     - 70.7 / 50.9
    * - ``cf``
-     - 77.1 / 51.6
-     - 95.7 / 58.0
-     - 125.7 / 83.5
-     - 165.5 / 123.8
-     - 205.4 / 161.8
-     - 267.6 / 218.5
-     - 79.3 / 45.9
-     - 101.4 / 63.0
+     - 68.5 / 46.9
+     - 99.2 / 63.1
+     - 113.2 / 91.1
+     - 176.0 / 157.7
+     - 205.1 / 168.1
+     - 251.9 / 226.0
+     - 77.3 / 51.7
+     - 103.1 / 65.2
    * - ``st``
-     - 52.2 / **-4.6**
-     - 32.1 / **-21.9**
-     - 69.7 / 8.2
-     - 102.8 / 42.8
-     - 142.1 / 89.1
-     - 179.8 / 120.0
-     - 47.4 / **-9.8**
-     - 35.7 / **-25.5**
+     - 52.5 / 24.8
+     - 31.1 / 7.9
+     - 73.2 / 45.4
+     - 110.2 / 84.3
+     - 133.5 / 111.1
+     - 172.0 / 144.3
+     - 48.8 / 21.2
+     - 30.3 / 6.1
    * - ``rst_n``
-     - 41.3 / 38.5
-     - 39.7 / 37.4
-     - 33.0 / 31.4
-     - 75.8 / 71.6
-     - 111.8 / 100.4
-     - 93.1 / 81.6
-     - 41.1 / 38.1
-     - 39.9 / 37.6
+     - 53.6 / 36.3
+     - 53.3 / 36.9
+     - 56.9 / 39.5
+     - 96.2 / 77.4
+     - 93.1 / 72.5
+     - 127.9 / 108.4
+     - 64.1 / 46.8
+     - 54.3 / 38.2
    * - ``scan``
-     - 112.4 / 62.4
-     - 111.4 / 51.9
-     - 119.4 / 80.2
-     - 134.8 / 68.0
-     - 130.5 / 68.1
-     - 16.1 / **-52.2**
-     - 61.4 / 42.0
-     - 111.4 / 61.5
+     - 128.5 / 97.2
+     - 129.5 / 118.7
+     - 148.6 / 127.8
+     - 156.3 / 130.7
+     - 156.3 / 123.5
+     - 33.7 / 12.4
+     - 68.7 / 53.6
+     - 129.5 / 97.4
    * - ``scan_en``
      - untimed
      - untimed
@@ -467,86 +477,86 @@ the corrections in the sections above. ``make budget-table`` writes them from th
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 9198.6 / **-1.4**
-     - 9198.9 / **-1.1**
-     - 9201.1 / 1.2
-     - 9198.8 / **-1.0**
-     - 9199.5 / **-0.7**
-     - 9198.5 / **-1.7**
-     - 9198.9 / **-1.1**
-     - 9199.3 / **-0.7**
+     - 9194.7 / 9.2
+     - 9194.3 / 8.8
+     - 9196.8 / 11.5
+     - 9193.9 / 8.6
+     - 9195.2 / 9.8
+     - 9193.3 / 7.8
+     - 9195.0 / 9.4
+     - 9194.9 / 9.4
    * - ``fb``
-     - 9234.3 / 35.6
-     - 9221.2 / 21.9
-     - 9174.0 / **-24.3**
-     - 9214.9 / 9.6
-     - 9234.6 / 48.3
-     - 9157.7 / **-46.2**
-     - 9193.3 / **-6.2**
-     - 9222.0 / 24.2
+     - 9264.2 / 122.2
+     - 9232.1 / 91.6
+     - 9219.0 / 74.0
+     - 9277.9 / 132.2
+     - 9255.2 / 127.1
+     - 9163.4 / 17.4
+     - 9192.6 / 61.7
+     - 9262.8 / 124.4
    * - ``ar``
-     - 9206.9 / 13.5
-     - 9201.8 / 23.6
-     - 9201.7 / 33.8
-     - 9172.5 / **-5.3**
-     - 9113.0 / **-56.0**
-     - 9120.6 / **-64.2**
-     - 9163.0 / **-14.9**
-     - 9245.2 / 68.2
+     - 9212.4 / 89.4
+     - 9216.5 / 101.6
+     - 9225.3 / 115.3
+     - 9196.0 / 66.2
+     - 9172.3 / 64.6
+     - 9142.0 / 9.1
+     - 9244.8 / 132.5
+     - 9271.4 / 152.4
    * - ``rp``
-     - 9403.8 / 204.9
-     - 9499.4 / 293.4
-     - 9511.9 / 311.5
-     - 9370.8 / 181.3
-     - 9329.4 / 145.9
-     - 9251.6 / 43.5
-     - 9406.3 / 207.7
-     - 9496.2 / 291.2
+     - 9373.1 / 184.5
+     - 9485.1 / 304.8
+     - 9523.3 / 342.2
+     - 9406.9 / 216.0
+     - 9259.0 / 61.4
+     - 9200.8 / 23.6
+     - 9374.2 / 185.4
+     - 9462.3 / 268.9
    * - ``cf``
-     - 9482.8 / 371.9
-     - 9415.9 / 302.7
-     - 9349.3 / 239.3
-     - 9186.0 / 76.4
-     - 9205.2 / 94.7
-     - 9159.4 / **-7.4**
-     - 9460.9 / 353.2
-     - 9346.6 / 252.5
+     - 9488.9 / 378.7
+     - 9402.3 / 288.5
+     - 9357.9 / 247.0
+     - 9275.3 / 164.7
+     - 9210.5 / 99.7
+     - 9140.3 / 27.5
+     - 9467.5 / 347.9
+     - 9350.0 / 230.8
    * - ``st``
-     - 9247.0 / 91.9
-     - 9342.7 / 151.3
-     - 9293.9 / 123.4
-     - 9296.6 / 93.6
-     - 9188.2 / 11.7
-     - 9201.2 / 21.7
-     - 9339.5 / 173.5
-     - 9430.8 / 243.7
+     - 9247.4 / 94.6
+     - 9337.2 / 162.5
+     - 9293.1 / 126.6
+     - 9274.0 / 84.2
+     - 9178.6 / 26.3
+     - 9172.5 / 3.2
+     - 9348.1 / 196.1
+     - 9422.8 / 248.9
    * - ``rst_n``
-     - 9267.5 / 170.6
-     - 9269.8 / 171.4
-     - 9283.0 / 185.0
-     - 9223.3 / 128.7
-     - 9118.2 / 42.9
-     - 9201.3 / 115.2
-     - 9268.5 / 171.7
-     - 9268.4 / 170.8
+     - 9251.8 / 175.4
+     - 9253.6 / 175.0
+     - 9244.3 / 168.9
+     - 9188.2 / 114.6
+     - 9190.1 / 117.2
+     - 9131.5 / 53.7
+     - 9230.0 / 153.4
+     - 9249.8 / 171.3
    * - ``scan``
-     - 9444.0 / 294.9
-     - 9444.0 / 310.9
-     - 9437.5 / 278.0
-     - 9435.3 / 291.8
-     - 9435.3 / 295.0
-     - 9437.6 / 296.6
-     - 9374.2 / 240.8
-     - 9437.5 / 282.9
+     - 9392.2 / 254.9
+     - 9392.2 / 249.7
+     - 9323.7 / 195.9
+     - 9386.7 / 250.7
+     - 9379.7 / 241.8
+     - 9379.7 / 256.7
+     - 9346.2 / 219.8
+     - 9323.7 / 187.5
    * - ``scan_en``
-     - 8754.5 / 93.9
-     - 8428.0 / **-214.5**
-     - 8519.1 / **-145.0**
-     - 8639.5 / **-10.9**
-     - 8547.2 / **-110.3**
-     - 8522.9 / **-129.4**
-     - 8711.4 / 49.9
-     - 8452.3 / **-190.3**
+     - 8663.7 / 325.8
+     - 8313.2 / **-25.3**
+     - 8435.5 / 96.2
+     - 8535.1 / 194.6
+     - 8488.7 / 154.7
+     - 8440.2 / 82.3
+     - 8668.7 / 330.9
+     - 8252.9 / **-85.5**
 
 .. list-table:: shift, hold at FF: flat slack / top's margin to the budget (ps)
    :header-rows: 1
@@ -562,106 +572,90 @@ the corrections in the sections above. ``make budget-table`` writes them from th
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 26.1 / 4.9
-     - 25.5 / 5.0
-     - 23.0 / 7.6
-     - 25.3 / 5.6
-     - 25.6 / 5.7
-     - 26.5 / 5.1
-     - 25.6 / 5.0
-     - 25.1 / 5.2
+     - 32.0 / 4.1
+     - 32.5 / 3.7
+     - 29.8 / 6.0
+     - 32.4 / 3.6
+     - 31.8 / 4.6
+     - 33.2 / 3.4
+     - 32.0 / 4.2
+     - 31.8 / 4.1
    * - ``fb``
-     - 92.8 / 32.0
-     - 80.1 / 23.7
-     - 47.8 / **-11.1**
-     - 94.6 / 42.1
-     - 117.5 / 54.9
-     - 149.6 / 90.6
-     - 100.7 / 38.2
-     - 69.5 / 6.7
+     - 93.1 / 51.2
+     - 68.9 / 36.8
+     - 38.3 / 7.9
+     - 86.7 / 53.6
+     - 107.2 / 68.4
+     - 138.2 / 100.3
+     - 84.8 / 47.8
+     - 61.0 / 32.0
    * - ``ar``
-     - 79.6 / 17.3
-     - 38.2 / **-23.7**
-     - 39.0 / **-18.7**
-     - 75.5 / 15.6
-     - 113.1 / 53.6
-     - 140.7 / 78.1
-     - 69.7 / 5.6
-     - 42.2 / **-14.5**
+     - 74.1 / 57.2
+     - 33.1 / 19.2
+     - 33.6 / 23.0
+     - 62.1 / 51.5
+     - 106.0 / 93.7
+     - 121.7 / 106.3
+     - 58.0 / 43.9
+     - 35.5 / 22.0
    * - ``rp``
-     - 43.0 / 32.9
-     - 58.9 / 46.1
-     - 50.3 / 38.5
-     - 91.4 / 77.8
-     - 62.1 / 50.7
-     - 61.9 / 51.4
-     - 44.0 / 33.1
-     - 54.8 / 39.2
+     - 60.3 / 35.8
+     - 67.0 / 42.0
+     - 56.2 / 36.3
+     - 119.4 / 93.0
+     - 79.3 / 60.6
+     - 88.2 / 67.3
+     - 54.3 / 32.9
+     - 70.7 / 50.9
    * - ``cf``
-     - 77.1 / 51.6
-     - 95.7 / 58.0
-     - 125.7 / 83.5
-     - 165.5 / 123.8
-     - 205.4 / 161.8
-     - 267.6 / 218.5
-     - 79.3 / 45.9
-     - 101.4 / 63.0
+     - 68.5 / 46.9
+     - 99.2 / 63.1
+     - 113.2 / 91.1
+     - 176.0 / 157.7
+     - 205.1 / 168.1
+     - 251.9 / 226.0
+     - 77.3 / 51.7
+     - 103.1 / 65.2
    * - ``st``
-     - 52.2 / **-4.6**
-     - 32.1 / **-21.9**
-     - 69.7 / 8.2
-     - 102.8 / 42.8
-     - 142.1 / 89.1
-     - 179.8 / 120.0
-     - 47.4 / **-9.8**
-     - 35.7 / **-25.5**
+     - 52.5 / 24.8
+     - 31.1 / 7.9
+     - 73.2 / 45.4
+     - 110.2 / 84.3
+     - 133.5 / 111.1
+     - 172.0 / 144.3
+     - 48.8 / 21.2
+     - 30.3 / 6.1
    * - ``rst_n``
-     - 41.4 / 38.5
-     - 39.8 / 37.4
-     - 33.1 / 31.4
-     - 75.8 / 71.6
-     - 111.8 / 100.4
-     - 93.2 / 81.6
-     - 41.1 / 38.1
-     - 40.0 / 37.6
+     - 53.6 / 36.3
+     - 53.3 / 36.9
+     - 56.9 / 39.5
+     - 96.2 / 77.4
+     - 93.1 / 72.5
+     - 127.9 / 108.4
+     - 64.1 / 46.8
+     - 54.3 / 38.2
    * - ``scan``
-     - 112.4 / 62.4
-     - 111.4 / 51.9
-     - 119.4 / 80.2
-     - 134.8 / 68.0
-     - 130.5 / 68.1
-     - 16.1 / **-52.2**
-     - 71.3 / 51.6
-     - 111.4 / 61.5
+     - 128.5 / 97.2
+     - 129.5 / 118.7
+     - 148.6 / 127.8
+     - 156.3 / 130.7
+     - 156.3 / 123.5
+     - 33.7 / 12.4
+     - 78.9 / 63.8
+     - 129.5 / 97.4
    * - ``scan_en``
-     - 234.3 / 99.1
-     - 375.0 / 235.5
-     - 362.8 / 230.8
-     - 334.6 / 194.9
-     - 389.2 / 252.7
-     - 408.1 / 268.9
-     - 254.7 / 120.1
-     - 371.6 / 232.1
+     - 262.4 / 118.6
+     - 416.0 / 272.1
+     - 385.4 / 242.5
+     - 364.5 / 221.3
+     - 396.2 / 250.4
+     - 425.4 / 278.7
+     - 258.2 / 114.9
+     - 437.2 / 293.5
 
-Groups below their budget in the flat timing of r16, with the top's margin:
+Groups below their budget in the flat timing of r22, with the top's margin:
 
-- ``dp``, func setup at SS: u_port0 -1.2 ps at ``dp_ready``, u_port1 -1.4 ps at ``dp_ready``, u_port2 -3.9 ps at ``dp_ready``, u_port3 -1.8 ps at ``dp_ready``, u_port4 -2.0 ps at ``dp_ready``, u_port5 -1.0 ps at ``dp_ready``, u_port6 -1.5 ps at ``dp_ready``, u_port7 -1.7 ps at ``dp_ready``.
-- ``fb``, func setup at SS: u_port2 -24.3 ps at ``fb_valid``, u_port5 -46.2 ps at ``fb_valid``, u_port6 -6.2 ps at ``fb_valid``.
-- ``ar``, func setup at SS: u_port3 -5.3 ps at ``ar_beats[0]``, u_port4 -56.0 ps at ``ar_beats_next[1]``, u_port5 -64.2 ps at ``ar_unacked``, u_port6 -14.9 ps at ``ar_beats_next[2]``.
-- ``cf``, func setup at SS: u_port5 -7.4 ps at ``cf_inject[1]``.
-- ``fb``, func hold at FF: u_port2 -11.1 ps at ``fb_data[70]``.
-- ``ar``, func hold at FF: u_port1 -23.7 ps at ``ar_beats_next[3]``, u_port2 -18.7 ps at ``ar_unacked``, u_port7 -14.5 ps at ``ar_unacked``.
-- ``st``, func hold at FF: u_port0 -4.6 ps at ``st_ecc_corrected``, u_port1 -21.9 ps at ``st_rewind``, u_port6 -9.8 ps at ``st_ecc_corrected``, u_port7 -25.5 ps at ``st_dp_error``.
-- ``scan``, func hold at FF: u_port5 -52.2 ps at ``scan_out[0]``.
-- ``dp``, shift setup at SS: u_port0 -1.4 ps at ``dp_valid``, u_port1 -1.1 ps at ``dp_valid``, u_port3 -1.0 ps at ``dp_valid``, u_port4 -0.7 ps at ``dp_valid``, u_port5 -1.7 ps at ``dp_valid``, u_port6 -1.1 ps at ``dp_valid``, u_port7 -0.7 ps at ``dp_valid``.
-- ``fb``, shift setup at SS: u_port2 -24.3 ps at ``fb_valid``, u_port5 -46.2 ps at ``fb_valid``, u_port6 -6.2 ps at ``fb_valid``.
-- ``ar``, shift setup at SS: u_port3 -5.3 ps at ``ar_beats[0]``, u_port4 -56.0 ps at ``ar_beats_next[1]``, u_port5 -64.2 ps at ``ar_unacked``, u_port6 -14.9 ps at ``ar_beats_next[2]``.
-- ``cf``, shift setup at SS: u_port5 -7.4 ps at ``cf_inject[1]``.
-- ``scan_en``, shift setup at SS: u_port1 -214.5 ps at ``scan_en``, u_port2 -145.0 ps at ``scan_en``, u_port3 -10.9 ps at ``scan_en``, u_port4 -110.3 ps at ``scan_en``, u_port5 -129.4 ps at ``scan_en``, u_port7 -190.3 ps at ``scan_en``.
-- ``fb``, shift hold at FF: u_port2 -11.1 ps at ``fb_data[70]``.
-- ``ar``, shift hold at FF: u_port1 -23.7 ps at ``ar_beats_next[3]``, u_port2 -18.7 ps at ``ar_unacked``, u_port7 -14.5 ps at ``ar_unacked``.
-- ``st``, shift hold at FF: u_port0 -4.6 ps at ``st_ecc_corrected``, u_port1 -21.9 ps at ``st_rewind``, u_port6 -9.8 ps at ``st_ecc_corrected``, u_port7 -25.5 ps at ``st_dp_error``.
-- ``scan``, shift hold at FF: u_port5 -52.2 ps at ``scan_out[0]``.
+- ``scan_en``, shift setup at SS: u_port1 -25.3 ps at ``scan_en``, u_port7 -85.5 ps at ``scan_en``.
 
 .. budget table end
 

@@ -208,3 +208,12 @@ did not reach that stage.
      - too high
      - -
      - -
+   * - :doc:`r22_clean_signoff`
+     - both levels, 087921e, ``make signoff`` from a clean checkout
+     - GDS, ECO, whole sign-off runs (partition PASS, release PASS, recorded; top FAIL: one input slew 1.4 ps over), own checks (FAIL: two ``scan_en`` budgets in shift)
+     - +10.1 / +9.6
+     - 0
+     - FF +7.0 / +10.0
+     - 0
+     - 0
+     - 21,015 and 12,206 cells

@@ -14,6 +14,41 @@ proc eco_measure {} {
     cap [sta::max_capacitance_violation_count]]
 }
 
+# Put a buffer beside each input pin of a hardened block whose slew still
+# exceeds limit (ps), less the margin in percent, after repair_design; pins
+# named in exempt keep the cells' own limit. The partition's model limits its
+# inputs to 80 ps (flow/rrb_port/views.tcl), and a long wire from a strong
+# driver can exceed that by its own resistance, which resizing cannot mend:
+# in run r22 a BUFx24 drove u_port5/cf_inject[1] over 70 um at 81.4 ps, and
+# repair_design left it. The buffer takes the long wire at its own input,
+# whose limit is the cells' 320 ps, and drives the pin over a few microns.
+proc eco_buffer_block_inputs {block report limit exempt margin} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set port [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" || $port in $exempt} {
+        continue
+      }
+      set name "[$inst getName]/$port"
+      set pin [get_pins $name]
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $limit * (100 - $margin) / 100.0} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      incr count
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_input_$count -net_name eco_input_net_$count
+      eco_log $report [format "buffer eco_input_%d beside %s, %.1f ps against %s ps" $count $name $slew $limit]
+    }
+  }
+  return $count
+}
+
 # Each cell's master, place and orientation
 proc eco_cells {block} {
   set cells {}
@@ -41,7 +76,7 @@ proc eco_nets {block} {
 # extraction. Nothing to fix copies the database unchanged, so that the stage
 # always runs.
 proc eco_round {args} {
-  array set option {-setup_margin 0 -hold_margin 5 -slew_margin 20}
+  array set option {-setup_margin 0 -hold_margin 5 -slew_margin 20 -block_input_slew 0 -block_input_exempt {}}
   array set option $args
   foreach name {-out -report -drc_report -in} {
     if {![info exists option($name)]} {
@@ -83,6 +118,9 @@ proc eco_round {args} {
   global_route -start_incremental
   if {$fix_design} {
     repair_design -slew_margin $option(-slew_margin) -cap_margin $option(-slew_margin)
+    if {$option(-block_input_slew) > 0} {
+      eco_buffer_block_inputs $block $report $option(-block_input_slew) $option(-block_input_exempt) $option(-slew_margin)
+    }
   }
   if {$fix_setup} {
     repair_timing -setup -setup_margin $option(-setup_margin) -skip_buffer_removal -skip_pin_swap

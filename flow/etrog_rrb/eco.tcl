@@ -6,6 +6,9 @@ source flow/common/eco.tcl
 set ::clock_tree_built 1
 load_stage $::env(TOP_BUILD)/12_route.odb
 
+# Partition inputs are held to the 80 ps of the partition's model, scan_en to
+# the cells' 320 ps (flow/rrb_port/views.tcl)
+
 # Repair the shift paths too, as the routing stage does
 free_scan_enable
 foreach corner $::env(TOP_CORNERS) {
@@ -17,4 +20,5 @@ set_wire_rc -clock -layer M5
 eco_round -in $::env(TOP_BUILD)/12_route.odb -out $::env(TOP_BUILD)/13_eco.odb \
   -report $::env(TOP_BUILD)/reports/eco.txt -drc_report $::env(TOP_BUILD)/reports/eco_drc.rpt \
   -pre_route $::env(TOP_BUILD)/13_eco_pre_route.odb \
-  -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+  -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -block_input_slew 80 -block_input_exempt {scan_en}

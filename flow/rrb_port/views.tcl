@@ -16,7 +16,7 @@ read_sdc constraints/rrb_port/views.sdc
 puts "rrb_port views: timing model at $corner"
 write_timing_model -library_name rrb_port_$corner -cell_name rrb_port $build/views/rrb_port_$corner.lib
 
-# Give every input a slew limit of 80 ps, which the model leaves out. The
+# Give every input but scan_en a slew limit of 80 ps, which the model leaves out. The
 # model's setup and hold constraints are single values, taken with an ideal
 # slew at the pin, so a slow slew into a partition goes unseen at the top: in
 # r19 the top drove u_port5/rst_n over a long wire at 222 ps, and the reset
@@ -27,6 +27,13 @@ set channel [open $build/views/rrb_port_$corner.lib]
 set model [read $channel]
 close $channel
 set limited [regsub -all {(\n(\s*)direction : input;)} $model "\\1\n\\2max_transition : 80;" model]
+# scan_en is held by case analysis in both modes and timed by no check of the
+# top, so it keeps the cells' 320 ps: in run r22 the top buffered it to the
+# partitions for 80 ps, and it then reached the clock gates of u_port7 85 ps
+# after its 750 ps budget in flat timing of the shift mode
+if {![regsub {(\n\s*pin\("scan_en"\) \{\n\s*direction : input;\n\s*max_transition : )80;} $model {\1320;} model]} {
+    error "rrb_port views: no scan_en pin in the model"
+}
 if {$limited == 0} {
     error "rrb_port views: no input pin in the model"
 }

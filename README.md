@@ -15,46 +15,45 @@ control, the APB registers and a scripted clock H-tree.
 
 ## Targets and results
 
-The last whole builds are the clean runs r18 and r19 (`make signoff` from a
-fresh clone at 26bdcf8 and c2f4a8d, `runs/r18_clean_signoff.rst`,
-`runs/r19_clean_signoff.rst`). Neither is signed off: r18's partition missed
-the clock slew limit on one leaf, and r19's, with that fixed, missed the
-port-register skew by 1.1 ps; the top passed every other check both times
-and failed `levels` with the partition. r19's flat timing also found a
-setup miss at a partition's reset input that the top alone did not see. The
-fixes of both misses are in c8b0a9d to 087921e, whose clean run (r22) has
-not finished. The
-signed-off databases remain those of r9 (partition, 900cd77) and r16 (top,
-1101a2e), built stage by stage before the budgets were corrected. Release
-1.0 has not been made.
+The last whole build is the clean run r22 (`make signoff` from a fresh clone
+at 087921e, `runs/r22_clean_signoff.rst`). The partition `rrb_port` is signed
+off there: SIGNOFF PASS in that run, again with `--release`, and its figures
+are recorded in `runs/signoff.csv`. The top `etrog_rrb` passed 29 checks and
+failed `electrical` on one partition input, 1.4 ps over the 80 ps slew limit
+of the partition's model, and flat timing met every target but the `scan_en`
+budget of two placements in the shift mode. Both causes have fixes committed
+after 087921e that no clean run has judged yet. The top's signed-off database
+remains that of r16 (1101a2e), built stage by stage. Release 1.0 has not been
+made.
 
-| Target | Limit | r19 (c2f4a8d) | r18 (26bdcf8) | r9 / r16 |
+| Target | Limit | r22 (087921e) | r19 (c2f4a8d) | r9 / r16 |
 |---|---|---|---|---|
 | die-port back-pressure, idle link, replay (bench) | 0 / 0 / 12 cycles | 0 / 0 / 12 | 0 / 0 / 12 | same |
-| `rrb_port` setup at SS / hold at FF | 0 ps | +13.0 / +9.3 ps | +10.4 / +5.4 ps | +11.3 / +8.9 ps |
-| `rrb_port` register clock slew at TT | 60 ps | 30.8 ps | **67.1 ps** | 47.6 ps |
-| `rrb_port` port-register skew at SS | 45.45 ps | **46.5 ps** | within | within |
-| `rrb_port` static IR drop | 1% | 0.45% | 0.45% | 0.37% |
+| `rrb_port` setup at SS / hold at FF | 0 ps | +10.1 / +7.0 ps | +13.0 / +9.3 ps | +11.3 / +8.9 ps |
+| `rrb_port` register clock slew at TT | 60 ps | 44.0 ps | 30.8 ps | 47.6 ps |
+| `rrb_port` port-register skew at SS | 45.45 ps | 38.2 ps | **46.5 ps** | within |
+| `rrb_port` static IR drop | 1% | 0.26% | 0.45% | 0.37% |
 | `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 | 11,574 um2 | 11,574 um2 |
-| `etrog_rrb` setup at SS / hold at FF | 0 ps | +16.5 / +10.1 ps | +17.2 / +7.0 ps | +13.3 / +8.2 ps |
-| `etrog_rrb` static IR drop, bumps over the L | 2% | 0.97% | 0.93% | 0.92% |
+| `etrog_rrb` setup at SS / hold at FF | 0 ps | +9.6 / +10.0 ps | +16.5 / +10.1 ps | +13.3 / +8.2 ps |
+| `etrog_rrb` slew at partition inputs, SS | 80 ps (320 before r22) | **81.4 ps** | 222 ps | - |
+| `etrog_rrb` static IR drop, bumps over the L | 2% | 0.93% | 0.97% | 0.92% |
 | `etrog_rrb` outline (goal) | 174,500 um2 | 174,453 um2 | 174,453 um2 | 174,453 um2 |
-| power, sustained workload, all levels | | 224 mW | 223 mW | 223 mW |
-| flat setup / hold | 0 ps | **-23.7** / +9.3 ps | +17.4 / +7.0 ps | +11.3 / +8.2 ps |
-| flat insertion at SS | under 595 ps | 563.1 ps | 553.8 ps | 549.5 ps |
-| flat skew SS / FF | under 100 ps | 74.9 / 64.0 ps | 81.3 / 60.2 ps | 73.3 / 60.4 ps |
-| tap spread SS / FF | within 20 ps | 4.9 / 4.1 ps | 6.1 / 5.3 ps | 3.2 / 3.2 ps |
-| partition budgets in all eight placements | top within its budget | **3 groups over** | **3 groups over** | 21 groups over the first budgets |
-| hold-buffer area, partition / top | under 10% | 6.55% / 0.92% | 6.02% / 0.91% | 6.70% / 0.80% |
-| SLVT cells, partition / top | under 25% | 1.10% / 0.36% | 1.13% / 0.54% | 1.12% / 0.57% |
+| power, sustained workload, all levels | | 224 mW | 224 mW | 223 mW |
+| flat setup / hold | 0 ps | +9.6 / +9.7 ps | **-23.7** / +9.3 ps | +11.3 / +8.2 ps |
+| flat insertion at SS | under 595 ps | 553.7 ps | 563.1 ps | 549.5 ps |
+| flat skew SS / FF | under 100 ps | 75.1 / 57.9 ps | 74.9 / 64.0 ps | 73.3 / 60.4 ps |
+| tap spread SS / FF | within 20 ps | 3.7 / 3.1 ps | 4.9 / 4.1 ps | 3.2 / 3.2 ps |
+| partition budgets in all eight placements | top within its budget | **2 groups over** (`scan_en`, shift) | **3 groups over** | 21 groups over the first budgets |
+| hold-buffer area, partition / top | under 10% | 6.31% / 0.85% | 6.55% / 0.92% | 6.70% / 0.80% |
+| SLVT cells, partition / top | under 25% | 1.56% / 0.70% | 1.10% / 0.36% | 1.12% / 0.57% |
 
 Placed cells against the plan (`doc/plan.rst`, section Size):
 
-| Level | Plan | r19 | r18 | r9 / r16 |
+| Level | Plan | r22 | r19 | r9 / r16 |
 |---|---|---|---|---|
-| `rrb_port`, each | 21,000 | 20,982 | 20,799 | 21,062 |
-| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,064 | 12,060 | 12,053 |
-| all levels | 180,000 | 179,920 | 178,452 | 180,549 |
+| `rrb_port`, each | 21,000 | 21,015 | 20,982 | 21,062 |
+| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,206 | 12,064 | 12,053 |
+| all levels | 180,000 | 180,326 | 179,920 | 180,549 |
 
 Timing, power and drop figures rest on the typical-only SRAM views (derated
 by 10% for timing), so they are estimates.
@@ -66,42 +65,39 @@ The RTL is frozen at 09be81d (`doc/plan.rst`, RTL freeze).
 Closed:
 - specification, budgets, floorplans, review table, protocol models, RTL,
   bench, coverage and mutants on both levels, in CI
-- both levels signed off once (r9, r16), and `make signoff` run whole from a
-  clean checkout twice (r18, r19), each building both levels with their ECO
-  stages and passing every sign-off check but one clock check of the
-  partition and the top's `levels`
+- `rrb_port` signed off from a clean checkout (r22, 087921e): SIGNOFF PASS
+  in `make signoff` and with `--release`, figures recorded; its clock slew
+  (r18) and port-register skew (r19) misses mended by splitting wide clock
+  leaves with the copy halfway toward the registers that move
+- `make signoff` run whole from a clean checkout three times (r18, r19,
+  r22); in r22 the top passed every check but one slew
+- flat timing: every slack, clock and tap target met in r22, the reset path
+  that r19 missed by 23.7 ps now at +40.5 ps, and every boundary group within
+  its budget in the functional mode after the second correction of the
+  budgets and repair margins
 - the ECO stage shared by both levels, shown inserting 283 hold buffers into
-  a routed partition with a clean route (r17), and repairing setup on both
-  levels in r18
-- partition budgets corrected from flat timing of all eight placements, and
-  flat timing that checks every boundary group of every placement and
-  reports the worst path of each class
+  a routed partition with a clean route (r17), and repairing both levels in
+  every clean run
 - hand-off: the top's LEF abstract of the L and Liberty at three corners,
   both databases, the SDC read-back of setup, hold and endpoint counts, the
   clock report, flat timing reports, pin orders and the integration guide
 
-Open (listed here; `signoff/pending` was emptied at 087921e so that the
-next clean run judges the fixes, and a row under which nothing fails would
-fail it):
-- `rrb_port` port-register skew at SS, 46.5 ps against 45.45 in r19, on one
-  split clock leaf (the clock slew of r18 passed there at 30.8 ps). The split
-  keeps the driver in place since c8b0a9d, not yet confirmed by a clean run.
-- `etrog_rrb` `levels`, which follows the partition.
-- flat setup, -23.7 ps at SS in r19 from the top's reset register into a
-  clock gate of `u_port5`, behind a 222 ps slew at the partition pin that
-  the partition's timing model does not see (its constraints are single
-  values). The model limits partition inputs to 80 ps since c8b0a9d.
-- budget groups over their budgets with positive flat slack: `ar` of
-  `u_port0`, `fb` and `st` of `u_port5` in r18, `ar` of `u_port5` (setup)
-  and `u_port4` (hold) in r19. Budgets and repair margins corrected in
-  c8b0a9d (`doc/budgets.rst`).
-- release 1.0: no `signoff run --release` has passed, `make handoff` has not
-  been run on a clean run, and the commit is not tagged.
+Open (in `signoff/pending`, or listed here):
+- `etrog_rrb` slew at `u_port5/cf_inject[1]`, 81.4 ps against 80 at SS in
+  r22: a strong driver's 70 um of wire that `repair_design` leaves. The ECO
+  now puts a buffer beside such partition inputs (tried on r22's routed top,
+  `runs/r22_clean_signoff.rst`); not yet judged by a clean run.
+- flat timing in the shift mode: `scan_en` reached the clock gates of
+  `u_port1` and `u_port7` 25 and 85 ps after its 750 ps budget in r22, since
+  the top buffered it for the 80 ps input limit without timing it. The model
+  gives `scan_en` the cells' 320 ps again; not yet judged by a clean run.
+- release 1.0: the top has not passed `signoff run --release`, `make
+  handoff` has not been run on a clean run, and no commit is tagged.
 - the ECO's detailed route can stop on a pin without an access point
-  (DRT-1231) on a net it did not touch; the stage then reroutes that net,
-  up to three passes of about 30 minutes each. The router's own report on
-  such a database lists spacing markers that sign-off's routing and DRC
-  checks do not find (r17).
+  (DRT-1231) on a net it did not touch; the stage then reroutes that net, up
+  to five passes of 15 to 30 minutes each. The router's own report on such a
+  database lists spacing markers that sign-off's routing and DRC checks do
+  not find (r17).
 
 Known weaknesses, found by the mutant runs, probes or reasoning, and listed
 rather than tested away: no legal input reaches a lane-0 syndrome compare for
@@ -167,5 +163,5 @@ restamp` first, so that make redoes only the stages whose inputs changed in
 a later commit.
 
 The figures in this file were taken at the commits that the tables name
-(r19 at c2f4a8d, r18 at 26bdcf8, partition r9 at 900cd77, top r16 at
+(r22 at 087921e, r19 at c2f4a8d, partition r9 at 900cd77, top r16 at
 1101a2e); the records are in `runs/`.
