@@ -272,7 +272,7 @@ r18 and r19 found a fifth (S5). Each now has a check or a record.
      - The budgets were corrected (``doc/budgets.rst``, section Budgets in
        the eight placements) and the partition rebuilt on them.
      - ``make own-checks`` (flat timing, one line for each group and
-       placement in both modes); run r18
+       placement in both modes); runs r18, r19 and r22
    * - S2
      - The run records gave slacks but no paths.
      - low
@@ -301,8 +301,12 @@ r18 and r19 found a fifth (S5). Each now has a check or a record.
        flat timing -23.7 ps. 113 partition inputs arrived with more than
        100 ps.
      - high
-     - The model limits every partition input to 80 ps, so that the top's
-       repair buffers long wires into the partitions and the sign-off of the
-       top judges the limit (``flow/rrb_port/views.tcl``).
-     - ``make own-checks`` (flat setup and the boundary groups); run r19
-       record
+     - The model limits every partition input but ``scan_en`` to 80 ps, so
+       that the top's repair buffers long wires into the partitions and the
+       sign-off of the top judges the limit (``flow/rrb_port/views.tcl``);
+       the top's ECO buffers an input whose wire alone breaks it. In r22 the
+       reset path had +40.5 ps; ``scan_en``, limited too in that run, reached
+       two placements' clock gates 25 and 85 ps past its budget, and one
+       input stayed 1.4 ps over the limit.
+     - ``make own-checks`` (flat setup and the boundary groups); records of
+       r19 and r22
