@@ -230,9 +230,18 @@ reports of ``make path-classes`` were not run on r22.
 ECO trial
 ---------
 
-The ECO with the input buffers was run once on this run's routed top
-(``12_route.odb`` and its extraction) in a trial build folder outside
-``build/``; its result is added below when it ends.
+The ECO with the input buffers (``flow/common/eco.tcl`` after ebc6bd2's
+parent) was run once on this run's routed top (``12_route.odb`` and its
+extraction) in a trial build folder outside ``build/``, with r22's partition
+views. It put ``BUFx4`` cells beside three partition inputs
+(``u_port5/cf_inject[1]`` at 81.4 ps, and ``scan_in[2]`` of ``u_port1`` and
+``u_port4`` at 64.0 and 65.5 ps, within the 20% margin), added 10 hold
+buffers, rerouted 45 nets with no router marker left, and took 20 minutes.
+On its own extraction, timed at SS with the flow's constraints (not by
+``signoff run``): no slew violation, 16.3 ps at ``u_port5/cf_inject[1]``, and
+setup +9.7 ps. The top's flow with the model that gives ``scan_en`` 320 ps
+was started in a second trial folder and had not finished when this record
+was written.
 
 Not run
 -------
