@@ -230,8 +230,8 @@ reports of ``make path-classes`` were not run on r22.
 ECO trial
 ---------
 
-The ECO with the input buffers (``flow/common/eco.tcl`` after ebc6bd2's
-parent) was run once on this run's routed top (``12_route.odb`` and its
+The ECO with the input buffers (``flow/common/eco.tcl`` as of ebc6bd2) was
+run once on this run's routed top (``12_route.odb`` and its
 extraction) in a trial build folder outside ``build/``, with r22's partition
 views. It put ``BUFx4`` cells beside three partition inputs
 (``u_port5/cf_inject[1]`` at 81.4 ps, and ``scan_in[2]`` of ``u_port1`` and
