@@ -239,9 +239,16 @@ views. It put ``BUFx4`` cells beside three partition inputs
 buffers, rerouted 45 nets with no router marker left, and took 20 minutes.
 On its own extraction, timed at SS with the flow's constraints (not by
 ``signoff run``): no slew violation, 16.3 ps at ``u_port5/cf_inject[1]``, and
-setup +9.7 ps. The top's flow with the model that gives ``scan_en`` 320 ps
-was started in a second trial folder and had not finished when this record
-was written.
+setup +9.7 ps. The top's flow with both fixes (the model giving ``scan_en`` 320 ps, and
+the ECO's input buffers) was then run from synthesis in a second trial
+folder on r22's partition, with its own ``signoff run`` (not a clean run, and
+without the partition's sign-off folder, so ``levels`` and the power figure of
+``record`` could not be judged there). ``electrical`` failed only on the
+``signoff/pending`` row under which nothing failed any more, so no partition
+input broke its slew limit. Flat timing still found ``scan_en`` of ``u_port7``
+58 ps over its 750 ps budget in the shift mode (85 ps in r22). It also found
+the status pulses of ``u_port5`` 3.9 ps over theirs. The ``scan_en`` budget, or
+the top's buffering of that pin, needs a further fix.
 
 Not run
 -------

@@ -90,7 +90,9 @@ Open (in `signoff/pending`, or listed here):
 - flat timing in the shift mode: `scan_en` reached the clock gates of
   `u_port1` and `u_port7` 25 and 85 ps after its 750 ps budget in r22, since
   the top buffered it for the 80 ps input limit without timing it. The model
-  gives `scan_en` the cells' 320 ps again; not yet judged by a clean run.
+  gives `scan_en` the cells' 320 ps again. A trial top build with it still
+  took 58 ps too long at `u_port7`, and 3.9 ps too long on the status pulses
+  of `u_port5`, so a further fix is needed.
 - release 1.0: the top has not passed `signoff run --release`, `make
   handoff` has not been run on a clean run, and no commit is tagged.
 - the ECO's detailed route can stop on a pin without an access point
