@@ -41,7 +41,7 @@ output_ns = [-0.040, 0.740]
 
 [[timing.port]]
 name = "st_*"
-output_ns = [-0.030, 0.665]
+output_ns = [-0.030, 0.690]
 
 [[timing.port]]
 name = "scan_out*"
@@ -55,9 +55,11 @@ input_ns = [0.0, 0.500]
 name = "cf_*"
 input_ns = [0.0, 0.510]
 
+# scan_en changes only between shift and capture cycles at the shift rate,
+# so it has half the 10 ns shift cycle, as the APB has at the top
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 0.750]
+input_ns = [0.0, 5.000]
 
 # Scan hops arrive from the neighbouring partition's last flop, whose clock
 # can lead this one's by up to 20 ps

@@ -45,8 +45,10 @@ set_input_delay {*}$outside -max 510 [get_ports {cf_port_id[*] cf_enable cf_inje
 set_input_delay {*}$outside -min 0 [get_ports {cf_port_id[*] cf_enable cf_inject[*]}]
 
 # Status pulses
-# The port counters took up to 659 ps in flat timing of r18
-set_output_delay {*}$outside -max 665 [get_ports {st_frame st_rewind st_ecc_corrected st_ecc_uncorrected st_dp_error st_ack_error}]
+# The port counters took up to 659 ps in flat timing of r18, and 669 ps at
+# u_port5 in a trial top build after r22; the partition's side kept at least
+# 61 ps of slack in every placement of r22
+set_output_delay {*}$outside -max 690 [get_ports {st_frame st_rewind st_ecc_corrected st_ecc_uncorrected st_dp_error st_ack_error}]
 set_output_delay {*}$outside -min -30 [get_ports {st_frame st_rewind st_ecc_corrected st_ecc_uncorrected st_dp_error st_ack_error}]
 
 # Reset
@@ -60,9 +62,13 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # scan input may arrive up to 20 ps early, the spread of the clock taps. The
 # last hop of each chain enters the top's own flops, which are clocked up to
 # 60 ps after the partition's mean, so scan outputs are held that long.
-# scan_en crosses the spine from one top register and takes up to 750 ps.
+# scan_en changes only between the shift and the capture cycles, which run at
+# the 100 MHz shift rate, so it has half the shift cycle, 5 ns, as the APB has
+# at the top. Neither level times it in the functional mode, which holds it at
+# 0; flat timing of the shift mode reached the partitions' clock gates up to
+# 835 ps after the clock (r22), with over 8 ns of slack.
 set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -max 750 [get_ports scan_en]
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -min -20 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 650 [get_ports {scan_out[*]}]

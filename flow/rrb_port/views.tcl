@@ -30,7 +30,7 @@ set limited [regsub -all {(\n(\s*)direction : input;)} $model "\\1\n\\2max_trans
 # scan_en is held by case analysis in both modes and timed by no check of the
 # top, so it keeps the cells' 320 ps: in run r22 the top buffered it to the
 # partitions for 80 ps, and it then reached the clock gates of u_port7 85 ps
-# after its 750 ps budget in flat timing of the shift mode
+# after the 750 ps budget that it had then, in flat timing of the shift mode
 if {![regsub {(\n\s*pin\("scan_en"\) \{\n\s*direction : input;\n\s*max_transition : )80;} $model {\1320;} model]} {
     error "rrb_port views: no scan_en pin in the model"
 }
