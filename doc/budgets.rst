@@ -88,10 +88,10 @@ Budgets
      - 144
    * - ``st_*``
      - out
-     - 665
+     - 690
      - -30
      - 450 um to the port counters, then their increment
-     - 219
+     - 194
    * - ``scan_out``
      - out
      - 650
@@ -118,10 +118,11 @@ Budgets
      - 634
    * - ``scan_en``
      - in
-     - 750
+     - 5000
      - 0
-     - scan pin at the spine's left end, 450 um
-     - 134
+     - scan pin at the spine's left end, 450 um, counted in the 10 ns shift
+       cycle
+     - 4975, shift cycle
    * - ``scan_in``
      - in
      - 500
@@ -131,7 +132,8 @@ Budgets
 
 The inside figure is what the partition has from its clock to the pin, or
 from the pin to its register, after the setup uncertainty: 909 - 25 minus the
-budget.
+budget, or 10,000 - 25 minus the budget for ``scan_en``, which only the shift
+mode times.
 
 Outputs to the top
 ~~~~~~~~~~~~~~~~~~
@@ -182,8 +184,11 @@ the counts 740 ps and the status pulses 665 ps, and the top repairs setup with
 20 ps to spare so that it stays within the larger share. The partition keeps
 the smaller share through its post-route ECO, which repairs setup below 10 ps;
 a partition flow that repaired with 15 ps to spare from placement on (run r20)
-overflowed global routing with hold buffers. The inside figures above follow
-from these budgets.
+overflowed global routing with hold buffers. A trial top build after r22
+then took 669 ps on the status pulses of ``u_port5``, 3.9 ps over their
+665 ps, while the partition's side of the status pulses kept at least 61 ps
+of slack in every placement of r22. The status pulses now have 690 ps. The
+inside figures above follow from these budgets.
 
 Inputs from the top
 ~~~~~~~~~~~~~~~~~~~
@@ -200,16 +205,23 @@ partition's inner edge. Its clock-to-output and at most 50 um of wire take
 about 80 ps, so 250 ps leaves margin for the skew between the top's register
 and the partition, and the partition keeps 634 ps for its reset tree.
 
+The configuration inputs arrived 7 ps later than their first 500 ps at
+``u_port5`` and now have 510 ps.
+
 ``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode, so
-neither mode times it against the clock. Flat timing of the shift mode with
-the pin free reached the partitions' clock gates 710 ps after the clock, so
-its budget is 750 ps, and the partition keeps 134 ps for the gates' enable
-path. The configuration inputs arrived 7 ps later than their first 500 ps at
-``u_port5`` and now have 510 ps. In run r22 the partition's model limited
-``scan_en`` to 80 ps like the timed inputs; the top then buffered it toward
-every partition without timing it, and it reached the gates of ``u_port7``
-835 ps after the clock. The model now gives ``scan_en`` the cells' 320 ps, as
-in r19, where it arrived within 750 ps in every placement.
+neither level's sign-off times it against the clock, and neither level's flow
+repairs its delay. It changes only between the shift cycles and the capture
+cycle, and both run at the 100 MHz shift rate (the specification has no
+at-speed capture mode), so its timing requirement is one shift cycle. Flat
+timing of the shift mode, with the pin free and the scan flops' SE pins held
+at 1, times it from the ``scan_en`` pin to the partitions' clock-gate test
+enables. Its first budget, 750 ps, counted it in the functional cycle: the
+top took up to 710 ps in an early flat run and up to 835 ps in r22 (in r22 the
+partition's model limited ``scan_en`` to 80 ps, and the top buffered it for
+that slew without regard to delay; the model now gives it the cells' 320 ps),
+and 808 ps in the trial top build after r22, with over 8 ns of flat slack in
+every case. The budget is now half the shift cycle, 5 ns, as the APB has at
+the top, and the partition keeps the other half for the gates' enable path.
 
 Die port
 ~~~~~~~~
