@@ -88,10 +88,10 @@ Budgets
      - 144
    * - ``st_*``
      - out
-     - 690
+     - 665
      - -30
      - 450 um to the port counters, then their increment
-     - 194
+     - 219
    * - ``scan_out``
      - out
      - 650
@@ -187,8 +187,14 @@ a partition flow that repaired with 15 ps to spare from placement on (run r20)
 overflowed global routing with hold buffers. A trial top build after r22
 then took 669 ps on the status pulses of ``u_port5``, 3.9 ps over their
 665 ps, while the partition's side of the status pulses kept at least 61 ps
-of slack in every placement of r22. The status pulses now have 690 ps. The
-inside figures above follow from these budgets.
+of slack in every placement of r22. Run r23 gave them 690 ps. That changed
+the partition's build, whose port-register skew then failed (55.6 ps against
+45.45 ps), so they have 665 ps again. Built from empty folders side by
+side, the partition's flow of r22's commit and of this one (with the
+``scan_en`` budget below) then wrote the same repaired clock tree, its DEF
+equal byte for byte, while r23's placement already differed. The top's
+3.9 ps over the budget at ``u_port5`` stays a listed miss. The inside figures above follow from these
+budgets.
 
 Inputs from the top
 ~~~~~~~~~~~~~~~~~~~

@@ -41,7 +41,7 @@ output_ns = [-0.040, 0.740]
 
 [[timing.port]]
 name = "st_*"
-output_ns = [-0.030, 0.690]
+output_ns = [-0.030, 0.665]
 
 [[timing.port]]
 name = "scan_out*"
