@@ -217,3 +217,12 @@ did not reach that stage.
      - 0
      - 0
      - 21,015 and 12,206 cells
+   * - :doc:`r23_clean_signoff`
+     - both levels, ed9bb64, ``make signoff`` from a clean checkout
+     - GDS, ECO, partition sign-off (FAIL: port-register skew 55.6 ps), own checks (FAIL: 18 budget groups, ``dp`` in shift and one ``st`` hold)
+     - +7.2 / +18.1
+     - 0
+     - FF +7.7 / +9.3
+     - 0
+     - 0
+     - 21,419 and 12,203 cells

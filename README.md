@@ -15,45 +15,46 @@ control, the APB registers and a scripted clock H-tree.
 
 ## Targets and results
 
-The last whole build is the clean run r22 (`make signoff` from a fresh clone
-at 087921e, `runs/r22_clean_signoff.rst`). The partition `rrb_port` is signed
-off there: SIGNOFF PASS in that run, again with `--release`, and its figures
-are recorded in `runs/signoff.csv`. The top `etrog_rrb` passed 29 checks and
-failed `electrical` on one partition input, 1.4 ps over the 80 ps slew limit
-of the partition's model, and flat timing met every target but the `scan_en`
-budget of two placements in the shift mode. Both causes have fixes committed
-after 087921e that no clean run has judged yet. The top's signed-off database
-remains that of r16 (1101a2e), built stage by stage. Release 1.0 has not been
-made.
+The last whole build is the clean run r23 (`make signoff` from a fresh
+clone at ed9bb64, `runs/r23_clean_signoff.rst`). Its partition failed one
+check, the port-register skew (55.6 ps against 45.45 ps at SS), after a
+budget change moved its placement; every other partition check passed. The
+top's flow ran clean to GDS. Flat timing met every slack, clock and tap
+target, and 18 boundary groups ran over their budgets with positive slack
+(the die port in the shift mode, one status-pulse hold). The last build that
+signed off the partition is the clean run r22 (087921e); the top's
+signed-off database remains that of r16 (1101a2e), built stage by stage. The
+figures below come from r23, r22 and r19 as the columns say. Release 1.0 has
+not been made.
 
-| Target | Limit | r22 (087921e) | r19 (c2f4a8d) | r9 / r16 |
-|---|---|---|---|---|
-| die-port back-pressure, idle link, replay (bench) | 0 / 0 / 12 cycles | 0 / 0 / 12 | 0 / 0 / 12 | same |
-| `rrb_port` setup at SS / hold at FF | 0 ps | +10.1 / +7.0 ps | +13.0 / +9.3 ps | +11.3 / +8.9 ps |
-| `rrb_port` register clock slew at TT | 60 ps | 44.0 ps | 30.8 ps | 47.6 ps |
-| `rrb_port` port-register skew at SS | 45.45 ps | 38.2 ps | **46.5 ps** | within |
-| `rrb_port` static IR drop | 1% | 0.26% | 0.45% | 0.37% |
-| `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 | 11,574 um2 | 11,574 um2 |
-| `etrog_rrb` setup at SS / hold at FF | 0 ps | +9.6 / +10.0 ps | +16.5 / +10.1 ps | +13.3 / +8.2 ps |
-| `etrog_rrb` slew at partition inputs, SS | 80 ps (320 before r22) | **81.4 ps** | 222 ps | - |
-| `etrog_rrb` static IR drop, bumps over the L | 2% | 0.93% | 0.97% | 0.92% |
-| `etrog_rrb` outline (goal) | 174,500 um2 | 174,453 um2 | 174,453 um2 | 174,453 um2 |
-| power, sustained workload, all levels | | 224 mW | 224 mW | 223 mW |
-| flat setup / hold | 0 ps | +9.6 / +9.7 ps | **-23.7** / +9.3 ps | +11.3 / +8.2 ps |
-| flat insertion at SS | under 595 ps | 553.7 ps | 563.1 ps | 549.5 ps |
-| flat skew SS / FF | under 100 ps | 75.1 / 57.9 ps | 74.9 / 64.0 ps | 73.3 / 60.4 ps |
-| tap spread SS / FF | within 20 ps | 3.7 / 3.1 ps | 4.9 / 4.1 ps | 3.2 / 3.2 ps |
-| partition budgets in all eight placements | top within its budget | **2 groups over** (`scan_en`, shift) | **3 groups over** | 21 groups over the first budgets |
-| hold-buffer area, partition / top | under 10% | 6.31% / 0.85% | 6.55% / 0.92% | 6.70% / 0.80% |
-| SLVT cells, partition / top | under 25% | 1.56% / 0.70% | 1.10% / 0.36% | 1.12% / 0.57% |
+| Target | Limit | r23 (ed9bb64) | r22 (087921e) | r19 (c2f4a8d) | r9 / r16 |
+|---|---|---|---|---|---|
+| die-port back-pressure, idle link, replay (bench) | 0 / 0 / 12 cycles | 0 / 0 / 12 | 0 / 0 / 12 | 0 / 0 / 12 | same |
+| `rrb_port` setup at SS / hold at FF | 0 ps | +7.2 / +7.7 ps | +10.1 / +7.0 ps | +13.0 / +9.3 ps | +11.3 / +8.9 ps |
+| `rrb_port` register clock slew at TT | 60 ps | 44.4 ps | 44.0 ps | 30.8 ps | 47.6 ps |
+| `rrb_port` port-register skew at SS | 45.45 ps | **55.6 ps** | 38.2 ps | **46.5 ps** | within |
+| `rrb_port` static IR drop | 1% | 0.24% | 0.26% | 0.45% | 0.37% |
+| `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 | 11,574 um2 | 11,574 um2 | 11,574 um2 |
+| `etrog_rrb` setup at SS / hold at FF | 0 ps | +18.1 / +9.3 ps (flow's report) | +9.6 / +10.0 ps | +16.5 / +10.1 ps | +13.3 / +8.2 ps |
+| `etrog_rrb` slew at partition inputs, SS | 80 ps (320 before r22) | ECO found none over; sign-off not yet judged | **81.4 ps** | 222 ps | - |
+| `etrog_rrb` static IR drop, bumps over the L | 2% | not yet judged | 0.93% | 0.97% | 0.92% |
+| `etrog_rrb` outline (goal) | 174,500 um2 | not yet judged | 174,453 um2 | 174,453 um2 | 174,453 um2 |
+| power, sustained workload, all levels | | not yet judged | 224 mW | 224 mW | 223 mW |
+| flat setup / hold | 0 ps | +18.1 / +7.2 ps | +9.6 / +9.7 ps | **-23.7** / +9.3 ps | +11.3 / +8.2 ps |
+| flat insertion at SS | under 595 ps | 559.9 ps | 553.7 ps | 563.1 ps | 549.5 ps |
+| flat skew SS / FF | under 100 ps | 92.1 / 78.7 ps | 75.1 / 57.9 ps | 74.9 / 64.0 ps | 73.3 / 60.4 ps |
+| tap spread SS / FF | within 20 ps | 4.0 / 4.0 ps | 3.7 / 3.1 ps | 4.9 / 4.1 ps | 3.2 / 3.2 ps |
+| partition budgets in all eight placements | top within its budget | **18 groups over** (`dp` in shift, one `st` hold) | **2 groups over** (`scan_en`, shift) | **3 groups over** | 21 groups over the first budgets |
+| hold-buffer area, partition / top | under 10% | 7.30% / 0.86% | 6.31% / 0.85% | 6.55% / 0.92% | 6.70% / 0.80% |
+| SLVT cells, partition / top | under 25% | 1.82% / 0.79% | 1.56% / 0.70% | 1.10% / 0.36% | 1.12% / 0.57% |
 
 Placed cells against the plan (`doc/plan.rst`, section Size):
 
-| Level | Plan | r22 | r19 | r9 / r16 |
-|---|---|---|---|---|
-| `rrb_port`, each | 21,000 | 21,015 | 20,982 | 21,062 |
-| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,206 | 12,064 | 12,053 |
-| all levels | 180,000 | 180,326 | 179,920 | 180,549 |
+| Level | Plan | r23 | r22 | r19 | r9 / r16 |
+|---|---|---|---|---|---|
+| `rrb_port`, each | 21,000 | 21,419 | 21,015 | 20,982 | 21,062 |
+| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,203 | 12,206 | 12,064 | 12,053 |
+| all levels | 180,000 | 183,555 | 180,326 | 179,920 | 180,549 |
 
 Timing, power and drop figures rest on the typical-only SRAM views (derated
 by 10% for timing), so they are estimates.
@@ -69,8 +70,8 @@ Closed:
   in `make signoff` and with `--release`, figures recorded; its clock slew
   (r18) and port-register skew (r19) misses mended by splitting wide clock
   leaves with the copy halfway toward the registers that move
-- `make signoff` run whole from a clean checkout three times (r18, r19,
-  r22); in r22 the top passed every check but one slew
+- `make signoff` run whole from a clean checkout four times (r18, r19,
+  r22, r23); in r22 the top passed every check but one slew
 - flat timing: every slack, clock and tap target met in r22, the reset path
   that r19 missed by 23.7 ps now at +40.5 ps, and every boundary group within
   its budget in the functional mode after the second correction of the
@@ -83,16 +84,26 @@ Closed:
   clock report, flat timing reports, pin orders and the integration guide
 
 Open (in `signoff/pending`, or listed here):
-- `etrog_rrb` slew at `u_port5/cf_inject[1]`, 81.4 ps against 80 at SS in
-  r22: a strong driver's 70 um of wire that `repair_design` leaves. The ECO
-  now puts a buffer beside such partition inputs (tried on r22's routed top,
-  `runs/r22_clean_signoff.rst`); not yet judged by a clean run.
-- flat timing in the shift mode: `scan_en` reached the clock gates of
-  `u_port1` and `u_port7` 25 and 85 ps after its 750 ps budget in r22, since
-  the top buffered it for the 80 ps input limit without timing it. The model
-  gives `scan_en` the cells' 320 ps again. A trial top build with it still
-  took 58 ps too long at `u_port7`, and 3.9 ps too long on the status pulses
-  of `u_port5`, so a further fix is needed.
+- `rrb_port` port-register skew: 55.6 ps against 45.45 ps in r23, 38.2 ps in
+  r22 and 46.5 ps in r19, so the clock tree's margin to this limit changes
+  from one build to the next. In r23 the latest port registers hang on a
+  split leaf whose copy buffer takes 69 ps; most port registers arrive after
+  the mean of all registers. The skew is visible after the tree is built
+  (43 ps estimated there), but the flow neither checks nor repairs it yet.
+  The status-pulse budget went back to 665 ps, with which the partition's
+  flow builds r22's tree (`doc/budgets.rst`); run r24 judges it.
+- flat budgets in r23: the die port in the shift mode in every placement
+  (top's margin down to -9.7 ps at SS and -5.3 ps at FF, against +9.6 ps in
+  the functional mode), probably because the top's shift-mode SDC resolves
+  its mean clock arrival with the clock gates blocked by `scan_en` (read from
+  the scripts, not confirmed by a run); the status-pulse hold of `u_port7`
+  at FF, -1.1 ps; and, with the 665 ps budget, the status pulses of
+  `u_port5` 3.9 ps over in the trial top build after r22. `scan_en` now has
+  half the 10 ns shift cycle, as it changes only between shift and capture
+  cycles, and held it in every placement of r23.
+- the top's input-slew fix (ECO buffers beside partition inputs, tried on
+  r22's routed top) had nothing to do in r23, so it is still judged only by
+  that trial.
 - release 1.0: the top has not passed `signoff run --release`, `make
   handoff` has not been run on a clean run, and no commit is tagged.
 - the ECO's detailed route can stop on a pin without an access point
@@ -165,5 +176,5 @@ restamp` first, so that make redoes only the stages whose inputs changed in
 a later commit.
 
 The figures in this file were taken at the commits that the tables name
-(r22 at 087921e, r19 at c2f4a8d, partition r9 at 900cd77, top r16 at
+(r23 at ed9bb64, r22 at 087921e, r19 at c2f4a8d, partition r9 at 900cd77, top r16 at
 1101a2e); the records are in `runs/`.
