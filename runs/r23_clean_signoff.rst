@@ -100,8 +100,13 @@ and tap target and every path class passed.
   read with ``scan_en`` held at 1, so registers behind a clock gate, whose
   test enable is then 1, get no clock edge in OpenSTA and drop out of that
   mean; flat timing moves the case analysis to the scan flops only after the
-  SDC is read. This explanation comes from reading the scripts and was not
-  confirmed by a run.
+  SDC is read. The shift mode was run again on the same databases, from a
+  second clone whose ``constraints/etrog_rrb/shift.sdc`` sets the case
+  analysis after the budgets: at SS the die ports got the functional mode's
+  margins (+10.3 ps at ``u_port0``, +9.6 ps at ``u_port5``) and all 168
+  items passed; at FF only the status-pulse hold of ``u_port7`` below stayed
+  over (167 of 168). The top's shift mode now sets the case analysis there
+  (06bdb3f).
 - ``st`` hold at FF of ``u_port7`` in the functional mode, -1.1 ps (the top's
   shortest path from ``st_dp_error`` to its counters).
 

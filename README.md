@@ -96,9 +96,9 @@ Open (in `signoff/pending`, or listed here):
   (top's margin down to -9.7 ps at SS and -5.3 ps at FF, against +9.6 ps in
   the functional mode), because the top's shift-mode SDC resolved its mean
   clock arrival with the clock gates blocked by `scan_en`; it now sets that
-  case after the budgets, and a rerun of the shift mode at SS on r23 then
-  passed every group (FF not rerun, and the top's sign-off not yet run with
-  it); the status-pulse hold of `u_port7`
+  case after the budgets, and a rerun of the shift mode on r23 then left
+  only the status-pulse hold below over (the top's sign-off not yet run
+  with it); the status-pulse hold of `u_port7`
   at FF, -1.1 ps; and, with the 665 ps budget, the status pulses of
   `u_port5` 3.9 ps over in the trial top build after r22. `scan_en` now has
   half the 10 ns shift cycle, as it changes only between shift and capture
