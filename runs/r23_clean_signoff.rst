@@ -74,9 +74,7 @@ The top's flow ran on the partition of this run. Its ECO found no slew
 violation, so it put no buffer beside a partition input; it added 10 hold
 buffers and rerouted 20 nets with no router marker left. Its final report:
 setup +18.1 ps at SS, hold +9.3 ps at FF, the eight partition ``clk`` pins at
-191.4 to 195.3 ps. The top's ``signoff run`` in ``make signoff`` had not
-ended when this record was first written; its verdict is in the section
-Top's sign-off below.
+191.4 to 195.3 ps. Its sign-off verdict is in the section Top's sign-off below.
 
 Flat timing
 ~~~~~~~~~~~
@@ -134,9 +132,12 @@ Figures
    * - ``rrb_port`` static drop, power
      - 0.26%, 27.2 mW
      - 0.24%, 27.2 mW
-   * - ``etrog_rrb`` setup at SS / hold at FF, flow's final report
-     - not recorded
-     - +18.1 / +9.3 ps
+   * - ``etrog_rrb`` setup at SS / hold at FF
+     - +9.6 / +10.0 ps
+     - +18.1 / +9.2 ps
+   * - ``etrog_rrb`` static drop, power of all levels
+     - 0.93%, 224 mW
+     - 0.91%, 223.8 mW
    * - flat setup at SS / hold at FF, func
      - +9.6 / +9.7 ps
      - +18.1 / +7.2 ps
@@ -173,4 +174,17 @@ shift cycle.
 Top's sign-off
 --------------
 
-The top's ``signoff run`` had not ended at the commit of this record.
+The top's ``signoff run`` in ``make signoff`` passed every check but
+``levels``, which reads the partition's verdict::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rrb_port: build/signoff/rrb_port/report.json says FAIL
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL etrog_rrb (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+``electrical`` passed, so no partition input broke its 80 ps slew limit, and
+the ECO's input buffers had nothing to do. Setup +18.1 ps at SS, hold +9.2 ps
+at FF, static drop 0.91%, 223.8 mW for all levels, outline 174,453 um2. Its
+``drc`` took 56 minutes beside another run's detailed routing. The own-checks
+and simulation steps of ``make signoff`` came after this record; the
+flat-timing figures above are from the second clone.

@@ -19,7 +19,8 @@ The last whole build is the clean run r23 (`make signoff` from a fresh
 clone at ed9bb64, `runs/r23_clean_signoff.rst`). Its partition failed one
 check, the port-register skew (55.6 ps against 45.45 ps at SS), after a
 budget change moved its placement; every other partition check passed. The
-top's flow ran clean to GDS. Flat timing met every slack, clock and tap
+top passed 29 checks and failed only `levels`, which reads the partition's
+verdict. Flat timing met every slack, clock and tap
 target, and 18 boundary groups ran over their budgets with positive slack
 (the die port in the shift mode, one status-pulse hold). The last build that
 signed off the partition is the clean run r22 (087921e); the top's
@@ -35,11 +36,11 @@ not been made.
 | `rrb_port` port-register skew at SS | 45.45 ps | **55.6 ps** | 38.2 ps | **46.5 ps** | within |
 | `rrb_port` static IR drop | 1% | 0.24% | 0.26% | 0.45% | 0.37% |
 | `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 | 11,574 um2 | 11,574 um2 | 11,574 um2 |
-| `etrog_rrb` setup at SS / hold at FF | 0 ps | +18.1 / +9.3 ps (flow's report) | +9.6 / +10.0 ps | +16.5 / +10.1 ps | +13.3 / +8.2 ps |
-| `etrog_rrb` slew at partition inputs, SS | 80 ps (320 before r22) | ECO found none over; sign-off not yet judged | **81.4 ps** | 222 ps | - |
-| `etrog_rrb` static IR drop, bumps over the L | 2% | not yet judged | 0.93% | 0.97% | 0.92% |
-| `etrog_rrb` outline (goal) | 174,500 um2 | not yet judged | 174,453 um2 | 174,453 um2 | 174,453 um2 |
-| power, sustained workload, all levels | | not yet judged | 224 mW | 224 mW | 223 mW |
+| `etrog_rrb` setup at SS / hold at FF | 0 ps | +18.1 / +9.2 ps | +9.6 / +10.0 ps | +16.5 / +10.1 ps | +13.3 / +8.2 ps |
+| `etrog_rrb` slew at partition inputs, SS | 80 ps (320 before r22) | within (electrical passed) | **81.4 ps** | 222 ps | - |
+| `etrog_rrb` static IR drop, bumps over the L | 2% | 0.91% | 0.93% | 0.97% | 0.92% |
+| `etrog_rrb` outline (goal) | 174,500 um2 | 174,453 um2 | 174,453 um2 | 174,453 um2 | 174,453 um2 |
+| power, sustained workload, all levels | | 224 mW | 224 mW | 224 mW | 223 mW |
 | flat setup / hold | 0 ps | +18.1 / +7.2 ps | +9.6 / +9.7 ps | **-23.7** / +9.3 ps | +11.3 / +8.2 ps |
 | flat insertion at SS | under 595 ps | 559.9 ps | 553.7 ps | 563.1 ps | 549.5 ps |
 | flat skew SS / FF | under 100 ps | 92.1 / 78.7 ps | 75.1 / 57.9 ps | 74.9 / 64.0 ps | 73.3 / 60.4 ps |
