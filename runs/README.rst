@@ -226,3 +226,12 @@ did not reach that stage.
      - 0
      - 0
      - 21,419 and 12,203 cells
+   * - :doc:`r25_clean_signoff`
+     - both levels, cee3a77, ``make signoff`` from a clean checkout
+     - partition: GDS, ECO, SIGNOFF PASS with ``--release``, figures recorded; top: running
+     - +13.5 / -
+     - 0
+     - FF +8.0 / -
+     - 0
+     - 0
+     - 21,522 cells
