@@ -46,4 +46,29 @@ check is 5.8 ps in this build; the flow still neither checks nor repairs it.
 Top
 ---
 
-The top's flow was still running when this part of the record was written.
+The top's flow ran on this run's partition (125 minutes in r23 on four
+threads). Its ECO repaired hold only, with 10 buffers and 20 rerouted nets,
+and the router left no marker. Its final report: setup +20.7 ps at SS, hold
++9.7 ps at FF, the eight partition ``clk`` pins at 188.9 to 194.5 ps.
+
+Flat timing
+~~~~~~~~~~~
+
+``make own-checks`` ran on this run's final databases from the second clone,
+with its own output folder (``build/own_rec``), while ``make signoff`` went
+on. Functional mode: setup +17.0 ps at SS, hold +8.0 ps at FF, insertion
+556.1 ps, flat skew 77.6 ps at SS and 62.7 ps at FF, tap spread 5.6 ps at SS
+and 4.6 ps at FF. Every path class passed in both modes. Cell shares: hold
+buffers 7.18% of the partition's cell area and 0.91% of the top's, SLVT
+cells 2.15% and 0.70%.
+
+One boundary group of the 656 items ran over its budget, in both modes::
+
+   FAIL budget hold u_port2 fb: worst slack 40.7 ps, u_port2/fb_data[49]$_SDFF_PN0_/CLK to lk_data[49]$_DFF_P_/D, 260 endpoints; top's margin to the budget -2.1 ps at fb_data[43]; the top takes more than the budget leaves it
+
+The frame bus of ``u_port2`` reaches the link register at FF 2.1 ps sooner
+than its hold budget allows the top, while the flat path keeps 40.7 ps of
+hold slack. The shift mode's die ports, which r23 put 5 to 10 ps over, now
+keep +5.1 ps or more (the top's shift SDC sets ``scan_en`` after the
+budgets), the status pulses of ``u_port5`` keep +9.9 ps of their 665 ps and
+those of ``u_port7`` +5.6 ps of their hold budget.
