@@ -192,8 +192,8 @@ the partition's build, whose port-register skew then failed (55.6 ps against
 45.45 ps), so they have 665 ps again. Built from empty folders side by
 side, the partition's flow of r22's commit and of this one (with the
 ``scan_en`` budget below) then wrote the same repaired clock tree, its DEF
-equal byte for byte, while r23's placement already differed. The top's
-3.9 ps over the budget at ``u_port5`` stays a listed miss. The inside figures above follow from these
+equal byte for byte, while r23's placement already differed. In the clean
+run r25, built with 665 ps, the top kept 9.9 ps of it at ``u_port5``. The inside figures above follow from these
 budgets.
 
 Inputs from the top
@@ -278,18 +278,20 @@ positive, and so does a group without a timed path. The exception is
 
 The tables below give the flat slack and the top's margin of every group and
 placement in ps, with failures in bold. They come from the flat timing of the
-clean run r22 (commit 087921e), judged against the budgets above. Every group
-holds its budget in every placement except ``scan_en`` in the shift mode at
-``u_port1`` and ``u_port7``, where the top buffered the pin for the 80 ps limit
-of the partition's model; the model gives ``scan_en`` the cells' 320 ps again
-since then (section Inputs from the top), not yet judged by a clean run. The
-tables of r16, judged against the first budgets, were the reason for the
-corrections in the sections above (run records r16 and r18). ``make
-budget-table`` writes the tables from the
+clean run r25 (commit cee3a77), judged against the budgets above. Every group
+holds its budget in every placement and both modes except the frame-bus hold
+of ``u_port2`` at FF, where the top's shortest path to the link register
+leaves 2.1 ps less than the 20 ps hold budget allows, while the flat path keeps
+40.7 ps of hold slack. That miss stays listed. Raising the partition's hold
+budget would change its build, whose port-register skew kept only 5.8 ps of
+margin in r25, so it waits for a flow that checks that skew after the clock
+tree. The tables of r16, judged against the first
+budgets, were the reason for the corrections in the sections above (run
+records r16 and r18). ``make budget-table`` writes the tables from the
 ``flat_timing_<mode>_<corner>_boundary.csv`` files of ``make flat-timing``.
 
 .. budget table begin
-   Generated from the flat timing of r22 by: python3 scripts/budget_table.py --dir build/own --run r22 (in the build folder of the clean run r22) --update doc/budgets.rst
+   Generated from the flat timing of r25 by: python3 scripts/budget_table.py --dir build/own_rec --run r25 --update doc/budgets.rst
 
 .. list-table:: func, setup at SS: flat slack / top's margin to the budget (ps)
    :header-rows: 1
@@ -305,77 +307,77 @@ budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 109.3 / 8.3
-     - 109.0 / 8.9
-     - 111.4 / 5.9
-     - 108.5 / 8.7
-     - 109.9 / 7.6
-     - 107.9 / 9.5
-     - 109.6 / 8.0
-     - 109.5 / 8.3
+     - 114.4 / 5.1
+     - 114.2 / 5.5
+     - 111.0 / 9.0
+     - 109.6 / 10.0
+     - 111.3 / 8.5
+     - 109.2 / 10.6
+     - 114.6 / 4.9
+     - 114.6 / 5.1
    * - ``fb``
-     - 173.2 / 122.2
-     - 141.1 / 91.6
-     - 128.0 / 74.0
-     - 186.9 / 132.2
-     - 164.2 / 127.1
-     - 72.4 / 17.4
-     - 101.6 / 61.7
-     - 171.8 / 124.4
+     - 109.8 / 81.0
+     - 144.5 / 108.2
+     - 148.6 / 116.1
+     - 98.8 / 62.0
+     - 151.4 / 130.2
+     - 81.0 / 90.7
+     - 95.2 / 73.6
+     - 150.8 / 119.7
    * - ``ar``
-     - 121.4 / 89.4
-     - 125.5 / 101.6
-     - 134.3 / 115.3
-     - 105.0 / 66.2
-     - 81.3 / 64.6
-     - 51.0 / 9.1
-     - 153.8 / 132.5
-     - 180.4 / 152.4
+     - 132.0 / 99.8
+     - 132.1 / 107.1
+     - 149.9 / 121.6
+     - 92.9 / 68.3
+     - 100.1 / 75.4
+     - 76.0 / 52.7
+     - 123.7 / 94.2
+     - 182.9 / 159.8
    * - ``rp``
-     - 282.1 / 184.5
-     - 394.1 / 304.8
-     - 432.3 / 342.2
-     - 315.9 / 216.0
-     - 168.0 / 61.4
-     - 109.8 / 23.6
-     - 283.2 / 185.4
-     - 371.3 / 268.9
+     - 280.3 / 209.7
+     - 389.2 / 318.7
+     - 404.9 / 333.4
+     - 298.7 / 228.0
+     - 149.7 / 76.4
+     - 107.7 / 42.5
+     - 281.2 / 210.5
+     - 362.1 / 286.5
    * - ``cf``
-     - 397.9 / 378.7
-     - 311.3 / 288.5
-     - 266.9 / 247.0
-     - 184.3 / 164.7
-     - 119.5 / 99.7
-     - 49.3 / 27.5
-     - 376.5 / 347.9
-     - 259.0 / 230.8
+     - 255.4 / 243.0
+     - 315.8 / 298.9
+     - 237.3 / 222.4
+     - 36.7 / 22.2
+     - 75.2 / 59.5
+     - 33.3 / 18.6
+     - 257.6 / 244.6
+     - 273.9 / 261.9
    * - ``st``
-     - 156.4 / 94.6
-     - 246.2 / 162.5
-     - 202.1 / 126.6
-     - 183.0 / 84.2
-     - 87.6 / 26.3
-     - 81.5 / 3.2
-     - 257.1 / 196.1
-     - 331.8 / 248.9
+     - 196.6 / 140.9
+     - 248.2 / 162.4
+     - 220.9 / 150.2
+     - 214.4 / 118.9
+     - 75.6 / 12.2
+     - 90.3 / 9.9
+     - 256.7 / 194.9
+     - 352.5 / 272.9
    * - ``rst_n``
-     - 160.8 / 175.4
-     - 162.6 / 175.0
-     - 153.3 / 168.9
-     - 97.2 / 114.6
-     - 99.1 / 117.2
-     - 40.5 / 53.7
-     - 139.0 / 153.4
-     - 158.7 / 171.3
+     - 161.9 / 175.1
+     - 138.8 / 153.1
+     - 162.2 / 173.2
+     - 100.7 / 117.1
+     - 93.9 / 111.7
+     - 56.6 / 68.6
+     - 97.3 / 109.1
+     - 149.1 / 162.3
    * - ``scan``
-     - 301.2 / 254.9
-     - 301.2 / 249.7
-     - 232.7 / 195.9
-     - 295.7 / 250.7
-     - 288.7 / 241.8
-     - 288.7 / 256.7
-     - 260.9 / 225.4
-     - 232.7 / 187.5
+     - 310.0 / 227.3
+     - 310.0 / 283.4
+     - 298.7 / 239.9
+     - 287.2 / 203.4
+     - 287.2 / 233.5
+     - 315.6 / 279.4
+     - 234.7 / 231.5
+     - 298.7 / 227.2
    * - ``scan_en``
      - untimed
      - untimed
@@ -400,77 +402,77 @@ budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 21.8 / 11.1
-     - 22.2 / 11.4
-     - 19.5 / 9.1
-     - 22.2 / 11.6
-     - 21.6 / 10.7
-     - 22.9 / 11.9
-     - 21.8 / 11.1
-     - 21.6 / 11.0
+     - 17.7 / 9.6
+     - 18.1 / 9.9
+     - 20.1 / 12.2
+     - 22.1 / 12.6
+     - 20.6 / 12.5
+     - 21.9 / 12.3
+     - 17.3 / 9.6
+     - 17.2 / 9.6
    * - ``fb``
-     - 93.1 / 51.2
-     - 68.9 / 36.8
-     - 38.3 / 7.9
-     - 86.7 / 53.6
-     - 107.2 / 68.4
-     - 138.2 / 100.3
-     - 84.8 / 47.8
-     - 61.0 / 32.0
+     - 91.6 / 46.0
+     - 78.4 / 38.1
+     - 40.7 / **-2.1**
+     - 89.1 / 45.5
+     - 106.0 / 58.8
+     - 140.3 / 92.4
+     - 104.6 / 53.7
+     - 69.7 / 31.1
    * - ``ar``
-     - 74.1 / 57.2
-     - 33.1 / 19.2
-     - 33.6 / 23.0
-     - 62.1 / 51.5
-     - 106.0 / 93.7
-     - 121.7 / 106.3
-     - 58.0 / 43.9
-     - 35.5 / 22.0
+     - 60.9 / 47.8
+     - 33.9 / 17.1
+     - 26.9 / 13.0
+     - 57.9 / 42.4
+     - 101.5 / 84.9
+     - 138.1 / 119.2
+     - 56.6 / 43.1
+     - 41.8 / 22.7
    * - ``rp``
-     - 60.3 / 35.8
-     - 67.0 / 42.0
-     - 56.2 / 36.3
-     - 119.4 / 93.0
-     - 79.3 / 60.6
-     - 88.2 / 67.3
-     - 54.3 / 32.9
-     - 70.7 / 50.9
+     - 56.6 / 38.9
+     - 67.5 / 47.3
+     - 62.4 / 43.3
+     - 110.8 / 89.5
+     - 93.2 / 74.5
+     - 111.7 / 95.8
+     - 55.4 / 37.7
+     - 67.3 / 48.8
    * - ``cf``
-     - 68.5 / 46.9
-     - 99.2 / 63.1
-     - 113.2 / 91.1
-     - 176.0 / 157.7
-     - 205.1 / 168.1
-     - 251.9 / 226.0
-     - 77.3 / 51.7
-     - 103.1 / 65.2
+     - 76.2 / 51.6
+     - 95.3 / 65.6
+     - 128.3 / 105.6
+     - 196.6 / 164.9
+     - 212.1 / 180.4
+     - 263.0 / 231.9
+     - 81.1 / 54.8
+     - 97.3 / 67.6
    * - ``st``
-     - 52.5 / 24.8
-     - 31.1 / 7.9
-     - 73.2 / 45.4
-     - 110.2 / 84.3
-     - 133.5 / 111.1
-     - 172.0 / 144.3
-     - 48.8 / 21.2
-     - 30.3 / 6.1
+     - 55.4 / 22.3
+     - 31.8 / 2.6
+     - 69.8 / 35.1
+     - 93.4 / 63.7
+     - 164.6 / 121.0
+     - 148.6 / 112.9
+     - 51.7 / 17.0
+     - 36.2 / 5.6
    * - ``rst_n``
-     - 53.6 / 36.3
-     - 53.3 / 36.9
-     - 56.9 / 39.5
-     - 96.2 / 77.4
-     - 93.1 / 72.5
-     - 127.9 / 108.4
-     - 64.1 / 46.8
-     - 54.3 / 38.2
+     - 55.3 / 39.0
+     - 66.6 / 49.4
+     - 56.3 / 40.8
+     - 100.2 / 81.2
+     - 100.8 / 82.2
+     - 134.9 / 119.3
+     - 82.0 / 67.6
+     - 59.9 / 43.7
    * - ``scan``
-     - 128.5 / 97.2
-     - 129.5 / 118.7
-     - 148.6 / 127.8
-     - 156.3 / 130.7
-     - 156.3 / 123.5
-     - 33.7 / 12.4
-     - 68.7 / 53.6
-     - 129.5 / 97.4
+     - 133.4 / 99.5
+     - 133.1 / 118.4
+     - 154.1 / 131.8
+     - 156.8 / 124.1
+     - 156.8 / 128.9
+     - 15.3 / 5.9
+     - 64.5 / 51.5
+     - 133.1 / 99.9
    * - ``scan_en``
      - untimed
      - untimed
@@ -495,86 +497,86 @@ budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 9194.7 / 9.2
-     - 9194.3 / 8.8
-     - 9196.8 / 11.5
-     - 9193.9 / 8.6
-     - 9195.2 / 9.8
-     - 9193.3 / 7.8
-     - 9195.0 / 9.4
-     - 9194.9 / 9.4
+     - 9205.4 / 5.1
+     - 9205.2 / 5.5
+     - 9202.0 / 9.0
+     - 9200.6 / 10.0
+     - 9202.3 / 8.5
+     - 9200.2 / 10.6
+     - 9205.6 / 4.9
+     - 9205.6 / 5.1
    * - ``fb``
-     - 9264.2 / 122.2
-     - 9232.1 / 91.6
-     - 9219.0 / 74.0
-     - 9277.9 / 132.2
-     - 9255.2 / 127.1
-     - 9163.4 / 17.4
-     - 9192.6 / 61.7
-     - 9262.8 / 124.4
+     - 9200.8 / 81.0
+     - 9235.5 / 108.2
+     - 9239.6 / 116.1
+     - 9189.8 / 62.0
+     - 9242.4 / 130.2
+     - 9172.0 / 90.7
+     - 9186.2 / 73.6
+     - 9241.8 / 119.7
    * - ``ar``
-     - 9212.4 / 89.4
-     - 9216.5 / 101.6
-     - 9225.3 / 115.3
-     - 9196.0 / 66.2
-     - 9172.3 / 64.6
-     - 9142.0 / 9.1
-     - 9244.8 / 132.5
-     - 9271.4 / 152.4
+     - 9223.0 / 99.8
+     - 9223.1 / 107.1
+     - 9240.9 / 121.6
+     - 9183.9 / 68.3
+     - 9191.1 / 75.4
+     - 9167.0 / 52.7
+     - 9214.7 / 94.2
+     - 9273.9 / 159.8
    * - ``rp``
-     - 9373.1 / 184.5
-     - 9485.1 / 304.8
-     - 9523.3 / 342.2
-     - 9406.9 / 216.0
-     - 9259.0 / 61.4
-     - 9200.8 / 23.6
-     - 9374.2 / 185.4
-     - 9462.3 / 268.9
+     - 9371.3 / 209.7
+     - 9480.2 / 318.7
+     - 9495.9 / 333.4
+     - 9389.7 / 228.0
+     - 9240.7 / 76.4
+     - 9198.7 / 42.5
+     - 9372.2 / 210.5
+     - 9453.1 / 286.5
    * - ``cf``
-     - 9488.9 / 378.7
-     - 9402.3 / 288.5
-     - 9357.9 / 247.0
-     - 9275.3 / 164.7
-     - 9210.5 / 99.7
-     - 9140.3 / 27.5
-     - 9467.5 / 347.9
-     - 9350.0 / 230.8
+     - 9346.4 / 243.0
+     - 9406.8 / 298.9
+     - 9328.3 / 222.4
+     - 9127.7 / 22.2
+     - 9166.2 / 59.5
+     - 9124.3 / 18.6
+     - 9348.6 / 244.6
+     - 9364.9 / 261.9
    * - ``st``
-     - 9247.4 / 94.6
-     - 9337.2 / 162.5
-     - 9293.1 / 126.6
-     - 9274.0 / 84.2
-     - 9178.6 / 26.3
-     - 9172.5 / 3.2
-     - 9348.1 / 196.1
-     - 9422.8 / 248.9
+     - 9287.6 / 140.9
+     - 9339.2 / 162.4
+     - 9311.9 / 150.2
+     - 9305.4 / 118.9
+     - 9166.6 / 12.2
+     - 9181.3 / 9.9
+     - 9347.7 / 194.9
+     - 9443.5 / 272.9
    * - ``rst_n``
-     - 9251.8 / 175.4
-     - 9253.6 / 175.0
-     - 9244.3 / 168.9
-     - 9188.2 / 114.6
-     - 9190.1 / 117.2
-     - 9131.5 / 53.7
-     - 9230.0 / 153.4
-     - 9249.8 / 171.3
+     - 9252.9 / 175.1
+     - 9229.8 / 153.1
+     - 9253.2 / 173.2
+     - 9191.7 / 117.1
+     - 9184.9 / 111.7
+     - 9147.6 / 68.6
+     - 9188.3 / 109.1
+     - 9240.1 / 162.3
    * - ``scan``
-     - 9392.2 / 254.9
-     - 9392.2 / 249.7
-     - 9323.7 / 195.9
-     - 9386.7 / 250.7
-     - 9379.7 / 241.8
-     - 9379.7 / 256.7
-     - 9346.2 / 219.8
-     - 9323.7 / 187.5
+     - 9401.0 / 227.3
+     - 9401.0 / 283.4
+     - 9389.7 / 239.9
+     - 9378.2 / 203.4
+     - 9378.2 / 233.5
+     - 9406.6 / 279.4
+     - 9325.7 / 231.5
+     - 9389.7 / 227.2
    * - ``scan_en``
-     - 8663.7 / 325.8
-     - 8313.2 / **-25.3**
-     - 8435.5 / 96.2
-     - 8535.1 / 194.6
-     - 8488.7 / 154.7
-     - 8440.2 / 82.3
-     - 8668.7 / 330.9
-     - 8252.9 / **-85.5**
+     - 8699.3 / 4601.7
+     - 8426.3 / 4349.4
+     - 8428.1 / 4332.0
+     - 8540.0 / 4459.7
+     - 8439.0 / 4351.3
+     - 8417.5 / 4333.8
+     - 8742.3 / 4645.1
+     - 8449.4 / 4372.3
 
 .. list-table:: shift, hold at FF: flat slack / top's margin to the budget (ps)
    :header-rows: 1
@@ -590,114 +592,112 @@ budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 32.0 / 4.1
-     - 32.5 / 3.7
-     - 29.8 / 6.0
-     - 32.4 / 3.6
-     - 31.8 / 4.6
-     - 33.2 / 3.4
-     - 32.0 / 4.2
-     - 31.8 / 4.1
+     - 17.7 / 9.6
+     - 18.1 / 9.9
+     - 20.1 / 12.2
+     - 22.1 / 12.6
+     - 20.6 / 12.5
+     - 21.9 / 12.3
+     - 17.3 / 9.6
+     - 17.2 / 9.6
    * - ``fb``
-     - 93.1 / 51.2
-     - 68.9 / 36.8
-     - 38.3 / 7.9
-     - 86.7 / 53.6
-     - 107.2 / 68.4
-     - 138.2 / 100.3
-     - 84.8 / 47.8
-     - 61.0 / 32.0
+     - 91.6 / 46.0
+     - 78.4 / 38.1
+     - 40.7 / **-2.1**
+     - 89.1 / 45.5
+     - 106.0 / 58.8
+     - 140.3 / 92.4
+     - 104.6 / 53.7
+     - 69.7 / 31.1
    * - ``ar``
-     - 74.1 / 57.2
-     - 33.1 / 19.2
-     - 33.6 / 23.0
-     - 62.1 / 51.5
-     - 106.0 / 93.7
-     - 121.7 / 106.3
-     - 58.0 / 43.9
-     - 35.5 / 22.0
+     - 60.9 / 47.8
+     - 33.9 / 17.1
+     - 26.9 / 13.0
+     - 57.9 / 42.4
+     - 101.5 / 84.9
+     - 138.1 / 119.2
+     - 56.6 / 43.1
+     - 41.8 / 22.7
    * - ``rp``
-     - 60.3 / 35.8
-     - 67.0 / 42.0
-     - 56.2 / 36.3
-     - 119.4 / 93.0
-     - 79.3 / 60.6
-     - 88.2 / 67.3
-     - 54.3 / 32.9
-     - 70.7 / 50.9
+     - 56.6 / 38.9
+     - 67.5 / 47.3
+     - 62.4 / 43.3
+     - 110.8 / 89.5
+     - 93.2 / 74.5
+     - 111.7 / 95.8
+     - 55.4 / 37.7
+     - 67.3 / 48.8
    * - ``cf``
-     - 68.5 / 46.9
-     - 99.2 / 63.1
-     - 113.2 / 91.1
-     - 176.0 / 157.7
-     - 205.1 / 168.1
-     - 251.9 / 226.0
-     - 77.3 / 51.7
-     - 103.1 / 65.2
+     - 76.2 / 51.6
+     - 95.3 / 65.6
+     - 128.3 / 105.6
+     - 196.6 / 164.9
+     - 212.1 / 180.4
+     - 263.0 / 231.9
+     - 81.1 / 54.8
+     - 97.3 / 67.6
    * - ``st``
-     - 52.5 / 24.8
-     - 31.1 / 7.9
-     - 73.2 / 45.4
-     - 110.2 / 84.3
-     - 133.5 / 111.1
-     - 172.0 / 144.3
-     - 48.8 / 21.2
-     - 30.3 / 6.1
+     - 55.4 / 22.3
+     - 31.8 / 2.6
+     - 69.8 / 35.1
+     - 93.4 / 63.7
+     - 164.6 / 121.0
+     - 148.6 / 112.9
+     - 51.7 / 17.0
+     - 36.2 / 5.6
    * - ``rst_n``
-     - 53.6 / 36.3
-     - 53.3 / 36.9
-     - 56.9 / 39.5
-     - 96.2 / 77.4
-     - 93.1 / 72.5
-     - 127.9 / 108.4
-     - 64.1 / 46.8
-     - 54.3 / 38.2
+     - 55.3 / 39.0
+     - 66.6 / 49.4
+     - 56.3 / 40.8
+     - 100.2 / 81.2
+     - 100.8 / 82.2
+     - 134.9 / 119.3
+     - 82.0 / 67.6
+     - 59.9 / 43.7
    * - ``scan``
-     - 128.5 / 97.2
-     - 129.5 / 118.7
-     - 148.6 / 127.8
-     - 156.3 / 130.7
-     - 156.3 / 123.5
-     - 33.7 / 12.4
-     - 78.9 / 63.8
-     - 129.5 / 97.4
+     - 133.4 / 99.5
+     - 133.1 / 118.4
+     - 154.1 / 131.8
+     - 156.8 / 124.1
+     - 156.8 / 128.9
+     - 15.3 / 5.9
+     - 64.5 / 51.5
+     - 133.1 / 99.9
    * - ``scan_en``
-     - 262.4 / 118.6
-     - 416.0 / 272.1
-     - 385.4 / 242.5
-     - 364.5 / 221.3
-     - 396.2 / 250.4
-     - 425.4 / 278.7
-     - 258.2 / 114.9
-     - 437.2 / 293.5
+     - 230.8 / 90.2
+     - 334.5 / 186.6
+     - 376.6 / 233.9
+     - 368.7 / 218.2
+     - 429.3 / 281.9
+     - 445.7 / 296.5
+     - 208.2 / 68.2
+     - 345.8 / 198.2
 
-Groups below their budget in the flat timing of r22, with the top's margin:
+Groups below their budget in the flat timing of r25, with the top's margin:
 
-- ``scan_en``, shift setup at SS: u_port1 -25.3 ps at ``scan_en``, u_port7 -85.5 ps at ``scan_en``.
+- ``fb``, func hold at FF: u_port2 -2.1 ps at ``fb_data[43]``.
+- ``fb``, shift hold at FF: u_port2 -2.1 ps at ``fb_data[43]``.
 
 .. budget table end
 
-Every flat slack in the tables is positive, so setup and hold close on every
-boundary path of r16. The top nevertheless exceeds several budgets, which are
-left as they are here:
+The first budgets, judged by the flat timing of r16, were exceeded in
+several groups although every flat slack was positive:
 
-- The frame bus of ``u_port5`` takes 46 ps more than its 650 ps at SS, and
-  the arbiter outputs of ``u_port4`` and ``u_port5`` take 56 and 64 ps more.
-  These flat paths meet timing (22.0 ps at ``ar_beats_next[1]`` of
-  ``u_port4``) because the partition's own side of them has 78 to 113 ps more
-  than the 234 ps that the budget leaves it. The configuration inputs of
-  ``u_port5`` arrive 7.4 ps after their 500 ps.
-- The top's port buffer and wire on the die port take up to 34 ps, 3.9 ps
+- The frame bus of ``u_port5`` took 46 ps more than its 650 ps at SS, and
+  the arbiter outputs of ``u_port4`` and ``u_port5`` took 56 and 64 ps more.
+  These flat paths met timing because the partition's own side of them had
+  78 to 113 ps more than the 234 ps that the budget left it. The
+  configuration inputs of ``u_port5`` arrived 7.4 ps after their 500 ps.
+- The top's port buffer and wire on the die port took up to 34 ps, 3.9 ps
   more than the 30 ps allowed, in every placement.
-- On output hold at FF the budget's minimum of 0 ps counts from the
+- On output hold at FF the budget's minimum of 0 ps counted from the
   partition's early clock arrival, while a top register captures on its late
   arrival. The short top paths from ``ar``, ``st`` and the frame bus of
-  ``u_port2`` therefore fall up to 26 ps short, and the last scan hop, from
+  ``u_port2`` therefore fell up to 26 ps short, and the last scan hop, from
   ``scan_out[0]`` of ``u_port5`` into the top's own chain, 52 ps short.
-- ``scan_en`` reaches the clock-gate test enables of six partitions up to
-  214 ps after its 500 ps budget. Only the shift mode of the flat timing
-  times it, because that session moves the case analysis from ``scan_en`` to
-  the SE pins of the scan flops.
+- ``scan_en`` reached the clock-gate test enables of six partitions up to
+  214 ps after its 500 ps budget.
 
-With these budgets, a partition that closed exactly on its constraints would
-fail the flat timing in those placements.
+With those budgets, a partition that closed exactly on its constraints would
+have failed the flat timing in those placements. The sections above give the
+corrections.
