@@ -228,10 +228,10 @@ did not reach that stage.
      - 21,419 and 12,203 cells
    * - :doc:`r25_clean_signoff`
      - both levels, cee3a77, ``make signoff`` from a clean checkout
-     - partition: GDS, ECO, SIGNOFF PASS with ``--release``, figures recorded; top: running
-     - +13.5 / -
+     - both levels GDS, ECO, SIGNOFF PASS; partition also with ``--release``, figures recorded; own checks FAIL on one budget group (``fb`` hold, ``u_port2``, -2.1 ps)
+     - +13.5 / +20.7
      - 0
-     - FF +8.0 / -
+     - FF +8.0 / +9.7
      - 0
      - 0
-     - 21,522 cells
+     - 21,522 and 12,189 cells

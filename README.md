@@ -15,50 +15,77 @@ control, the APB registers and a scripted clock H-tree.
 
 ## Targets and results
 
-The last whole build is the clean run r23 (`make signoff` from a fresh
-clone at ed9bb64, `runs/r23_clean_signoff.rst`). Its partition failed one
-check, the port-register skew (55.6 ps against 45.45 ps at SS), after a
-budget change moved its placement; every other partition check passed. The
-top passed 29 checks and failed only `levels`, which reads the partition's
-verdict. Flat timing met every slack, clock and tap
-target, and 18 boundary groups ran over their budgets with positive slack
-(the die port in the shift mode, one status-pulse hold). The last build that
-signed off the partition is the clean run r22 (087921e); the top's
-signed-off database remains that of r16 (1101a2e), built stage by stage. The
-figures below come from r23, r22 and r19 as the columns say. Release 1.0 has
-not been made.
+Every figure below comes from the clean run r25: `make signoff` from a fresh
+clone at cee3a77 with an empty `build/` folder, then `signoff run
+--release` and `--record` on both levels and `make handoff` on its
+databases (`runs/r25_clean_signoff.rst`). Both levels give SIGNOFF PASS,
+with `--release` too. The columns r23 and r22 are the two clean runs before
+it.
 
-| Target | Limit | r23 (ed9bb64) | r22 (087921e) | r19 (c2f4a8d) | r9 / r16 |
-|---|---|---|---|---|---|
-| die-port back-pressure, idle link, replay (bench) | 0 / 0 / 12 cycles | 0 / 0 / 12 | 0 / 0 / 12 | 0 / 0 / 12 | same |
-| `rrb_port` setup at SS / hold at FF | 0 ps | +7.2 / +7.7 ps | +10.1 / +7.0 ps | +13.0 / +9.3 ps | +11.3 / +8.9 ps |
-| `rrb_port` register clock slew at TT | 60 ps | 44.4 ps | 44.0 ps | 30.8 ps | 47.6 ps |
-| `rrb_port` port-register skew at SS | 45.45 ps | **55.6 ps** | 38.2 ps | **46.5 ps** | within |
-| `rrb_port` static IR drop | 1% | 0.24% | 0.26% | 0.45% | 0.37% |
-| `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 | 11,574 um2 | 11,574 um2 | 11,574 um2 |
-| `etrog_rrb` setup at SS / hold at FF | 0 ps | +18.1 / +9.2 ps | +9.6 / +10.0 ps | +16.5 / +10.1 ps | +13.3 / +8.2 ps |
-| `etrog_rrb` slew at partition inputs, SS | 80 ps (320 before r22) | within (electrical passed) | **81.4 ps** | 222 ps | - |
-| `etrog_rrb` static IR drop, bumps over the L | 2% | 0.91% | 0.93% | 0.97% | 0.92% |
-| `etrog_rrb` outline (goal) | 174,500 um2 | 174,453 um2 | 174,453 um2 | 174,453 um2 | 174,453 um2 |
-| power, sustained workload, all levels | | 224 mW | 224 mW | 224 mW | 223 mW |
-| flat setup / hold | 0 ps | +18.1 / +7.2 ps | +9.6 / +9.7 ps | **-23.7** / +9.3 ps | +11.3 / +8.2 ps |
-| flat insertion at SS | under 595 ps | 559.9 ps | 553.7 ps | 563.1 ps | 549.5 ps |
-| flat skew SS / FF | under 100 ps | 92.1 / 78.7 ps | 75.1 / 57.9 ps | 74.9 / 64.0 ps | 73.3 / 60.4 ps |
-| tap spread SS / FF | within 20 ps | 4.0 / 4.0 ps | 3.7 / 3.1 ps | 4.9 / 4.1 ps | 3.2 / 3.2 ps |
-| partition budgets in all eight placements | top within its budget | **18 groups over** (`dp` in shift, one `st` hold) | **2 groups over** (`scan_en`, shift) | **3 groups over** | 21 groups over the first budgets |
-| hold-buffer area, partition / top | under 10% | 7.30% / 0.86% | 6.31% / 0.85% | 6.55% / 0.92% | 6.70% / 0.80% |
-| SLVT cells, partition / top | under 25% | 1.82% / 0.79% | 1.56% / 0.70% | 1.10% / 0.36% | 1.12% / 0.57% |
+| Target | Limit | r25 (cee3a77) | r23 (ed9bb64) | r22 (087921e) |
+|---|---|---|---|---|
+| die-port back-pressure, idle link, replay (bench) | 0 / 0 / 12 cycles | 0 / 0 / 12 | 0 / 0 / 12 | 0 / 0 / 12 |
+| `rrb_port` sign-off | SIGNOFF PASS | PASS | FAIL (port skew) | PASS |
+| `rrb_port` setup at SS / hold at FF | 0 ps | +13.5 / +8.0 ps | +7.2 / +7.7 ps | +10.1 / +7.0 ps |
+| `rrb_port` register clock slew at TT | 60 ps | 41.7 ps | 44.4 ps | 44.0 ps |
+| `rrb_port` port-register skew at SS | 45.45 ps | 39.7 ps | **55.6 ps** | 38.2 ps |
+| `rrb_port` static IR drop | 1% | 0.26% | 0.24% | 0.26% |
+| `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 | 11,574 um2 | 11,574 um2 |
+| `etrog_rrb` sign-off | SIGNOFF PASS | PASS | FAIL (levels) | FAIL (one slew) |
+| `etrog_rrb` setup at SS / hold at FF | 0 ps | +20.7 / +9.7 ps | +18.1 / +9.2 ps | +9.6 / +10.0 ps |
+| `etrog_rrb` slew at partition inputs, SS | 80 ps | within | within | **81.4 ps** |
+| `etrog_rrb` static IR drop, bumps over the L | 2% | 1.04% | 0.91% | 0.93% |
+| `etrog_rrb` outline (goal) | 174,500 um2 | 174,453 um2 | 174,453 um2 | 174,453 um2 |
+| power, sustained workload, all levels | | 224.2 mW | 224 mW | 224 mW |
+| flat setup / hold | 0 ps | +17.0 / +8.0 ps | +18.1 / +7.2 ps | +9.6 / +9.7 ps |
+| flat insertion at SS | under 595 ps | 556.1 ps | 559.9 ps | 553.7 ps |
+| flat skew SS / FF | under 100 ps | 77.6 / 62.7 ps | 92.1 / 78.7 ps | 75.1 / 57.9 ps |
+| tap spread SS / FF | within 20 ps | 5.6 / 4.6 ps | 4.0 / 4.0 ps | 3.7 / 3.1 ps |
+| partition budgets in all eight placements | top within its budget | **1 group over** (`fb` hold, `u_port2`, -2.1 ps) | **18 groups over** | **2 groups over** |
+| hold-buffer area, partition / top | under 10% | 7.18% / 0.91% | 7.30% / 0.86% | 6.31% / 0.85% |
+| SLVT cells, partition / top | under 25% | 2.15% / 0.70% | 1.82% / 0.79% | 1.56% / 0.70% |
 
 Placed cells against the plan (`doc/plan.rst`, section Size):
 
-| Level | Plan | r23 | r22 | r19 | r9 / r16 |
-|---|---|---|---|---|---|
-| `rrb_port`, each | 21,000 | 21,419 | 21,015 | 20,982 | 21,062 |
-| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,203 | 12,206 | 12,064 | 12,053 |
-| all levels | 180,000 | 183,555 | 180,326 | 179,920 | 180,549 |
+| Level | Plan | r25 | r23 | r22 |
+|---|---|---|---|---|
+| `rrb_port`, each | 21,000 | 21,522 | 21,419 | 21,015 |
+| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,189 | 12,203 | 12,206 |
+| all levels | 180,000 | 184,365 | 183,555 | 180,326 |
 
 Timing, power and drop figures rest on the typical-only SRAM views (derated
 by 10% for timing), so they are estimates.
+
+## Release 1.0
+
+Release 1.0 is the design at cee3a77, tagged `v1.0`. What was run for it,
+all on the build of r25:
+
+- `make signoff` from a fresh clone (both levels synthesis to GDS, ECO
+  stages included, both `signoff run`s, the own checks and simulations):
+  both levels SIGNOFF PASS (`etrog_rrb`: 30 passed), the own checks and simulations as `runs/r25_clean_signoff.rst` gives them
+- `signoff run --release` on `rrb_port` (SIGNOFF PASS, 29 passed) and on
+  `etrog_rrb` (see `runs/r25_clean_signoff.rst`), with `signoff/pending` empty, and a
+  separate `--record` run on each level, which wrote `runs/signoff.csv`
+- `make handoff`: every view, database and report with its manifest and
+  read-back checks passed (`build/handoff`, commit cee3a77 in
+  `MANIFEST.txt`)
+- `make path-classes`, `make budget-table` and the pin orders, whose
+  results are in `runs/r25_clean_signoff.rst`, `doc/budgets.rst` and
+  `doc/pin_orders.rst`
+
+The commits after cee3a77 change only the run records, the documents, the
+pictures and `runs/signoff.csv`, so the release builds from cee3a77 and from
+any later commit alike until a flow or RTL file changes.
+
+The design is not signed off in full. Both levels pass `signoff`, but the
+project's flat timing fails one of its 656 budget items: the frame-bus hold
+of `u_port2` leaves the top 2.1 ps less than its 20 ps hold budget, while
+the flat path keeps 40.7 ps of hold slack. Its budget is not corrected in
+this release, because any change of the partition's constraints rebuilds its
+placement, and its port-register skew, which this flow neither checks nor
+repairs after the clock tree, has only 5.8 ps of margin in r25 (55.6 ps in
+r23, a build of the same flow with another budget).
 
 ## Status
 
@@ -67,53 +94,37 @@ The RTL is frozen at 09be81d (`doc/plan.rst`, RTL freeze).
 Closed:
 - specification, budgets, floorplans, review table, protocol models, RTL,
   bench, coverage and mutants on both levels, in CI
-- `rrb_port` signed off from a clean checkout (r22, 087921e): SIGNOFF PASS
-  in `make signoff` and with `--release`, figures recorded; its clock slew
-  (r18) and port-register skew (r19) misses mended by splitting wide clock
-  leaves with the copy halfway toward the registers that move
-- `make signoff` run whole from a clean checkout four times (r18, r19,
-  r22, r23); in r22 the top passed every check but one slew
-- flat timing: every slack, clock and tap target met in r22, the reset path
-  that r19 missed by 23.7 ps now at +40.5 ps, and every boundary group within
-  its budget in the functional mode after the second correction of the
-  budgets and repair margins
+- both levels signed off by `signoff` from one clean `make signoff` (r25,
+  cee3a77), with `--release`, figures recorded
+- flat timing: every slack, clock, tap and path-class target met in r25,
+  and every boundary group within its budget in every placement but one
 - the ECO stage shared by both levels, shown inserting 283 hold buffers into
   a routed partition with a clean route (r17), and repairing both levels in
-  every clean run
-- hand-off: the top's LEF abstract of the L and Liberty at three corners,
-  both databases, the SDC read-back of setup, hold and endpoint counts, the
-  clock report, flat timing reports, pin orders and the integration guide
+  every clean run (r25: 50 cells at the partition, 10 hold buffers at the
+  top)
+- hand-off: both levels' GDS, databases, netlists and SPEF, the partition's
+  LEF and Liberty, the top's LEF abstract of the L and Liberty at three
+  corners, the SDC read-back of setup, hold and endpoint counts, the clock
+  report, flat timing reports, pin orders and the integration guide, all from
+  r25
 
-Open (in `signoff/pending`, or listed here):
-- `rrb_port` port-register skew: 55.6 ps against 45.45 ps in r23, 38.2 ps in
-  r22 and 46.5 ps in r19, so the clock tree's margin to this limit changes
-  from one build to the next. In r23 the latest port registers hang on a
-  split leaf whose copy buffer takes 69 ps; most port registers arrive after
-  the mean of all registers. The skew is visible after the tree is built
-  (43 ps estimated there), but the flow neither checks nor repairs it yet.
-  The status-pulse budget went back to 665 ps, with which the partition's
-  flow builds r22's tree (`doc/budgets.rst`); run r24 judges it.
-- flat budgets in r23: the die port in the shift mode in every placement
-  (top's margin down to -9.7 ps at SS and -5.3 ps at FF, against +9.6 ps in
-  the functional mode), because the top's shift-mode SDC resolved its mean
-  clock arrival with the clock gates blocked by `scan_en`; it now sets that
-  case after the budgets, and a rerun of the shift mode on r23 then left
-  only the status-pulse hold below over (the top's sign-off not yet run
-  with it); the status-pulse hold of `u_port7`
-  at FF, -1.1 ps; and, with the 665 ps budget, the status pulses of
-  `u_port5` 3.9 ps over in the trial top build after r22. `scan_en` now has
-  half the 10 ns shift cycle, as it changes only between shift and capture
-  cycles, and held it in every placement of r23.
-- the top's input-slew fix (ECO buffers beside partition inputs, tried on
-  r22's routed top) had nothing to do in r23, so it is still judged only by
-  that trial.
-- release 1.0: the top has not passed `signoff run --release`, `make
-  handoff` has not been run on a clean run, and no commit is tagged.
+Open (listed here, since `signoff/pending` holds only items of `signoff`):
+- the frame-bus hold budget of `u_port2` in flat timing, -2.1 ps (above)
+- `rrb_port` port-register skew margin: 39.7 ps against 45.45 ps in r25,
+  38.2 ps in r22, 55.6 ps in r23 and 46.5 ps in r19, so the margin changes
+  from one build to the next. The latest port registers hang on the far
+  leaves of the tree, and most port registers arrive after the mean of all
+  registers. An estimate after the tree read 35.4 ps in r25 and 43.0 ps in
+  r23, and after detailed routing 43.2 and 58.4 ps, so the miss is visible
+  before routing, but the flow neither checks nor repairs it yet.
 - the ECO's detailed route can stop on a pin without an access point
   (DRT-1231) on a net it did not touch; the stage then reroutes that net, up
-  to five passes of 15 to 30 minutes each. The router's own report on such a
-  database lists spacing markers that sign-off's routing and DRC checks do
-  not find (r17).
+  to five passes of 15 to 30 minutes each (one reroute in r25's
+  partition). The router's own report on such a database lists spacing markers
+  that sign-off's routing and DRC checks do not find (r17).
+- the top's input-slew fix (ECO buffers beside partition inputs, tried on
+  r22's routed top) has had nothing to do in r23 and r25, so it is judged
+  only by that trial.
 
 Known weaknesses, found by the mutant runs, probes or reasoning, and listed
 rather than tested away: no legal input reaches a lane-0 syndrome compare for
@@ -178,6 +189,6 @@ flat timing. If you reuse a `build/` folder in a new checkout, run `make
 restamp` first, so that make redoes only the stages whose inputs changed in
 a later commit.
 
-The figures in this file were taken at the commits that the tables name
-(r23 at ed9bb64, r22 at 087921e, r19 at c2f4a8d, partition r9 at 900cd77, top r16 at
-1101a2e); the records are in `runs/`.
+The figures in this file come from the clean run r25 at cee3a77, and the
+comparison columns from r23 (ed9bb64) and r22 (087921e); the records are in
+`runs/`.
