@@ -236,7 +236,7 @@ The script ``flow/etrog_rrb/htree.tcl`` builds the top's clock tree from the
 partition and one tap for the top's own registers. It finds the taps by query
 and derives every point of the tree from them, so the tree follows the
 partitions when the floorplan moves them. The figures below are those of run
-r16, from its H-tree stage and from the clock report.
+r25 (commit cee3a77), from its H-tree stage and from the clock report.
 
 The partition taps stand in six columns along the spine's edges. The two
 columns with a partition on both sides of the spine form group A
@@ -277,7 +277,7 @@ corner only, while the replica tracks them at every corner. The top's own
 trees are built below ``htree_top`` to the partitions' internal insertion
 delay.
 
-.. list-table:: Routed H-tree of run r16, by stage (wire from the database, load from the SPEF at SS)
+.. list-table:: Routed H-tree of run r25, by stage (wire from the database, load from the SPEF at SS)
    :header-rows: 1
 
    * - Stage
@@ -287,38 +287,38 @@ delay.
      - Replica net, wire (um)
    * - 1
      - ``htree_trunk_net_1``
-     - 41.1
-     - 7.07
-     - 40.2
+     - 40.6
+     - 7.39
+     - 40.0
    * - 2
      - ``htree_balance_net``
-     - 42.6
-     - 9.90
-     - 42.9
+     - 43.2
+     - 10.29
+     - 43.5
    * - 3
      - 2 branch nets
-     - 75.6 to 77.5
-     - 14.99 to 15.10
+     - 75.5 to 80.7
+     - 14.91 to 15.85
      - 75.5
    * - 4
      - 3 branch nets
-     - 75.4 to 76.8
-     - 14.49 to 15.72
-     - 78.1
+     - 75.2 to 76.9
+     - 13.85 to 15.36
+     - 78.3
    * - 5
      - 6 branch nets
-     - 35.4 to 42.6
-     - 8.95 to 10.42
-     - 42.1
+     - 35.4 to 41.4
+     - 8.33 to 10.24
+     - 42.0
    * - 6
      - 8 tap nets
-     - 15.3 to 16.7
-     - 4.04 to 4.45
+     - 15.3 to 17.1
+     - 4.03 to 4.47
      - 13.8
 
-The routed tree holds 1117.3 um of wire, 95.4% of it on M6 and M7 and the
+The routed tree holds 1119.7 um of wire, 95.1% of it on M6 and M7 and the
 rest in the short stacks down to the buffer pins. The wire from the root to a
-tap is 288.6 to 295.6 um.
+tap is 287.6 to 298.5 um.
 
 You can write the clock report of a final database with ``make clock-report``
 (``scripts/clock_report.tcl``, one session for each corner). It lists each
@@ -329,7 +329,7 @@ the functional constraints. The flat figures add the partition's own tree
 from its timing view (``max_clock_tree_path`` and ``min_clock_tree_path``,
 taken with the same derate) to each partition tap, so they are estimates.
 
-.. list-table:: Clock report of run r16
+.. list-table:: Clock report of run r25
    :header-rows: 1
 
    * - Figure
@@ -338,28 +338,28 @@ taken with the same derate) to each partition tap, so they are estimates.
      - FF
    * - arrival at the nine taps
      -
-     - 189.7 to 192.8 ps
-     - 122.8 to 126.0 ps
+     - 188.9 to 194.5 ps
+     - 122.1 to 126.7 ps
    * - tap spread
      - within 20 ps
-     - 3.1 ps
-     - 3.2 ps
+     - 5.6 ps
+     - 4.6 ps
    * - partition's own tree, from its view
      -
-     - 257.2 to 336.5 ps
-     - 153.3 to 214.5 ps
+     - 261.2 to 341.2 ps
+     - 153.0 to 213.9 ps
    * - top's own ``clk`` registers
      -
-     - 477.3 to 519.8 ps
-     - 296.7 to 336.5 ps
+     - 482.2 to 530.4 ps
+     - 302.8 to 345.8 ps
    * - flat insertion, from the views
      - under 595 ps
-     - 546.1 ps
+     - 552.7 ps
      - 351.2 ps
    * - flat skew, from the views
      - under 100 ps
-     - 86.3 ps
-     - 67.4 ps
+     - 89.5 ps
+     - 68.6 ps
 
 The view's ``min_clock_tree_path`` is the earliest register's arrival on the
 min path, so the skew from the views errs high. Flat timing of both levels'

@@ -7,8 +7,9 @@ hardened L-shaped block that contains eight placements of the port partition
 the bridge die beside the write path's block, with the host-link SerDes PHY in
 its notch and the NAND die-port PHYs along its far edges.
 
-The figures come from the signed-off runs, run r9 (900cd77) for ``rrb_port``
-and run r16 (1101a2e) for ``etrog_rrb``, and each is named with its run.
+The figures come from run r25 (commit cee3a77), which built and signed off
+both levels with ``make signoff`` from a fresh clone, and each is named with
+its run.
 Timing, power and IR drop rest on typical-only SRAM views, so they are
 estimates (see `Memory models`_).
 
@@ -21,20 +22,25 @@ estimates (see `Memory models`_).
      - Setup, SS
      - Hold, FF
    * - ``rrb_port``
-     - r9
+     - r25
      - SIGNOFF PASS
-     - +11.3 ps
-     - +8.9 ps
+     - +13.5 ps
+     - +8.0 ps
    * - ``etrog_rrb``
-     - r16
-     - SIGNOFF PASS, 29 checks
-     - +13.3 ps
-     - +8.2 ps
+     - r25
+     - SIGNOFF PASS, 30 checks
+     - +20.7 ps
+     - +9.7 ps
    * - both levels, flat, func
-     - r16
-     - own checks pass
-     - +11.3 ps
-     - +8.2 ps
+     - r25
+     - own checks pass but for one hold budget
+     - +17.0 ps
+     - +8.0 ps
+
+Flat timing of run r25 meets every slack and clock target in both modes. One
+hold budget is not met. The frame bus of ``u_port2`` reaches the top's link
+register at FF 2.1 ps sooner than its budget allows the top, while that path
+keeps 40.7 ps of flat hold slack.
 
 Outline
 -------
@@ -180,51 +186,53 @@ are balanced to the partitions' internal insertion delay.
      - Run
    * - mean arrival at the top's registers (top clock latency), SS
      -
-     - 454 ps
-     - r16
+     - 459 ps
+     - r25
    * - skew at the top's registers, SS
      -
-     - 41 ps
-     - r16
+     - 47 ps
+     - r25
    * - arrival at the eight partition ``clk`` pins, extracted
      -
-     - 189.7 to 192.8 ps
-     - r16
+     - 188.9 to 194.5 ps
+     - r25
    * - spread of the nine taps, SS / FF
      - within 20 ps
-     - 3.2 ps / 3.2 ps
-     - r16
+     - 5.6 ps / 4.6 ps
+     - r25
    * - insertion delay, flat, SS
      - under 595 ps
-     - 549.5 ps
-     - r16
+     - 556.1 ps
+     - r25
    * - flat skew, SS / FF
      - under 100 ps
-     - 73.3 ps / 60.4 ps
-     - r16
+     - 77.6 ps / 62.7 ps
+     - r25
    * - worst clock slew at the top's registers
      -
-     - 37.4 ps
-     - r16
+     - 30.3 ps
+     - r25
    * - partition clock latency / skew, SS
      -
-     - 302 ps / 67 ps
-     - r9
+     - 303 ps / 66 ps
+     - r25
    * - partition register clock slew, TT
      - 60 ps
-     - 47.6 ps
-     - r9
+     - 41.7 ps
+     - r25
 
 Phase at the PHYs
 ~~~~~~~~~~~~~~~~~
 
 The port budgets count from the mean arrival of the clock at the block's
 registers, not from the ``clk`` pin. Your PHYs must therefore clock their
-interface registers at that phase. At SS it is 454 ps after the ``clk`` pin
-(run r16). A PHY that clocks at the root phase loses those 454 ps from its
-budget. Run r16 records the phase at SS only. The phase moves with the
-corner, and the self-contained SDC of the hand-off takes it from a register
-clock pin of the block, so a timer places it correctly at every corner.
+interface registers at that phase. Measured without a driver on the pin, it
+is 443.3 ps after the ``clk`` pin at SS, 340.5 ps at TT and 282.7 ps at FF
+(run r25). The 459 ps in the table above includes the ``BUFx4`` driver that
+the constraints put on the pin. A PHY that clocks at the root phase loses
+the whole phase from its budget. The self-contained SDC of the hand-off takes
+the phase from a register clock pin of the block, so a timer places it
+correctly at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -342,13 +350,13 @@ through the top's core flops.
      - ``u_port6``, ``u_port0``, ``u_port1``, ``u_port7``, ``u_port2``,
        ``u_port3``, ``u_port4``, ``u_port5``, then the top's core flops from
        east to west
-     - 10,729 each (r16)
+     - 10,729 each (r25)
      - inverted
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``pclk``
      - the top's APB-domain flops
-     - 70 (r16)
+     - 70 (r25)
      - true
 
 ``SDFH`` has a QN output only, so each flop inverts. A chain of an odd number
@@ -370,7 +378,7 @@ To shift:
 
 The shift simulation (``scripts/scan_shift_sim.py``) ran on the final
 databases of both levels with both clocks pulsed together at 10 ns, both
-resets and the other inputs held low, and passed all five chains (r16). No
+resets and the other inputs held low, and passed all five chains (r25). No
 capture cycle was simulated and no test patterns were generated.
 
 Supply and bumps
@@ -410,20 +418,20 @@ are fewer or further apart, the drop must be analysed again.
      - Run
    * - static drop, top, bumps over the L
      - 2%
-     - 0.92%
-     - r16
+     - 1.04%
+     - r25
    * - static drop inside a partition, worst rail
      - 1%
-     - 0.37%
-     - r9
+     - 0.26%
+     - r25
    * - power, all levels, sustained workload
      -
-     - 223 mW
-     - r16
+     - 224 mW
+     - r25
    * - power of one partition, sustained workload
      -
-     - 27.1 mW
-     - r9
+     - 27.3 mW
+     - r25
 
 The two drops add, so the 3% per rail is shared as 1% in a partition and 2% at
 the top. The drop analysis takes 1.5 mW for each 256x64 macro and 0.8 mW for
@@ -476,8 +484,8 @@ estimates. With the views of your memories, time both levels again.
 Hand-off files
 --------------
 
-``make handoff`` writes the hand-off into ``build/handoff``. The ``rrb_port``
-files come from run r9 and the ``etrog_rrb`` files from run r16.
+``make handoff`` writes the hand-off into ``build/handoff``. The files of
+both levels come from run r25 (commit cee3a77).
 
 .. list-table::
    :header-rows: 1
@@ -540,9 +548,11 @@ Use the self-contained SDC unless you run the project's flow. The files under
 ``constraints/`` source the sign-off tool's helper (``/opt/signoff/sdc.tcl``,
 named in the manifest) to find the mean clock arrival, and they read only on a
 machine that has it. Each self-contained file was read back on the final
-database to the original's worst setup slack at SS (top ``func`` +13.344 ps,
-partition ``func`` +11.255 ps, run r16). That comparison covers setup at SS
-only, so a hold budget or a delay off the worst paths is not compared.
+database to the original's worst setup slack at SS and worst hold slack at FF
+(top ``func`` +20.692 ps and +9.721 ps over 4,158 and 4,153 endpoints,
+partition ``func`` +12.658 ps and +8.045 ps over 11,000 endpoints, run r25).
+That comparison covers the worst slacks only, so a budget or a delay off the
+worst paths is not compared.
 
 The ``rrb_port`` Liberty carries no clock uncertainty, which the top adds once
 at its checks, and it gives each input a slew limit of 80 ps. Its setup and
@@ -556,8 +566,7 @@ the top's constraints assume (a ``BUFx4`` driver).
 Not done
 ~~~~~~~~
 
-The figures in this guide come from the signed-off runs r9 and r16, built
-stage by stage; the clean runs r18 and r19 rebuilt both levels with
-``make signoff`` but did not sign off (``runs/``). Only the shift of the scan
-chains was simulated, and no figure here was measured with real memory
-views.
+The figures in this guide come from run r25, which rebuilt both levels with
+``make signoff`` from a fresh clone and signed them off (``runs/``), and whose
+scan shift simulation passed all five chains. Only the shift of the scan chains was simulated, and no figure
+here was measured with real memory views.

@@ -346,10 +346,11 @@ specification holds each level to them as a goal on the die area (at most
 
 The top was first planned at 16,000 cells. Synthesis of the frozen RTL gives
 10,806 cells for the top's own logic, and the clock tree, repair and hold
-buffers bring the routed top to 12,053 placed cells (run r16). The plan now
-reads 12,000, because the frame arbiter, output mux and acknowledge decoder
-need fewer cells than the first estimate. The function is unchanged. Placed
-counts of each run are in the run table under ``runs/``.
+buffers bring the routed top to 12,053 placed cells in run r16 and to 12,189
+in run r25 (commit cee3a77). The plan now reads 12,000, because the frame
+arbiter, output mux and acknowledge decoder need fewer cells than the first
+estimate. The function is unchanged. Placed counts of each run are in the
+run table under ``runs/``.
 
 RTL freeze
 ----------

@@ -490,3 +490,31 @@ Figures
      - 21,015 / 12,206 / 180,326
      - 21,419 / 12,203 / 183,555
      - 21,522 / 12,189 / 184,365
+
+``make signoff``
+~~~~~~~~~~~~~~~~
+
+The run's own table of steps::
+
+   step                 result   minutes
+   rrb_port-build       pass     152
+   etrog_rrb-build      pass     151
+   rrb_port-signoff     pass     25
+   etrog_rrb-signoff    pass     50
+   own-checks           fail     25
+   scan-sim-port        pass     2
+   scan-sim-top         pass     9
+   xprop                pass     3
+   floorplan-port       pass     0
+   floorplan-top        pass     0
+   make signoff: not signed off, 9 passed, 0 open, 1 failed or not run (logs in build/signoff/make_signoff)
+
+``own-checks`` failed only on the frame-bus hold budget of ``u_port2`` in
+both modes at FF, as in the second clone's run above. The scan shift passed
+all five chains of the top (``scan_shift_sim: etrog_rrb: 5 chains, 0
+failed``).
+
+The hand-off's read-back of the partition's shift mode gives -7.5 ps of hold
+at FF on 16 of 2,096 endpoints in OpenROAD, equal for the original and the
+resolved SDC, while ``signoff`` gives +8.0 ps for that mode. The cause was not
+traced in this run and stays listed.

@@ -63,7 +63,7 @@ all on the build of r25:
 
 - `make signoff` from a fresh clone (both levels synthesis to GDS, ECO
   stages included, both `signoff run`s, the own checks and simulations):
-  both levels SIGNOFF PASS (`etrog_rrb`: 30 passed), the own checks and simulations as `runs/r25_clean_signoff.rst` gives them
+  both levels SIGNOFF PASS (`etrog_rrb`: 30 passed), the scan shift of all five chains at each level, the four-state reset simulation and the floorplan rules passed; `own-checks` failed on the one budget item below, so `make signoff` ended with 9 of 10 steps passed
 - `signoff run --release` on `rrb_port` (SIGNOFF PASS, 29 passed) and on
   `etrog_rrb` (see `runs/r25_clean_signoff.rst`), with `signoff/pending` empty, and a
   separate `--record` run on each level, which wrote `runs/signoff.csv`
@@ -122,6 +122,10 @@ Open (listed here, since `signoff/pending` holds only items of `signoff`):
   to five passes of 15 to 30 minutes each (one reroute in r25's
   partition). The router's own report on such a database lists spacing markers
   that sign-off's routing and DRC checks do not find (r17).
+- the hand-off's self-contained SDC of the partition's shift mode, timed in
+  OpenROAD, gives -7.5 ps of hold at FF on 16 of 2,096 endpoints, as the
+  original SDC does there, while `signoff` gives +8.0 ps for that mode; the
+  cause was not traced in r25
 - the top's input-slew fix (ECO buffers beside partition inputs, tried on
   r22's routed top) has had nothing to do in r23 and r25, so it is judged
   only by that trial.
