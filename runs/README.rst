@@ -228,7 +228,7 @@ did not reach that stage.
      - 21,419 and 12,203 cells
    * - :doc:`r25_clean_signoff`
      - both levels, cee3a77, ``make signoff`` from a clean checkout
-     - both levels GDS, ECO, SIGNOFF PASS; partition also with ``--release``, figures recorded; own checks FAIL on one budget group (``fb`` hold, ``u_port2``, -2.1 ps)
+     - both levels GDS, ECO, SIGNOFF PASS, also with ``--release``, figures recorded; own checks FAIL on one budget group (``fb`` hold, ``u_port2``, -2.1 ps)
      - +13.5 / +20.7
      - 0
      - FF +8.0 / +9.7

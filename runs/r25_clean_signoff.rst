@@ -518,3 +518,9 @@ The hand-off's read-back of the partition's shift mode gives -7.5 ps of hold
 at FF on 16 of 2,096 endpoints in OpenROAD, equal for the original and the
 resolved SDC, while ``signoff`` gives +8.0 ps for that mode. The cause was not
 traced in this run and stays listed.
+
+The top's release run (``signoff run signoff/etrog_rrb.toml -j 3
+--release``, from the second clone) then passed too, and a separate
+``--record`` run wrote the top's figures to ``runs/signoff.csv``::
+
+   SIGNOFF PASS etrog_rrb: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -65,7 +65,7 @@ all on the build of r25:
   stages included, both `signoff run`s, the own checks and simulations):
   both levels SIGNOFF PASS (`etrog_rrb`: 30 passed), the scan shift of all five chains at each level, the four-state reset simulation and the floorplan rules passed; `own-checks` failed on the one budget item below, so `make signoff` ended with 9 of 10 steps passed
 - `signoff run --release` on `rrb_port` (SIGNOFF PASS, 29 passed) and on
-  `etrog_rrb` (see `runs/r25_clean_signoff.rst`), with `signoff/pending` empty, and a
+  `etrog_rrb` (SIGNOFF PASS, 30 passed), with `signoff/pending` empty, and a
   separate `--record` run on each level, which wrote `runs/signoff.csv`
 - `make handoff`: every view, database and report with its manifest and
   read-back checks passed (`build/handoff`, commit cee3a77 in
