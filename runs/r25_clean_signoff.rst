@@ -9,7 +9,7 @@ case analysis of ``scan_en`` set after the budgets. ``signoff/pending`` was
 empty.
 
 Run r24 had started at 6504f06, whose partition flow is this commit's, and
-was stopped by the end of a session during its partition's ECO stage. Its
+was stopped during its partition's ECO stage by a machine stop. Its
 stages are not used here. Its repaired clock tree (``cts_repair.odb``,
 written as DEF) was equal byte for byte to this run's and to that of the
 flow of r22's commit built from an empty folder.
