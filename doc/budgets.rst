@@ -77,7 +77,7 @@ Budgets
    * - ``fb_*``
      - out
      - 715
-     - -20
+     - -30
      - link path, see below
      - 169
    * - ``ar_frames``, ``ar_beats``, ``ar_beats_next``, ``ar_unacked``
@@ -258,7 +258,10 @@ counts and status pulses 30 ps, and the scan outputs 60 ps past its mean
 clock, so that every placement keeps hold within its budget. In r19 the
 arbiter's shortest path from the counts of ``u_port4`` took 4 ps more than
 the 30 ps allowed, with the partition holding its counts 24 ps beyond the
-budget at FF, so the counts are now held 40 ps.
+budget at FF, so the counts are now held 40 ps. In r25 the top's shortest path
+from the frame bus of ``u_port2`` to the link register took 2.1 ps more than
+the 20 ps allowed, with the partition holding the bus 42.8 ps beyond the
+budget at FF, so the frame bus is now held 30 ps.
 
 Budgets in the eight placements
 -------------------------------

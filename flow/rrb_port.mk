@@ -122,3 +122,19 @@ $(RRB_PORT_DIR)/final.png: $(RRB_PORT_DIR)/final.odb flow/rrb_port/image.tcl
 
 .PHONY: rrb_port-image
 rrb_port-image: $(RRB_PORT_DIR)/final.png
+
+# Bad input of the clock stage's port-register skew check: the tree built on
+# a copy of the placement with a limit of 10 ps must stop, and write no
+# cts.odb
+RRB_PORT_BAD_SKEW := $(RRB_PORT_DIR)/bad_port_skew
+.PHONY: rrb_port-bad-port-skew
+rrb_port-bad-port-skew: $(RRB_PORT_DIR)/place.odb
+	@rm -rf $(RRB_PORT_BAD_SKEW) && mkdir -p $(RRB_PORT_BAD_SKEW)
+	@cp $(RRB_PORT_DIR)/place.odb $(RRB_PORT_BAD_SKEW)/
+	@if KIT_LIB_DIR=$(RRB_PORT_DIR)/lib PORT_BUILD=$(RRB_PORT_BAD_SKEW) FLOW_THREADS=8 CTS_PORT_SKEW_MOST=10 \
+	  openroad -no_init -threads 8 -exit flow/rrb_port/cts.tcl > $(RRB_PORT_BAD_SKEW)/cts.log 2>&1; then \
+	  echo "rrb_port-bad-port-skew: the clock stage passed a limit of 10 ps"; exit 1; fi
+	@grep 'port-register skew estimate over 10' $(RRB_PORT_BAD_SKEW)/cts.log \
+	  || { echo "rrb_port-bad-port-skew: the clock stage failed for another reason"; tail -n 5 $(RRB_PORT_BAD_SKEW)/cts.log; exit 1; }
+	@test ! -f $(RRB_PORT_BAD_SKEW)/cts.odb || { echo "rrb_port-bad-port-skew: cts.odb written"; exit 1; }
+	@echo "rrb_port-bad-port-skew: the clock stage stopped on a limit of 10 ps"

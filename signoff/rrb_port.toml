@@ -33,7 +33,7 @@ output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "fb_*"
-output_ns = [-0.020, 0.715]
+output_ns = [-0.030, 0.715]
 
 [[timing.port]]
 name = ["ar_frames*", "ar_beats*", "ar_unacked"]

@@ -19,11 +19,13 @@ set_output_delay {*}$outside -min 0 [get_ports dp_ready]
 # The top gets 715 ps from the pin to its link register for up to 325 um of
 # repeated wire, the owner AND gate and the OR tree of its leg (it took up to
 # 721 ps in flat timing of r18). That leaves 169 ps for the register, the
-# inverter after its QN and the pin buffer. The partition holds the bus 20 ps
+# inverter after its QN and the pin buffer. The partition holds the bus 30 ps
 # past its mean clock, because the link register is clocked later than the
-# partition's registers.
+# partition's registers: at 20 ps, the top's shortest path from u_port2 took
+# 2.1 ps more than its share in flat timing of r25, while the partition held
+# the bus 42.8 ps beyond that budget.
 set_output_delay {*}$outside -max 715 [get_ports {fb_valid fb_first fb_last fb_poison fb_data[*]}]
-set_output_delay {*}$outside -min -20 [get_ports {fb_valid fb_first fb_last fb_poison fb_data[*]}]
+set_output_delay {*}$outside -min -30 [get_ports {fb_valid fb_first fb_last fb_poison fb_data[*]}]
 
 # Arbiter
 # Frame counts go to the arbiter's grant logic at the spine like the frame bus,

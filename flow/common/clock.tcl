@@ -228,3 +228,55 @@ proc clock_split_leaves {root_net most longest} {
     }
     return $splits
 }
+
+# Clock arrival at the registers on port paths against the mean arrival of
+# all flops, at the corner loaded, as sign-off's port-register skew counts
+# them: flops reached from an input (but the clock and the inputs named in
+# skip) and flops that start a path to an output. Needs timing set up with
+# the tree built. Returns a dict: flops, mean, ports, late, early (ps, from
+# the mean), latest and earliest (instance names).
+proc clock_port_register_spread {clock_port skip} {
+    set inputs {}
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_full_name $port]
+        if {$name ne $clock_port && [lsearch -exact $skip $name] < 0} {
+            lappend inputs $name
+        }
+    }
+    set port_flops {}
+    foreach path [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set inst [[$path pin] instance]
+        if {$inst ne "NULL"} {
+            dict set port_flops [get_full_name $inst] 1
+        }
+    }
+    foreach path [find_timing_paths -to [get_ports -filter "direction == output"] -path_delay max \
+                      -group_path_count 1000000 -endpoint_path_count 1000] {
+        set inst [[get_property $path startpoint] instance]
+        if {$inst ne "NULL"} {
+            dict set port_flops [get_full_name $inst] 1
+        }
+    }
+    set all {}
+    set ports {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set inst [$pin instance]
+        if {![string match *DFF* [get_property $inst ref_name]] && ![string match SDF* [get_property $inst ref_name]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        lappend all $arrival
+        if {[dict exists $port_flops [get_full_name $inst]]} {
+            lappend ports [list $arrival [get_full_name $inst]]
+        }
+    }
+    if {[llength $all] == 0 || [llength $ports] == 0} {
+        error "clock_port_register_spread: no flops ([llength $all]) or no port flops ([llength $ports])"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set ports [lsort -real -index 0 $ports]
+    return [dict create flops [llength $all] mean $mean ports [llength $ports] \
+        late [expr {[lindex $ports end 0] - $mean}] latest [lindex $ports end 1] \
+        early [expr {$mean - [lindex $ports 0 0]}] earliest [lindex $ports 0 1]]
+}

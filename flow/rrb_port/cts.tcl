@@ -76,5 +76,24 @@ puts [format "rrb_port cts: register clock arrival %.1f to %.1f ps, mean %.1f ps
     [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 puts [format "rrb_port cts: WNS %.1f ps, TNS %.1f ps at SS before repair" [worst_slack -max] [total_negative_slack -max]]
 
+# Stop here when the port registers already spread too far from the mean on
+# estimated wires: sign-off allows 5% of the cycle (45.45 ps), and routing
+# moved the estimate up by 4 ps in run r25 (35.4 ps on the repaired tree,
+# 39.7 ps signed off) and by 13 ps in run r23 (43.0 and 55.6 ps), which then
+# failed after five hours. CTS_PORT_SKEW_MOST (ps) lowers the limit for the
+# bad-input test.
+set most [expr {[info exists ::env(CTS_PORT_SKEW_MOST)] ? $::env(CTS_PORT_SKEW_MOST) : 40.0}]
+set spread [clock_port_register_spread clk {scan_en}]
+set line [format "rrb_port cts: port registers %d of %d flops, latest %.1f ps after the mean (%s), earliest %.1f ps before it (%s), limit %.1f ps" \
+    [dict get $spread ports] [dict get $spread flops] [dict get $spread late] [dict get $spread latest] \
+    [dict get $spread early] [dict get $spread earliest] $most]
+set channel [open $build/reports/cts_port_skew.txt w]
+puts $channel $line
+close $channel
+puts $line
+if {[dict get $spread late] > $most || [dict get $spread early] > $most} {
+    error "rrb_port cts: port-register skew estimate over $most ps; cts.odb not written"
+}
+
 write_db $build/cts.odb
 puts "rrb_port cts: wrote $build/cts.odb"
