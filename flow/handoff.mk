@@ -16,7 +16,16 @@ HANDOFF_FILES := \
 	$(foreach view,gds odb v spef def,$(ETROG_RRB_DIR)/final.$(view):etrog_rrb/etrog_rrb.$(view)) \
 	$(foreach file,$(wildcard constraints/rrb_port/*.sdc constraints/etrog_rrb/*.sdc),$(file):$(file))
 
-HANDOFF_INPUTS := $(RRB_PORT_DIR)/final.odb $(RRB_PORT_DIR)/final.spef $(RRB_PORT_DIR)/final.def \
+# The kit's sequential Liberty with unconditional clock-gate arcs, for the SDC
+# sessions (scripts/icg_liberty.py)
+HANDOFF_ICG_LIB_DIR := $(RRB_PORT_DIR)/lib_icg
+HANDOFF_ICG_LIBS := $(foreach vt,L SL R,$(foreach corner,SS FF,\
+	$(HANDOFF_ICG_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+
+$(HANDOFF_ICG_LIB_DIR)/asap7sc7p5t_SEQ_%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_%.lib scripts/icg_liberty.py
+	@mkdir -p $(@D) && python3 scripts/icg_liberty.py $< $@
+
+HANDOFF_INPUTS := $(HANDOFF_ICG_LIBS) $(RRB_PORT_DIR)/final.odb $(RRB_PORT_DIR)/final.spef $(RRB_PORT_DIR)/final.def \
 	$(ETROG_RRB_DIR)/final.odb $(ETROG_RRB_DIR)/final.spef $(ETROG_RRB_DIR)/final.def \
 	$(ETROG_RRB_PORT_LEF) $(ETROG_RRB_PORT_LIBS) $(RRB_PORT_LIBS)
 
@@ -25,7 +34,7 @@ $(RRB_PORT_DIR)/final.def: $(RRB_PORT_DIR)/final.odb
 
 # Self-contained SDC of each mode, resolved on a level's final database and
 # read back to the same figures
-handoff_sdc = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2)/final.odb HANDOFF_SPEF=$(2)/final.spef \
+handoff_sdc = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib HANDOFF_ICG_LIB_DIR=$(HANDOFF_ICG_LIB_DIR) HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2)/final.odb HANDOFF_SPEF=$(2)/final.spef \
 	HANDOFF_PORT_VIEWS=$(ETROG_RRB_VIEWS) HANDOFF_SDC_DIR=$(HANDOFF_DIR)/$(1)/sdc HANDOFF_SDC_LOGS=$(HANDOFF_LOGS)/$(1) \
 	openroad -no_init -threads 4 -exit flow/common/handoff_sdc.tcl
 
@@ -116,8 +125,8 @@ HANDOFF_BAD_DEF ?= $(RRB_PORT_DIR)/final.def
 HANDOFF_BAD_LEF = $(HANDOFF_BAD_DIR)/lef_good
 HANDOFF_BAD_MODEL = $(HANDOFF_BAD_DIR)/views_good
 
-handoff-sdc-bad: $(HANDOFF_BAD_DB) $(HANDOFF_BAD_SPEF) $(RRB_PORT_LIBS)
-	@KIT_LIB_DIR=$(RRB_PORT_DIR)/lib HANDOFF_DB=$(HANDOFF_BAD_DB) HANDOFF_SPEF=$(HANDOFF_BAD_SPEF) \
+handoff-sdc-bad: $(HANDOFF_BAD_DB) $(HANDOFF_BAD_SPEF) $(RRB_PORT_LIBS) $(HANDOFF_ICG_LIBS)
+	@KIT_LIB_DIR=$(RRB_PORT_DIR)/lib HANDOFF_ICG_LIB_DIR=$(HANDOFF_ICG_LIB_DIR) HANDOFF_DB=$(HANDOFF_BAD_DB) HANDOFF_SPEF=$(HANDOFF_BAD_SPEF) \
 	  tests/handoff/sdc_bad.sh $(HANDOFF_BAD_DIR)/sdc
 
 handoff-pins-bad: $(HANDOFF_BAD_DEF)

@@ -24,6 +24,25 @@ set setup_corner SS
 set hold_corner FF
 set corners [list $setup_corner $hold_corner]
 
+# The kit's sequential Liberty with unconditional clock-gate arcs
+# (scripts/icg_liberty.py). With the kit's own, OpenSTA passes no rising edge
+# through a clock gate whose SE is held at 1, so in the shift mode 4,291 of
+# the partition's 5,207 register clock pins went unclocked, and the mean
+# clock arrival, and with it the reference pin of every port delay, was taken
+# from the other 916 (run r25).
+set icg_lib_dir [setting HANDOFF_ICG_LIB_DIR ""]
+proc level_liberty {corner} {
+  global icg_lib_dir
+  set files {}
+  foreach file [kit_liberty $corner] {
+    if {[string match asap7sc7p5t_SEQ_* [file tail $file]]} {
+      set file $icg_lib_dir/[file tail $file]
+    }
+    lappend files $file
+  }
+  return $files
+}
+
 # Load the routed level at both corners, each with the extracted parasitics
 proc load_level {} {
   global level database spef port_views corners
@@ -31,7 +50,13 @@ proc load_level {} {
     kit_read_lef
     read_lef $port_views/rrb_port.lef
   }
-  kit_read_liberty $corners
+  suppress_message STA 1212
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [level_liberty $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
   if {$level eq "etrog_rrb"} {
     foreach corner $corners {
       read_liberty -corner $corner $port_views/rrb_port_$corner.lib
@@ -96,6 +121,22 @@ proc report_figures {label} {
     to outputs $outputs ps$end, $violating of $timed endpoints violating"
   lassign [endpoint_figures $hold_corner min] all violating timed
   puts "handoff_sdc: $label, hold at $hold_corner: all $all ps, $violating of $timed endpoints violating"
+
+  # Count the flop clock pins without a clock edge, once the timing graph is
+  # built by the searches above
+  set flops 0
+  set unclocked 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_property [$pin instance] ref_name]
+    if {[string match *DFF* $cell] || [string match SDF* $cell]} {
+      incr flops
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+        incr unclocked
+      }
+    }
+  }
+  puts "handoff_sdc: $label, clock: $unclocked of $flops flop clock pins unclocked"
 }
 
 # Resolve one mode: source the flow's SDC on the routed database and write
@@ -134,8 +175,12 @@ foreach mode $modes {
 if {[setting HANDOFF_SDC_CHECK ""] ne ""} {
   lappend inputs $::env(HANDOFF_SDC_CHECK)
 }
+if {$icg_lib_dir eq ""} {
+  puts "handoff_sdc: FAIL set HANDOFF_ICG_LIB_DIR to the folder of scripts/icg_liberty.py's copies"
+  exit 1
+}
 foreach corner $corners {
-  if {[catch {lappend inputs {*}[kit_liberty $corner]} message]} {
+  if {[catch {lappend inputs {*}[level_liberty $corner]} message]} {
     puts "handoff_sdc: FAIL $message"
     exit 1
   }
@@ -178,16 +223,23 @@ proc run_step {step mode log} {
   set lines [split $text \n]
   set setup [lsearch -inline -regexp $lines {^handoff_sdc: .*, setup at }]
   set hold [lsearch -inline -regexp $lines {^handoff_sdc: .*, hold at }]
+  set clock [lsearch -inline -regexp $lines {^handoff_sdc: .*, clock: }]
   set setup_pattern {setup at \S+: all (\S+) ps, from inputs (\S+) ps.*, to outputs (\S+) ps.*, (\d+) of (\d+) endpoints violating$}
   set hold_pattern {hold at \S+: all (\S+) ps, (\d+) of (\d+) endpoints violating$}
   if {$failed || ![regexp $setup_pattern $setup -> all inputs outputs violating timed]
-      || ![regexp $hold_pattern $hold -> hold_all hold_violating hold_timed]} {
+      || ![regexp $hold_pattern $hold -> hold_all hold_violating hold_timed]
+      || ![regexp {clock: (\d+) of (\d+) flop clock pins unclocked$} $clock -> unclocked flops]} {
     puts "handoff_sdc: FAIL $level $mode $step, its session ended without figures:"
     puts [join [lrange [split [string trimright $text] \n] end-9 end] \n]
     return ""
   }
+  puts $clock
   puts $setup
   puts $hold
+  if {$unclocked > 0 || $flops == 0} {
+    puts "handoff_sdc: FAIL $level $mode $step, $unclocked of $flops flop clock pins get no clock edge"
+    return ""
+  }
   return [list \
     "setup worst" $all "setup from inputs" $inputs "setup to outputs" $outputs \
     "setup violating endpoints" [list count $violating] "setup timed endpoints" [list count $timed] \

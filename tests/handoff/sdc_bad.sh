@@ -87,4 +87,15 @@ fi
 grep '^handoff_sdc: FAIL' "$work/missing_database.log" | grep 'missing.odb' \
   || { echo "sdc_bad: FAIL the check failed for another reason:"; tail -n 5 "$work/missing_database.log"; exit 1; }
 
-echo "sdc_bad: PASS the check failed on all four bad inputs"
+# Resolve the shift mode with the kit's own sequential Liberty, whose clock
+# gates pass no edge with SE held at 1
+echo "sdc_bad: checking the shift mode with the kit's clock-gate conditions"
+if run_check kit_icg HANDOFF_MODES=shift HANDOFF_ICG_LIB_DIR="$FLOW_HOME/platforms/asap7/lib/NLDM" \
+    HANDOFF_SDC_DIR="$work/unused" HANDOFF_SDC_LOGS="$work/kit_icg_logs"; then
+  echo "sdc_bad: FAIL the check passed the shift mode with unclocked registers"
+  exit 1
+fi
+grep '^handoff_sdc: FAIL' "$work/kit_icg.log" | head -n 1 | grep 'flop clock pins get no clock edge' \
+  || { echo "sdc_bad: FAIL the check failed for another reason:"; tail -n 5 "$work/kit_icg.log"; exit 1; }
+
+echo "sdc_bad: PASS the check failed on all five bad inputs"
