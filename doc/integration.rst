@@ -37,10 +37,14 @@ estimates (see `Memory models`_).
      - +17.0 ps
      - +8.0 ps
 
-Flat timing of run r25 meets every slack and clock target in both modes. One
-hold budget is not met. The frame bus of ``u_port2`` reaches the top's link
-register at FF 2.1 ps sooner than its budget allows the top, while that path
-keeps 40.7 ps of flat hold slack.
+Flat timing of run r25 meets every slack and clock target in both modes.
+Against the budgets of r25's commit one hold budget was not met: the frame bus
+of ``u_port2`` reached the top's link register at FF 2.1 ps sooner than its
+20 ps budget allowed the top, while that path kept 40.7 ps of flat hold slack.
+The frame bus is now held 30 ps past the partition's mean clock, and the FF
+sessions of the flat timing, run again on r25's databases against it, pass
+every budget (top's margin +7.9 ps there). A build of both levels with the
+30 ps budget has not been signed off yet.
 
 Outline
 -------
@@ -551,8 +555,23 @@ machine that has it. Each self-contained file was read back on the final
 database to the original's worst setup slack at SS and worst hold slack at FF
 (top ``func`` +20.692 ps and +9.721 ps over 4,158 and 4,153 endpoints,
 partition ``func`` +12.658 ps and +8.045 ps over 11,000 endpoints, run r25).
-That comparison covers the worst slacks only, so a budget or a delay off the
-worst paths is not compared.
+That comparison covers the worst slacks and the endpoint counts, so a delay
+off the worst paths that leaves both alone is not compared.
+
+The ``shift`` files hold ``scan_en`` at 1, and the kit's clock gates then pass
+no rising edge in OpenSTA, whose Liberty arcs of the ``ICG`` cells carry the
+condition ``(ENA) + (!ENA * SE)``. The hand-off's SDC sessions therefore read
+copies of the kit's sequential Liberty without that condition
+(``scripts/icg_liberty.py``), and they fail when any flop clock pin gets no
+clock edge. With the kit's own files, 4,291 of the partition's 5,168 flop
+clock pins went unclocked in the ``shift`` mode, so the mean clock arrival,
+and with it the reference pin of every port delay, came from the other 877,
+and hold read -7.5 ps on 2,096 timed endpoints. With the copies, r25's
+partition reads +8.05 ps of hold at FF over 11,000 endpoints in ``shift``, as
+``signoff`` does (+8.0 ps), and the top's figures do not change (commit
+b774290, on r25's databases). Time the ``shift`` files with unconditional
+clock-gate arcs, or with case analysis on the scan flops' ``SE`` pins in place
+of ``scan_en``, as the flat timing does.
 
 The ``rrb_port`` Liberty carries no clock uncertainty, which the top adds once
 at its checks, and it gives each input a slew limit of 80 ps. Its setup and

@@ -235,3 +235,12 @@ did not reach that stage.
      - 0
      - 0
      - 21,522 and 12,189 cells
+   * - :doc:`r26_clean_signoff`
+     - both levels, 2547d18, ``make signoff`` from a clean checkout
+     - started late in a session, whose end stops it before the top is built; partition equal to r25's through global routing (DEF); r25's databases pass the flat FF budgets at the new commit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

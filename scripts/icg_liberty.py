@@ -4,7 +4,7 @@
 
 OpenSTA passes no rising edge through an ICG cell whose ENA or SE is held at
 1 by case analysis, so in the shift mode (scan_en at 1) every register behind
-a clock gate is left unclocked: 4,291 of the partition's 5,207 clock pins in
+a clock gate is left unclocked: 4,291 of the partition's 5,168 flop clock pins in
 r25. The clock-gate output arcs of ICGx*_ASAP7_75t_* carry
 'when : "(ENA) + (!ENA * SE)";', and without it the arc is unconditional, as
 a gate that passes its clock should be. Only those lines inside ICG cells are

@@ -27,9 +27,9 @@ set corners [list $setup_corner $hold_corner]
 # The kit's sequential Liberty with unconditional clock-gate arcs
 # (scripts/icg_liberty.py). With the kit's own, OpenSTA passes no rising edge
 # through a clock gate whose SE is held at 1, so in the shift mode 4,291 of
-# the partition's 5,207 register clock pins went unclocked, and the mean
+# the partition's 5,168 flop clock pins went unclocked, and the mean
 # clock arrival, and with it the reference pin of every port delay, was taken
-# from the other 916 (run r25).
+# from the other 877 (run r25).
 set icg_lib_dir [setting HANDOFF_ICG_LIB_DIR ""]
 proc level_liberty {corner} {
   global icg_lib_dir

@@ -1,0 +1,61 @@
+r26: clean make signoff at 2547d18, and checks on r25's databases
+=================================================================
+
+``make signoff`` was started at 2547d18 from a fresh clone whose ``build/``
+was an empty folder, with the partition's stages on eight threads and the
+top's on four, as in r25. The commit differs from r25's (cee3a77) in the
+frame-bus hold budget (held 30 ps past the partition's mean clock, where it
+was 20 ps), in the clock stage's port-register skew stop, and in records and
+documents. ``signoff/pending`` was empty. The run started in the fifth hour
+of a session, and a whole ``make signoff`` took seven hours in r25, so the
+end of the session stops it before the top is built. Nothing of it is
+signed off.
+
+Partition stages against r25
+----------------------------
+
+The partition's repaired clock tree (``cts_repair.odb``) and its globally
+routed database (``global_route.odb``) of r26, written as DEF, are equal
+byte for byte to r25's, and the stage logs print the same figures: the
+repaired tree at setup -9.5 ps at SS and hold -0.1 ps at FF before routing,
+and global routing with 280 and 226 SRAM inputs given a hold buffer in two
+rounds, then setup -11.3 ps and hold +10.9 ps at FF. The 30 ps budget
+changed no repair up to there, since the frame-bus outputs keep more hold
+slack than the repair margins at both values. The clock stage's new check
+read the port registers at most 33.9 ps after the mean (limit 40 ps).
+
+Checks on r25's databases
+-------------------------
+
+These ran from a second clone at 2547d18 (b774290 for the hand-off) whose
+``build/`` points at r25's folder, and judge r25's databases against the
+later commit's constraints.
+
+- Flat timing, FF sessions (``make flat-timing OWN_SESSIONS="func_FF
+  shift_FF"``): 0 FAIL in each. The frame-bus hold of ``u_port2`` keeps
+  40.7 ps of flat slack, and the top's margin to the 30 ps budget is
+  +7.9 ps at ``fb_data[43]``, with the partition holding the bus 33.1 ps
+  beyond it. The SS sessions were not run, since only a hold budget moved.
+- Hand-off SDC (``flow/common/handoff_sdc.tcl`` as of b774290, both levels,
+  both modes): PASS. The partition's ``shift`` mode reads +8.05 ps of hold
+  at FF over 11,000 endpoints, where the kit's own Liberty gave -7.5 ps over
+  2,096; the top reads as before (``func`` and ``shift`` +20.69 ps setup,
+  +9.72 ps hold over 4,158 and 4,153 endpoints).
+- Hand-off SDC bad inputs (``tests/handoff/sdc_bad.sh``): all five failed as
+  they should, the new one with ``4291 of 5168 flop clock pins get no clock
+  edge`` when the ``shift`` mode is read with the kit's own sequential
+  Liberty. ``scripts/icg_liberty.py`` failed on a Liberty without clock-gate
+  conditions (``FAIL no clock-gate condition``).
+- Clock-stage skew stop: ``flow/rrb_port/cts.tcl`` on a copy of r25's
+  placement wrote a database equal to r25's (DEF compared) with the default
+  limit, and with ``CTS_PORT_SKEW_MOST=10`` stopped with ``port-register
+  skew estimate over 10 ps`` and wrote no ``cts.odb``.
+
+A ``make`` target for the hand-off's bad inputs, run in that clone by
+mistake, found the partition's constraints newer than r25's early stages
+and rebuilt them (floorplan to detailed placement, with their logs) in r25's
+folder, and was stopped during the clock stage, whose log it overwrote. It
+wrote no ``cts.odb``; r25's clock tree, routed, ECO and final databases,
+their logs, its views and its sign-off folders were not touched, and the
+checks above read only those. The comparison above used r25's own
+``cts_repair.odb`` and ``global_route.odb``.

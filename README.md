@@ -78,14 +78,35 @@ The commits after cee3a77 change only the run records, the documents, the
 pictures and `runs/signoff.csv`, so the release builds from cee3a77 and from
 any later commit alike until a flow or RTL file changes.
 
-The design is not signed off in full. Both levels pass `signoff`, but the
-project's flat timing fails one of its 656 budget items: the frame-bus hold
-of `u_port2` leaves the top 2.1 ps less than its 20 ps hold budget, while
-the flat path keeps 40.7 ps of hold slack. Its budget is not corrected in
-this release, because any change of the partition's constraints rebuilds its
-placement, and its port-register skew, which this flow neither checks nor
-repairs after the clock tree, has only 5.8 ps of margin in r25 (55.6 ps in
-r23, a build of the same flow with another budget).
+The design is not signed off in full at release 1.0. Both levels pass
+`signoff`, but the project's flat timing fails one of its 656 budget items:
+the frame-bus hold of `u_port2` leaves the top 2.1 ps less than its 20 ps
+hold budget, while the flat path keeps 40.7 ps of hold slack.
+
+## After release 1.0
+
+These commits change the flow, the constraints and the hand-off, so a
+release built from them needs a new clean run:
+
+- 2547d18: the frame bus is held 30 ps past the partition's mean clock
+  (`doc/budgets.rst`, section Hold). The FF sessions of the flat timing, run
+  again on r25's databases against it, pass every budget item (0 FAIL in
+  func and shift; the top's margin at `u_port2` is +7.9 ps). The partition's
+  clock stage now estimates the port-register skew on its new tree and stops
+  the build above 40 ps (r25's tree: 33.9 ps, the database unchanged by the
+  check; r23's repaired tree read 43.0 ps and signed off at 55.6 ps). Its
+  bad input, a limit of 10 ps, stopped the stage without writing `cts.odb`
+  (the command of `make rrb_port-bad-port-skew`, run by hand on a copy of
+  r25's placement; the target itself has not been run).
+- b774290: the hand-off's SDC sessions read the kit's sequential Liberty
+  with unconditional clock-gate arcs and fail on any unclocked flop. The
+  partition's `shift` mode then reads +8.05 ps of hold at FF over 11,000
+  endpoints, as `signoff` does (+8.0 ps), where it read -7.5 ps on 2,096
+  (`doc/integration.rst`).
+
+Run r26, `make signoff` from a fresh clone of 2547d18 with an empty build
+folder, was started late in a session whose end stops it before the top is
+built (`runs/r26_clean_signoff.rst`).
 
 ## Status
 
@@ -106,26 +127,26 @@ Closed:
   LEF and Liberty, the top's LEF abstract of the L and Liberty at three
   corners, the SDC read-back of setup, hold and endpoint counts, the clock
   report, flat timing reports, pin orders and the integration guide, all from
-  r25
+  r25; the `shift` SDC sessions with unconditional clock-gate arcs since
+  b774290 (read back on r25's databases, and failing on the kit's own
+  Liberty)
 
 Open (listed here, since `signoff/pending` holds only items of `signoff`):
-- the frame-bus hold budget of `u_port2` in flat timing, -2.1 ps (above)
+- one clean `make signoff` of both levels with the 30 ps frame-bus hold
+  budget: the budget is met on r25's databases (above), but no build with it
+  has been signed off
 - `rrb_port` port-register skew margin: 39.7 ps against 45.45 ps in r25,
   38.2 ps in r22, 55.6 ps in r23 and 46.5 ps in r19, so the margin changes
   from one build to the next. The latest port registers hang on the far
   leaves of the tree, and most port registers arrive after the mean of all
-  registers. An estimate after the tree read 35.4 ps in r25 and 43.0 ps in
-  r23, and after detailed routing 43.2 and 58.4 ps, so the miss is visible
-  before routing, but the flow neither checks nor repairs it yet.
+  registers. The clock stage now stops a build whose estimate on the new
+  tree is over 40 ps, but nothing repairs the skew, and routing can still
+  add 4 to 13 ps to the estimate (r25, r23).
 - the ECO's detailed route can stop on a pin without an access point
   (DRT-1231) on a net it did not touch; the stage then reroutes that net, up
   to five passes of 15 to 30 minutes each (one reroute in r25's
   partition). The router's own report on such a database lists spacing markers
   that sign-off's routing and DRC checks do not find (r17).
-- the hand-off's self-contained SDC of the partition's shift mode, timed in
-  OpenROAD, gives -7.5 ps of hold at FF on 16 of 2,096 endpoints, as the
-  original SDC does there, while `signoff` gives +8.0 ps for that mode; the
-  cause was not traced in r25
 - the top's input-slew fix (ECO buffers beside partition inputs, tried on
   r22's routed top) has had nothing to do in r23 and r25, so it is judged
   only by that trial.
@@ -161,8 +182,10 @@ Other targets: `make rrb_port-place`, `make etrog_rrb-place`,
 `make rrb_port-final`, `make etrog_rrb-final` (each level to GDS),
 `make rrb_port-image` and `make etrog_rrb-image` (the routed pictures above),
 `make own-checks` (flat timing and cell shares), `make model`,
-`make checks` (floorplan, scan shift and four-state reset simulations), and
-`make check-bad-inputs` (each own check failing on its bad input).
+`make checks` (floorplan, scan shift and four-state reset simulations),
+`make check-bad-inputs` (each own check failing on its bad input), and
+`make rrb_port-bad-port-skew` (the clock stage's skew stop on a limit of
+10 ps).
 
 `make signoff` builds both levels to GDS, runs `signoff run` on `rrb_port`
 and then `etrog_rrb`, followed by the own checks and simulations, and ends
