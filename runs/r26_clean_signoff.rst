@@ -19,7 +19,10 @@ routed database (``global_route.odb``) of r26, written as DEF, are equal
 byte for byte to r25's, and the stage logs print the same figures: the
 repaired tree at setup -9.5 ps at SS and hold -0.1 ps at FF before routing,
 and global routing with 280 and 226 SRAM inputs given a hold buffer in two
-rounds, then setup -11.3 ps and hold +10.9 ps at FF. The 30 ps budget
+rounds, then setup -11.3 ps and hold +10.9 ps at FF. The post-route ECO
+of r26 then reported the same changes as r25's (2 cells resized, 50 added,
+107 nets rerouted, from setup +7.8 ps and hold +3.5 ps on its extraction),
+so its detailed route equals r25's as far as the ECO reads it. The 30 ps budget
 changed no repair up to there, since the frame-bus outputs keep more hold
 slack than the repair margins at both values. The clock stage's new check
 read the port registers at most 33.9 ps after the mean (limit 40 ps).
@@ -31,6 +34,17 @@ These ran from a second clone at 2547d18 (b774290 for the hand-off) whose
 ``build/`` points at r25's folder, and judge r25's databases against the
 later commit's constraints.
 
+- Partition sign-off (``signoff run signoff/rrb_port.toml -j 4``, own
+  ``--out``, at 2547d18 with the 30 ps budget)::
+
+     PASS  slack        36 of 36 items passed, 845 s
+     PASS  clocks       10 of 10 items passed, 1139 s
+     PASS  record       17 of 17 items passed, 0 s
+     SIGNOFF PASS rrb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  with r25's figures: setup +13.5 ps at SS, hold +8.0 ps at FF in both
+  modes, port-register skew 39.7 ps. Not recorded, since it judges r25's
+  database rather than a clean build.
 - Flat timing, FF sessions (``make flat-timing OWN_SESSIONS="func_FF
   shift_FF"``): 0 FAIL in each. The frame-bus hold of ``u_port2`` keeps
   40.7 ps of flat slack, and the top's margin to the 30 ps budget is

@@ -91,7 +91,9 @@ release built from them needs a new clean run:
 - 2547d18: the frame bus is held 30 ps past the partition's mean clock
   (`doc/budgets.rst`, section Hold). The FF sessions of the flat timing, run
   again on r25's databases against it, pass every budget item (0 FAIL in
-  func and shift; the top's margin at `u_port2` is +7.9 ps). The partition's
+  func and shift; the top's margin at `u_port2` is +7.9 ps), and the
+  partition's `signoff run` on r25's database with the new constraints gives
+  SIGNOFF PASS (29 passed, r25's figures). The partition's
   clock stage now estimates the port-register skew on its new tree and stops
   the build above 40 ps (r25's tree: 33.9 ps, the database unchanged by the
   check; r23's repaired tree read 43.0 ps and signed off at 55.6 ps). Its
