@@ -73,3 +73,11 @@ wrote no ``cts.odb``; r25's clock tree, routed, ECO and final databases,
 their logs, its views and its sign-off folders were not touched, and the
 checks above read only those. The comparison above used r25's own
 ``cts_repair.odb`` and ``global_route.odb``.
+
+CI rehearsal
+------------
+
+``.ci/run`` from a fresh clone of 4293602 (whose flow, constraints and
+hand-off equal this record's commit), with an empty ``HOME`` and build
+folder, passed all seven steps of ``make check`` in 1,402 s while r26's
+partition ECO ran beside it on eight threads.
