@@ -237,7 +237,7 @@ did not reach that stage.
      - 21,522 and 12,189 cells
    * - :doc:`r26_clean_signoff`
      - both levels, 2547d18, ``make signoff`` from a clean checkout
-     - started late in a session, whose end stops it before the top is built; partition equal to r25's through global routing (DEF); r25's databases pass the flat FF budgets at the new commit
+     - partition built, equal to r25's (final DEF and views byte for byte), then stopped by hand before the top could be built; r25's databases pass the partition's sign-off; r25's databases pass the flat FF budgets at the new commit
      - -
      - -
      - -

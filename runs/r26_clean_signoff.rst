@@ -7,9 +7,8 @@ top's on four, as in r25. The commit differs from r25's (cee3a77) in the
 frame-bus hold budget (held 30 ps past the partition's mean clock, where it
 was 20 ps), in the clock stage's port-register skew stop, and in records and
 documents. ``signoff/pending`` was empty. The run started in the fifth hour
-of a session, and a whole ``make signoff`` took seven hours in r25, so the
-end of the session stops it before the top is built. Nothing of it is
-signed off.
+of a session, and a whole ``make signoff`` took seven hours in r25, so it
+was stopped after the partition's build. Nothing of it is signed off.
 
 Partition stages against r25
 ----------------------------
@@ -22,7 +21,12 @@ and global routing with 280 and 226 SRAM inputs given a hold buffer in two
 rounds, then setup -11.3 ps and hold +10.9 ps at FF. The post-route ECO
 of r26 then reported the same changes as r25's (2 cells resized, 50 added,
 107 nets rerouted, from setup +7.8 ps and hold +3.5 ps on its extraction),
-so its detailed route equals r25's as far as the ECO reads it. The 30 ps budget
+so its detailed route equals r25's as far as the ECO reads it. The
+partition's final database (as DEF) and its three timing views are equal byte
+for byte to r25's (the GDS differs in its header's date). The run was then
+stopped by hand during the top's detailed placement, since the top could
+not be built and signed off before the session's end; the top's stages of
+r26 are not used. The 30 ps budget
 changed no repair up to there, since the frame-bus outputs keep more hold
 slack than the repair margins at both values. The clock stage's new check
 read the port registers at most 33.9 ps after the mean (limit 40 ps).

@@ -107,8 +107,9 @@ release built from them needs a new clean run:
   (`doc/integration.rst`).
 
 Run r26, `make signoff` from a fresh clone of 2547d18 with an empty build
-folder, was started late in a session whose end stops it before the top is
-built (`runs/r26_clean_signoff.rst`).
+folder, built the partition equal to r25's (final DEF and the three timing
+views byte for byte) and was stopped before the top, which could not be
+built and signed off in the time left (`runs/r26_clean_signoff.rst`).
 
 ## Status
 
