@@ -244,3 +244,12 @@ did not reach that stage.
      - -
      - -
      - -
+   * - :doc:`r28_port_skew_trial`
+     - ``rrb_port``, 4c74a4a with a trial clock-stage skew repair (not adopted)
+     - clock stage at triggers 35, 25 and 20 ps; global route stopped at 25 ps (congestion); detailed route at 20 ps, judged by ``--only clocks,timing``: skew 35.4 ps against 39.8, setup FAIL
+     - -40.7
+     - -
+     - FF +3.1
+     - 0
+     - -
+     - -
