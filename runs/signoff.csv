@@ -18,15 +18,15 @@ etrog_rrb,wire_length_um,277114
 rrb_port,bench_link_idle_cycles,0
 rrb_port,bench_replay_cycles,12
 rrb_port,bench_stall_cycles,0
-rrb_port,cell_area_um2,3636.37
+rrb_port,cell_area_um2,3598.21
 rrb_port,core_area_um2,11536.9
 rrb_port,die_area_um2,11573.6
 rrb_port,excepted_endpoints,0
 rrb_port,exceptions,2
-rrb_port,hold_slack_ns,0.008045
+rrb_port,hold_slack_ns,0.006965
 rrb_port,period_ns,0.909
-rrb_port,power_mw,27.2825
-rrb_port,setup_slack_ns,0.013545
+rrb_port,power_mw,27.2437
+rrb_port,setup_slack_ns,0.010083
 rrb_port,synth_cells,15135
 rrb_port,timed_endpoints,22000
-rrb_port,wire_length_um,163385
+rrb_port,wire_length_um,162373

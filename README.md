@@ -111,6 +111,14 @@ folder, built the partition equal to r25's (final DEF and the three timing
 views byte for byte) and was stopped before the top, which could not be
 built and signed off in the time left (`runs/r26_clean_signoff.rst`).
 
+Run r27, `make signoff` from a fresh clone of 4c74a4a with an empty build
+folder, built both levels. Its partition gives SIGNOFF PASS with
+`--release` (29 passed), port-register skew 38.2 ps at SS, and its figures
+are recorded in `runs/signoff.csv`. Its partition differs from r25's from
+detailed placement on, because the placer's mirroring step broke one tie
+the other way (`runs/r27_clean_signoff.rst`). The top's sign-off and the
+own checks of r27 were still running at this commit.
+
 ## Status
 
 The RTL is frozen at 09be81d (`doc/plan.rst`, RTL freeze).
