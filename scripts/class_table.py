@@ -17,6 +17,7 @@ RESULT = re.compile(
 MISSING = re.compile(r"^(PASS|FAIL) class (?P<name>.+?) (?P<check>setup|hold) (?P<scope>[^:]+): (?P<text>.+)$")
 STAGE = re.compile(r"^  stage (?P<delay>-?[0-9.]+) ps (?P<kind>cell|net) (?P<what>.+)$")
 NOTE = re.compile(r"^(note|PASS|FAIL) ")
+ABSENT = re.compile(r"^note: class .+ (setup|hold) [^:]+: none at this level, .+$")
 
 
 def parse(path):
@@ -47,6 +48,10 @@ def parse(path):
                              end="-", stages=[match["text"]], status=line.split()[0]))
             continue
         if NOTE.match(line) and " class " not in line:
+            continue
+
+        # Skip classes that a level alone cannot have
+        if ABSENT.match(line):
             continue
         raise SystemExit(f"class_table: FAIL {path}:{number}: unparsed line: {line}")
     if not rows:
