@@ -281,24 +281,21 @@ positive, and so does a group without a timed path. The exception is
 
 The tables below give the flat slack and the top's margin of every group and
 placement in ps, with failures in bold. They come from the flat timing of the
-clean run r25 (commit cee3a77), judged against the budgets of that commit.
+clean run r27 (commit 4c74a4a), judged against the budgets of that commit.
 Every group held its budget in every placement and both modes except the
-frame-bus hold of ``u_port2`` at FF, where the top's shortest path to the
-link register left 2.1 ps less than the 20 ps hold budget then allowed,
-while the flat path kept 40.7 ps of hold slack. The frame bus is now held
-30 ps (section Hold). The two FF sessions of the flat timing, run again on
-r25's databases against the 30 ps budget (``make flat-timing
-OWN_SESSIONS="func_FF shift_FF"``, commit 2547d18), passed every item, 0
-FAIL in each; the top's margin on the frame bus of ``u_port2`` is now
-+7.9 ps, with the partition holding the bus 33.1 ps beyond the budget. The
-SS sessions were not run again, since the change moves only a hold budget.
-The tables below are r25's as generated, with the 20 ps budget. The tables of r16, judged against the first
+status pulses of ``u_port5`` at SS, where the top took 3.9 ps more than the
+665 ps that their budget gives it, while the flat path kept 77.7 ps of setup
+slack. The frame-bus hold of ``u_port2``, which missed the 20 ps budget by
+2.1 ps in r25, leaves the top 18.0 ps of the 30 ps budget in r27. The top's
+side of the status pulses follows the partition's timing model. r27's
+partition repeats r22's, and a trial top build after r22 took the same 3.9
+ps too much, while r25's top kept 9.9 ps (section Outputs to the top). The tables of r16, judged against the first
 budgets, were the reason for the corrections in the sections above (run
 records r16 and r18). ``make budget-table`` writes the tables from the
 ``flat_timing_<mode>_<corner>_boundary.csv`` files of ``make flat-timing``.
 
 .. budget table begin
-   Generated from the flat timing of r25 by: python3 scripts/budget_table.py --dir build/own_rec --run r25 --update doc/budgets.rst
+   Generated from the flat timing of r27 by: python3 scripts/budget_table.py --dir build/own_rec --run r27 --update doc/budgets.rst
 
 .. list-table:: func, setup at SS: flat slack / top's margin to the budget (ps)
    :header-rows: 1
@@ -314,77 +311,77 @@ records r16 and r18). ``make budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 114.4 / 5.1
-     - 114.2 / 5.5
-     - 111.0 / 9.0
-     - 109.6 / 10.0
-     - 111.3 / 8.5
-     - 109.2 / 10.6
-     - 114.6 / 4.9
-     - 114.6 / 5.1
+     - 109.8 / 7.6
+     - 109.9 / 7.5
+     - 109.1 / 8.4
+     - 108.3 / 8.7
+     - 108.9 / 8.5
+     - 108.2 / 9.2
+     - 110.0 / 7.4
+     - 110.6 / 6.8
    * - ``fb``
-     - 109.8 / 81.0
-     - 144.5 / 108.2
-     - 148.6 / 116.1
-     - 98.8 / 62.0
-     - 151.4 / 130.2
-     - 81.0 / 90.7
-     - 95.2 / 73.6
-     - 150.8 / 119.7
+     - 159.9 / 109.3
+     - 149.9 / 100.9
+     - 110.7 / 57.1
+     - 186.4 / 131.3
+     - 128.1 / 87.6
+     - 61.3 / 6.4
+     - 107.6 / 64.0
+     - 173.8 / 124.4
    * - ``ar``
-     - 132.0 / 99.8
-     - 132.1 / 107.1
-     - 149.9 / 121.6
-     - 92.9 / 68.3
-     - 100.1 / 75.4
-     - 76.0 / 52.7
-     - 123.7 / 94.2
-     - 182.9 / 159.8
+     - 122.1 / 79.9
+     - 125.9 / 96.8
+     - 133.5 / 114.5
+     - 100.3 / 59.5
+     - 87.0 / 66.3
+     - 30.3 / 9.9
+     - 127.0 / 105.9
+     - 177.2 / 149.0
    * - ``rp``
-     - 280.3 / 209.7
-     - 389.2 / 318.7
-     - 404.9 / 333.4
-     - 298.7 / 228.0
-     - 149.7 / 76.4
-     - 107.7 / 42.5
-     - 281.2 / 210.5
-     - 362.1 / 286.5
+     - 321.8 / 211.0
+     - 435.7 / 324.4
+     - 432.2 / 342.3
+     - 313.2 / 213.4
+     - 157.6 / 50.1
+     - 119.2 / 13.1
+     - 324.1 / 212.1
+     - 410.7 / 291.5
    * - ``cf``
-     - 255.4 / 243.0
-     - 315.8 / 298.9
-     - 237.3 / 222.4
-     - 36.7 / 22.2
-     - 75.2 / 59.5
-     - 33.3 / 18.6
-     - 257.6 / 244.6
-     - 273.9 / 261.9
+     - 405.7 / 386.9
+     - 316.1 / 294.0
+     - 265.8 / 245.9
+     - 189.2 / 169.6
+     - 152.9 / 115.5
+     - 43.8 / 20.9
+     - 379.2 / 350.6
+     - 259.0 / 230.8
    * - ``st``
-     - 196.6 / 140.9
-     - 248.2 / 162.4
-     - 220.9 / 150.2
-     - 214.4 / 118.9
-     - 75.6 / 12.2
-     - 90.3 / 9.9
-     - 256.7 / 194.9
-     - 352.5 / 272.9
+     - 153.0 / 90.5
+     - 240.8 / 152.0
+     - 202.5 / 128.2
+     - 213.5 / 115.0
+     - 108.3 / 46.9
+     - 77.7 / **-3.9**
+     - 250.3 / 184.9
+     - 328.4 / 246.1
    * - ``rst_n``
-     - 161.9 / 175.1
-     - 138.8 / 153.1
-     - 162.2 / 173.2
-     - 100.7 / 117.1
-     - 93.9 / 111.7
-     - 56.6 / 68.6
-     - 97.3 / 109.1
-     - 149.1 / 162.3
+     - 165.5 / 180.4
+     - 168.5 / 181.3
+     - 156.1 / 171.2
+     - 123.3 / 142.0
+     - 131.6 / 147.7
+     - 68.3 / 82.0
+     - 144.3 / 159.0
+     - 162.8 / 175.8
    * - ``scan``
-     - 310.0 / 227.3
-     - 310.0 / 283.4
-     - 298.7 / 239.9
-     - 287.2 / 203.4
-     - 287.2 / 233.5
-     - 315.6 / 279.4
-     - 234.7 / 231.5
-     - 298.7 / 227.2
+     - 297.4 / 250.8
+     - 297.4 / 250.8
+     - 232.7 / 195.6
+     - 272.2 / 224.4
+     - 272.2 / 240.4
+     - 299.2 / 263.2
+     - 257.1 / 226.5
+     - 232.7 / 188.2
    * - ``scan_en``
      - untimed
      - untimed
@@ -409,77 +406,77 @@ records r16 and r18). ``make budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 17.7 / 9.6
-     - 18.1 / 9.9
-     - 20.1 / 12.2
-     - 22.1 / 12.6
-     - 20.6 / 12.5
-     - 21.9 / 12.3
-     - 17.3 / 9.6
-     - 17.2 / 9.6
+     - 21.4 / 11.0
+     - 21.0 / 10.6
+     - 21.1 / 10.8
+     - 21.7 / 11.4
+     - 22.0 / 11.2
+     - 22.3 / 11.6
+     - 21.4 / 11.0
+     - 20.3 / 10.1
    * - ``fb``
-     - 91.6 / 46.0
-     - 78.4 / 38.1
-     - 40.7 / **-2.1**
-     - 89.1 / 45.5
-     - 106.0 / 58.8
-     - 140.3 / 92.4
-     - 104.6 / 53.7
-     - 69.7 / 31.1
+     - 93.4 / 54.3
+     - 73.3 / 49.3
+     - 37.0 / 18.0
+     - 93.3 / 67.4
+     - 108.4 / 78.6
+     - 142.1 / 108.2
+     - 97.0 / 64.5
+     - 65.8 / 45.4
    * - ``ar``
-     - 60.9 / 47.8
-     - 33.9 / 17.1
-     - 26.9 / 13.0
-     - 57.9 / 42.4
-     - 101.5 / 84.9
-     - 138.1 / 119.2
-     - 56.6 / 43.1
-     - 41.8 / 22.7
+     - 74.4 / 57.4
+     - 36.3 / 21.9
+     - 34.9 / 20.6
+     - 63.9 / 50.1
+     - 112.0 / 101.2
+     - 135.3 / 119.8
+     - 58.5 / 44.4
+     - 35.4 / 21.3
    * - ``rp``
-     - 56.6 / 38.9
-     - 67.5 / 47.3
-     - 62.4 / 43.3
-     - 110.8 / 89.5
-     - 93.2 / 74.5
-     - 111.7 / 95.8
-     - 55.4 / 37.7
-     - 67.3 / 48.8
+     - 59.0 / 34.7
+     - 64.0 / 39.7
+     - 57.6 / 38.0
+     - 115.8 / 90.7
+     - 60.2 / 41.4
+     - 70.6 / 48.2
+     - 53.3 / 32.5
+     - 65.8 / 47.6
    * - ``cf``
-     - 76.2 / 51.6
-     - 95.3 / 65.6
-     - 128.3 / 105.6
-     - 196.6 / 164.9
-     - 212.1 / 180.4
-     - 263.0 / 231.9
-     - 81.1 / 54.8
-     - 97.3 / 67.6
+     - 64.9 / 43.6
+     - 96.3 / 60.4
+     - 113.3 / 91.1
+     - 176.7 / 158.1
+     - 206.4 / 182.8
+     - 259.3 / 231.9
+     - 74.1 / 51.4
+     - 98.9 / 62.2
    * - ``st``
-     - 55.4 / 22.3
-     - 31.8 / 2.6
-     - 69.8 / 35.1
-     - 93.4 / 63.7
-     - 164.6 / 121.0
-     - 148.6 / 112.9
-     - 51.7 / 17.0
-     - 36.2 / 5.6
+     - 50.9 / 24.6
+     - 33.2 / 10.1
+     - 66.4 / 37.7
+     - 101.4 / 78.0
+     - 140.8 / 112.9
+     - 191.4 / 152.9
+     - 50.0 / 22.1
+     - 32.8 / 8.3
    * - ``rst_n``
-     - 55.3 / 39.0
-     - 66.6 / 49.4
-     - 56.3 / 40.8
-     - 100.2 / 81.2
-     - 100.8 / 82.2
-     - 134.9 / 119.3
-     - 82.0 / 67.6
-     - 59.9 / 43.7
+     - 51.9 / 34.9
+     - 50.7 / 34.8
+     - 56.8 / 39.8
+     - 74.2 / 55.4
+     - 68.8 / 49.9
+     - 107.7 / 88.1
+     - 62.0 / 44.8
+     - 52.5 / 36.8
    * - ``scan``
-     - 133.4 / 99.5
-     - 133.1 / 118.4
-     - 154.1 / 131.8
-     - 156.8 / 124.1
-     - 156.8 / 128.9
-     - 15.3 / 5.9
-     - 64.5 / 51.5
-     - 133.1 / 99.9
+     - 128.5 / 97.4
+     - 129.2 / 118.4
+     - 146.2 / 129.0
+     - 160.7 / 129.8
+     - 156.8 / 129.9
+     - 59.4 / 36.4
+     - 67.2 / 53.6
+     - 129.2 / 97.3
    * - ``scan_en``
      - untimed
      - untimed
@@ -504,86 +501,86 @@ records r16 and r18). ``make budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 9205.4 / 5.1
-     - 9205.2 / 5.5
-     - 9202.0 / 9.0
-     - 9200.6 / 10.0
-     - 9202.3 / 8.5
-     - 9200.2 / 10.6
-     - 9205.6 / 4.9
-     - 9205.6 / 5.1
+     - 9200.8 / 7.6
+     - 9200.9 / 7.5
+     - 9200.1 / 8.4
+     - 9199.3 / 8.7
+     - 9199.9 / 8.5
+     - 9199.2 / 9.2
+     - 9201.0 / 7.4
+     - 9201.6 / 6.8
    * - ``fb``
-     - 9200.8 / 81.0
-     - 9235.5 / 108.2
-     - 9239.6 / 116.1
-     - 9189.8 / 62.0
-     - 9242.4 / 130.2
-     - 9172.0 / 90.7
-     - 9186.2 / 73.6
-     - 9241.8 / 119.7
+     - 9250.9 / 109.3
+     - 9240.9 / 100.9
+     - 9201.7 / 57.1
+     - 9277.4 / 131.3
+     - 9219.1 / 87.6
+     - 9152.3 / 6.4
+     - 9198.6 / 64.0
+     - 9264.8 / 124.4
    * - ``ar``
-     - 9223.0 / 99.8
-     - 9223.1 / 107.1
-     - 9240.9 / 121.6
-     - 9183.9 / 68.3
-     - 9191.1 / 75.4
-     - 9167.0 / 52.7
-     - 9214.7 / 94.2
-     - 9273.9 / 159.8
+     - 9213.1 / 79.9
+     - 9216.9 / 96.8
+     - 9224.5 / 114.5
+     - 9191.3 / 59.5
+     - 9178.0 / 66.3
+     - 9121.3 / 9.9
+     - 9218.0 / 105.9
+     - 9268.2 / 149.0
    * - ``rp``
-     - 9371.3 / 209.7
-     - 9480.2 / 318.7
-     - 9495.9 / 333.4
-     - 9389.7 / 228.0
-     - 9240.7 / 76.4
-     - 9198.7 / 42.5
-     - 9372.2 / 210.5
-     - 9453.1 / 286.5
+     - 9412.8 / 211.0
+     - 9526.7 / 324.4
+     - 9523.2 / 342.3
+     - 9404.2 / 213.4
+     - 9248.6 / 50.1
+     - 9210.2 / 13.1
+     - 9415.1 / 212.1
+     - 9501.7 / 291.5
    * - ``cf``
-     - 9346.4 / 243.0
-     - 9406.8 / 298.9
-     - 9328.3 / 222.4
-     - 9127.7 / 22.2
-     - 9166.2 / 59.5
-     - 9124.3 / 18.6
-     - 9348.6 / 244.6
-     - 9364.9 / 261.9
+     - 9496.7 / 386.9
+     - 9407.1 / 294.0
+     - 9356.8 / 245.9
+     - 9280.2 / 169.6
+     - 9243.9 / 115.5
+     - 9134.8 / 20.9
+     - 9470.2 / 350.6
+     - 9350.0 / 230.8
    * - ``st``
-     - 9287.6 / 140.9
-     - 9339.2 / 162.4
-     - 9311.9 / 150.2
-     - 9305.4 / 118.9
-     - 9166.6 / 12.2
-     - 9181.3 / 9.9
-     - 9347.7 / 194.9
-     - 9443.5 / 272.9
+     - 9244.0 / 90.5
+     - 9331.8 / 152.0
+     - 9293.5 / 128.2
+     - 9304.5 / 115.0
+     - 9199.3 / 46.9
+     - 9168.7 / **-3.9**
+     - 9341.3 / 184.9
+     - 9419.4 / 246.1
    * - ``rst_n``
-     - 9252.9 / 175.1
-     - 9229.8 / 153.1
-     - 9253.2 / 173.2
-     - 9191.7 / 117.1
-     - 9184.9 / 111.7
-     - 9147.6 / 68.6
-     - 9188.3 / 109.1
-     - 9240.1 / 162.3
+     - 9256.5 / 180.4
+     - 9259.5 / 181.3
+     - 9247.1 / 171.2
+     - 9214.3 / 142.0
+     - 9222.6 / 147.7
+     - 9159.3 / 82.0
+     - 9235.3 / 159.0
+     - 9253.8 / 175.8
    * - ``scan``
-     - 9401.0 / 227.3
-     - 9401.0 / 283.4
-     - 9389.7 / 239.9
-     - 9378.2 / 203.4
-     - 9378.2 / 233.5
-     - 9406.6 / 279.4
-     - 9325.7 / 231.5
-     - 9389.7 / 227.2
+     - 9388.4 / 250.8
+     - 9388.4 / 250.8
+     - 9323.7 / 195.6
+     - 9363.2 / 224.4
+     - 9363.2 / 240.4
+     - 9390.2 / 263.2
+     - 9348.1 / 226.5
+     - 9323.7 / 188.2
    * - ``scan_en``
-     - 8699.3 / 4601.7
-     - 8426.3 / 4349.4
-     - 8428.1 / 4332.0
-     - 8540.0 / 4459.7
-     - 8439.0 / 4351.3
-     - 8417.5 / 4333.8
-     - 8742.3 / 4645.1
-     - 8449.4 / 4372.3
+     - 8670.9 / 4585.1
+     - 8341.1 / 4275.4
+     - 8468.9 / 4383.2
+     - 8577.6 / 4506.5
+     - 8466.5 / 4392.2
+     - 8444.1 / 4356.6
+     - 8716.6 / 4633.7
+     - 8262.2 / 4196.9
 
 .. list-table:: shift, hold at FF: flat slack / top's margin to the budget (ps)
    :header-rows: 1
@@ -599,91 +596,91 @@ records r16 and r18). ``make budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 17.7 / 9.6
-     - 18.1 / 9.9
-     - 20.1 / 12.2
-     - 22.1 / 12.6
-     - 20.6 / 12.5
-     - 21.9 / 12.3
-     - 17.3 / 9.6
-     - 17.2 / 9.6
+     - 21.4 / 11.0
+     - 21.0 / 10.6
+     - 21.1 / 10.8
+     - 21.7 / 11.4
+     - 22.0 / 11.2
+     - 22.3 / 11.6
+     - 21.4 / 11.0
+     - 20.3 / 10.1
    * - ``fb``
-     - 91.6 / 46.0
-     - 78.4 / 38.1
-     - 40.7 / **-2.1**
-     - 89.1 / 45.5
-     - 106.0 / 58.8
-     - 140.3 / 92.4
-     - 104.6 / 53.7
-     - 69.7 / 31.1
+     - 93.4 / 54.3
+     - 73.3 / 49.3
+     - 37.0 / 18.0
+     - 93.3 / 67.4
+     - 108.4 / 78.6
+     - 142.1 / 108.2
+     - 97.0 / 64.5
+     - 65.8 / 45.4
    * - ``ar``
-     - 60.9 / 47.8
-     - 33.9 / 17.1
-     - 26.9 / 13.0
-     - 57.9 / 42.4
-     - 101.5 / 84.9
-     - 138.1 / 119.2
-     - 56.6 / 43.1
-     - 41.8 / 22.7
+     - 74.4 / 57.4
+     - 36.3 / 21.9
+     - 34.9 / 20.6
+     - 63.9 / 50.1
+     - 112.0 / 101.2
+     - 135.3 / 119.8
+     - 58.5 / 44.4
+     - 35.4 / 21.3
    * - ``rp``
-     - 56.6 / 38.9
-     - 67.5 / 47.3
-     - 62.4 / 43.3
-     - 110.8 / 89.5
-     - 93.2 / 74.5
-     - 111.7 / 95.8
-     - 55.4 / 37.7
-     - 67.3 / 48.8
+     - 59.0 / 34.7
+     - 64.0 / 39.7
+     - 57.6 / 38.0
+     - 115.8 / 90.7
+     - 60.2 / 41.4
+     - 70.6 / 48.2
+     - 53.3 / 32.5
+     - 65.8 / 47.6
    * - ``cf``
-     - 76.2 / 51.6
-     - 95.3 / 65.6
-     - 128.3 / 105.6
-     - 196.6 / 164.9
-     - 212.1 / 180.4
-     - 263.0 / 231.9
-     - 81.1 / 54.8
-     - 97.3 / 67.6
+     - 64.9 / 43.6
+     - 96.3 / 60.4
+     - 113.3 / 91.1
+     - 176.7 / 158.1
+     - 206.4 / 182.8
+     - 259.3 / 231.9
+     - 74.1 / 51.4
+     - 98.9 / 62.2
    * - ``st``
-     - 55.4 / 22.3
-     - 31.8 / 2.6
-     - 69.8 / 35.1
-     - 93.4 / 63.7
-     - 164.6 / 121.0
-     - 148.6 / 112.9
-     - 51.7 / 17.0
-     - 36.2 / 5.6
+     - 50.9 / 24.6
+     - 33.2 / 10.1
+     - 66.4 / 37.7
+     - 101.4 / 78.0
+     - 140.8 / 112.9
+     - 191.4 / 152.9
+     - 50.0 / 22.1
+     - 32.8 / 8.3
    * - ``rst_n``
-     - 55.3 / 39.0
-     - 66.6 / 49.4
-     - 56.3 / 40.8
-     - 100.2 / 81.2
-     - 100.8 / 82.2
-     - 134.9 / 119.3
-     - 82.0 / 67.6
-     - 59.9 / 43.7
+     - 51.9 / 34.9
+     - 50.7 / 34.8
+     - 56.8 / 39.8
+     - 74.2 / 55.4
+     - 68.8 / 49.9
+     - 107.7 / 88.1
+     - 62.0 / 44.8
+     - 52.5 / 36.8
    * - ``scan``
-     - 133.4 / 99.5
-     - 133.1 / 118.4
-     - 154.1 / 131.8
-     - 156.8 / 124.1
-     - 156.8 / 128.9
-     - 15.3 / 5.9
-     - 64.5 / 51.5
-     - 133.1 / 99.9
+     - 128.5 / 97.4
+     - 129.2 / 118.4
+     - 146.2 / 129.0
+     - 160.7 / 129.8
+     - 156.8 / 129.9
+     - 59.4 / 36.4
+     - 67.2 / 53.6
+     - 129.2 / 97.3
    * - ``scan_en``
-     - 230.8 / 90.2
-     - 334.5 / 186.6
-     - 376.6 / 233.9
-     - 368.7 / 218.2
-     - 429.3 / 281.9
-     - 445.7 / 296.5
-     - 208.2 / 68.2
-     - 345.8 / 198.2
+     - 257.7 / 112.3
+     - 389.2 / 238.6
+     - 359.0 / 214.1
+     - 333.0 / 181.0
+     - 402.5 / 251.7
+     - 419.5 / 266.8
+     - 234.1 / 87.2
+     - 416.1 / 265.5
 
-Groups below their budget in the flat timing of r25, with the top's margin:
+Groups below their budget in the flat timing of r27, with the top's margin:
 
-- ``fb``, func hold at FF: u_port2 -2.1 ps at ``fb_data[43]``.
-- ``fb``, shift hold at FF: u_port2 -2.1 ps at ``fb_data[43]``.
+- ``st``, func setup at SS: u_port5 -3.9 ps at ``st_ack_error``.
+- ``st``, shift setup at SS: u_port5 -3.9 ps at ``st_ack_error``.
 
 .. budget table end
 

@@ -49,3 +49,360 @@ The port-register skew is 38.2 ps at SS against 45.45 ps, at
 ``u_ring.u_desc.entry[407]`` (39.7 ps in r25), and 33.1 and 33.7 ps at TT
 and FF. A ``--record`` run beside it wrote the partition's figures to
 ``runs/signoff.csv`` (SIGNOFF PASS, 28 passed).
+
+Top
+---
+
+The top's flow ran on this run's partition, 145 minutes on four threads.
+Its ECO repaired hold only, with 9 buffers and 18 rerouted nets, and the
+router left no marker. Its final report: setup +26.0 ps at SS, hold +10.1
+ps at FF, the eight partition ``clk`` pins at 189.9 to 192.2 ps.
+
+Flat timing
+~~~~~~~~~~~
+
+``make own-checks`` ran on this run's final databases from the second clone,
+with its own output folder (``build/own_rec``), while ``make signoff`` went
+on. Functional mode: setup +19.4 ps at SS, hold +9.7 ps at FF, insertion
+555.8 ps, flat skew 96.1 ps at SS and 64.0 ps at FF, tap spread 2.4 ps at SS
+and 1.5 ps at FF. Every path class passed in both modes. Cell shares: hold
+buffers 6.31% of the partition's cell area and 0.85% of the top's, SLVT
+cells 1.56% and 0.61%.
+
+The frame-bus hold of ``u_port2``, the one miss of r25, now leaves the top
+18.0 ps of its 30 ps budget. One other boundary group of the 272 budget
+items of each session ran over, at SS in both modes::
+
+   FAIL budget setup u_port5 st: worst slack 77.7 ps, u_port5/st_ack_error$_SDFF_PN0_/CLK to ar_grant[4]$_SDFF_PN0_/D, 121 endpoints; top's margin to the budget -3.9 ps at st_ack_error; the top takes more than the budget leaves it
+
+The top takes 668.9 ps of the status pulses' 665 ps from ``u_port5``, while
+the flat path keeps 77.7 ps of setup slack and the partition's side keeps
+81.6 ps beyond its share. This run's partition repeats r22's figures
+(21,015 cells, hold buffers 6.31%, setup +10.1 ps, port-register skew 38.2
+ps), and a trial top build after r22 took the same 3.9 ps too much at
+``u_port5`` (section Budgets of the budgets guide), while r25's top, built
+on the other partition, kept 9.9 ps. So the top's side of this path follows
+the partition's timing model. The cause is the one found in r18 and r19:
+the top repairs setup against the partitions' timing models, which are
+faster than their budgets, so its repair stops on a boundary path that
+still keeps 77 ps of slack there. Repairing with more margin everywhere
+would not reach it. The fix of that class is a top-level build that times
+each partition's boundary by its budget rather than by its model, so that
+the top meets its own share in every placement; it has not been made.
+
+Worst paths
+~~~~~~~~~~~
+
+``make path-classes`` times each level alone on its final database and
+extraction, and the flat timing times both together. The tables give the
+worst setup path at SS and hold path at FF of each class in the functional
+mode, with the three largest stages of each (``scripts/class_table.py``).
+
+.. list-table:: rrb_port alone, functional mode, setup at SS (rrb_port func SS)
+   :header-rows: 1
+
+   * - Class
+     - Slack (ps)
+     - From / to
+     - Largest stages (ps)
+   * - register to register, partition
+     - 19.4
+     - ``release_seq[1]$_SDFFE_PN0P_/CLK`` / ``ar_beats_next[2]$_SDFF_PN0_/D``
+     - 94.2 release_seq[1]$_SDFFE_PN0P_ (SDFHx1_ASAP7_75t_SL) CLK to QN; 83.1 _20388_ (OR5x1_ASAP7_75t_L) C to Y; 70.5 _20718_ (AO33x2_ASAP7_75t_L) A1 to Y
+   * - SRAM read
+     - 518.1
+     - ``u_ring_lane1.u_macro/clk`` / ``read_data[74]$_DFF_P_/D``
+     - 239.8 u_ring_lane1.u_macro (fakeram_256x64) clk to rd_out[10]; 0.2 u_ring_lane1.read_data[10]
+   * - SRAM write
+     - 115.8
+     - ``u_wbuf.read_select[0]$_SDFFE_PN1P_/CLK`` / ``u_ring_lane1.u_macro/wd_in[56]``
+     - 79.3 _15205_ (BUFx2_ASAP7_75t_L) A to Y; 70.4 u_wbuf.read_select[0]$_SDFFE_PN1P_ (SDFHx1_ASAP7_75t_L) CLK to QN; 69.9 _14734_ (BUFx2_ASAP7_75t_L) A to Y
+   * - die port in
+     - 113.8
+     - ``dp_valid`` / ``u_port_in.spare_word[33]$_DFFE_PP_/D``
+     - 55.3 _20026_ (BUFx2_ASAP7_75t_L) A to Y; 50.9 _20027_ (BUFx2_ASAP7_75t_L) A to Y; 34.9 _20025_ (AND2x2_ASAP7_75t_L) B to Y
+   * - die port out
+     - 300.5
+     - ``dp_ready$_SDFF_PN0_/CLK`` / ``dp_ready``
+     - 69.3 dp_ready$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L) CLK to QN; 35.8 output913 (BUFx2_ASAP7_75t_L) A to Y; 23.9 _20024_ (INVx1_ASAP7_75t_L) A to Y
+   * - partition boundary
+     - 10.1
+     - ``rst_n`` / ``u_ring.u_capture_gate.u_icg/ENA``
+     - 51.9 _20943_ (BUFx2_ASAP7_75t_SL) A to Y; 50.5 wire4223 (BUFx12f_ASAP7_75t_R) A to Y; 40.3 wire4236 (BUFx12f_ASAP7_75t_R) A to Y
+   * - scan hop
+     - 45.0
+     - ``fb_data[121]$_SDFF_PN0_/CLK`` / ``scan_out[0]``
+     - 77.9 fb_data[121]$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L) CLK to QN; 44.5 hold4294 (BUFx2_ASAP7_75t_R) A to Y; 38.9 hold4295 (BUFx2_ASAP7_75t_R) A to Y
+
+.. list-table:: rrb_port alone, functional mode, hold at FF (rrb_port func FF)
+   :header-rows: 1
+
+   * - Class
+     - Slack (ps)
+     - From / to
+     - Largest stages (ps)
+   * - register to register, partition
+     - 9.7
+     - ``read_data[47]$_DFF_P_/CLK`` / ``corrected_data[47]$_DFF_P_/D``
+     - 40.0 read_data[47]$_DFF_P_ (SDFHx1_ASAP7_75t_L) CLK to QN; 21.3 hold2525 (BUFx2_ASAP7_75t_R) A to Y; 14.6 _17386_ (XNOR2x2_ASAP7_75t_L) A to Y
+   * - SRAM read
+     - 173.2
+     - ``u_ring_lane3.u_macro/clk`` / ``read_data[242]$_DFF_P_/D``
+     - 196.2 u_ring_lane3.u_macro (fakeram_256x64) clk to rd_out[50]; 0.2 u_ring_lane3.read_data[50]
+   * - SRAM write
+     - 20.3
+     - ``u_wbuf.entry[175]$_DFF_P_/CLK`` / ``u_ring_lane2.u_macro/wd_in[47]``
+     - 30.6 u_wbuf.entry[175]$_DFF_P_ (SDFHx1_ASAP7_75t_L) CLK to QN; 18.9 hold_sram_3815461 (BUFx2_ASAP7_75t_R) A to Y; 15.8 _18546_ (OA222x2_ASAP7_75t_L) B2 to Y
+   * - die port in
+     - 28.6
+     - ``dp_data[18]`` / ``u_port_in.spare_word[18]$_DFFE_PP_/D``
+     - 12.4 hold1816 (BUFx2_ASAP7_75t_R) A to Y; 11.9 hold2148 (BUFx2_ASAP7_75t_R) A to Y; 11.6 hold1817 (BUFx2_ASAP7_75t_R) A to Y
+   * - die port out
+     - 57.9
+     - ``dp_ready$_SDFF_PN0_/CLK`` / ``dp_ready``
+     - 30.9 dp_ready$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L) CLK to QN; 15.7 output913 (BUFx2_ASAP7_75t_L) A to Y; 9.5 _20024_ (INVx1_ASAP7_75t_L) A to Y
+   * - partition boundary
+     - 9.1
+     - ``ar_frames[1]$_SDFF_PN0_/CLK`` / ``ar_frames[1]``
+     - 25.1 ar_frames[1]$_SDFF_PN0_ (SDFHx1_ASAP7_75t_SL) CLK to QN; 14.9 output908 (BUFx2_ASAP7_75t_L) A to Y; 6.7 _13830_ (INVx1_ASAP7_75t_L) A to Y
+   * - scan hop
+     - 7.0
+     - ``fb_data[255]$_SDFF_PN0_/CLK`` / ``scan_out[3]``
+     - 27.0 fb_data[255]$_SDFF_PN0_ (SDFHx1_ASAP7_75t_SL) CLK to QN; 19.2 hold5542 (BUFx2_ASAP7_75t_R) A to Y; 16.0 output1177 (BUFx2_ASAP7_75t_L) A to Y
+
+.. list-table:: etrog_rrb alone, functional mode, setup at SS (etrog_rrb func SS)
+   :header-rows: 1
+
+   * - Class
+     - Slack (ps)
+     - From / to
+     - Largest stages (ps)
+   * - register to register, top
+     - 48.5
+     - ``u_arbiter.credit_count[1]$_SDFF_PN0_/CLK`` / ``ar_grant[4]$_SDFF_PN0_/D``
+     - 65.0 u_arbiter.credit_count[1]$_SDFF_PN0_ (SDFHx1_ASAP7_75t_SL) CLK to QN; 64.7 place2780 (BUFx2_ASAP7_75t_L) A to Y; 60.5 _13919_ (OR5x1_ASAP7_75t_L) D to Y
+   * - die port in
+     - 160.3
+     - ``dp5_valid`` / ``u_port5/dp_valid``
+     - 22.0 input3136 (BUFx2_ASAP7_75t_L) A to Y; 1.3 dp5_valid; 0.2 net3135
+   * - die port out
+     - 284.1
+     - ``u_port7/clk`` / ``dp7_ready``
+     - 455.8 u_port7 (rrb_port) clk to dp_ready; 30.0 output3267 (BUFx2_ASAP7_75t_L) A to Y; 0.3 dp7_ready
+   * - link output
+     - 380.4
+     - ``lk_init$_SDFFE_PN1P_/CLK`` / ``lk_init``
+     - 80.0 lk_init$_SDFFE_PN1P_ (SDFHx1_ASAP7_75t_L) CLK to QN; 34.0 place2381 (BUFx2_ASAP7_75t_L) A to Y; 33.5 output3525 (BUFx2_ASAP7_75t_L) A to Y
+   * - acknowledge input
+     - 164.3
+     - ``ak_data[30]`` / ``nak_hit[7]$_SDFF_PN0_/D``
+     - 56.1 hold3714 (BUFx2_ASAP7_75t_R) A to Y; 55.7 _12813_ (AND3x1_ASAP7_75t_L) A to Y; 36.2 _18730_ (AND4x1_ASAP7_75t_L) D to Y
+   * - partition boundary
+     - 26.0
+     - ``u_port5/clk`` / ``ar_grant[3]$_SDFF_PN0_/D``
+     - 455.6 u_port5 (rrb_port) clk to ar_beats_next[0]; 64.9 _13724_ (OA211x2_ASAP7_75t_SL) C to Y; 45.8 _13732_ (AO21x2_ASAP7_75t_R) B to Y
+   * - scan hop
+     - 257.0
+     - ``u_port7/clk`` / ``u_port2/scan_in[0]``
+     - 521.4 u_port7 (rrb_port) clk to scan_out[0]; 51.6 place2428 (BUFx2_ASAP7_75t_L) A to Y; 42.6 place2427 (BUFx2_ASAP7_75t_L) A to Y
+
+.. list-table:: etrog_rrb alone, functional mode, hold at FF (etrog_rrb func FF)
+   :header-rows: 1
+
+   * - Class
+     - Slack (ps)
+     - From / to
+     - Largest stages (ps)
+   * - register to register, top
+     - 10.1
+     - ``lk_data[46]$_DFF_P_/CLK`` / ``lk_data[50]$_DFF_P_/SI``
+     - 32.1 lk_data[46]$_DFF_P_ (SDFHx1_ASAP7_75t_L) CLK to QN; 0.2 _01543_
+   * - die port in
+     - 28.8
+     - ``dp7_data[18]`` / ``u_port7/dp_data[18]``
+     - 10.6 input3190 (BUFx2_ASAP7_75t_L) A to Y; 0.5 dp7_data[18]; 0.2 net3189
+   * - die port out
+     - 87.1
+     - ``u_port5/clk`` / ``dp5_ready``
+     - 241.7 u_port5 (rrb_port) clk to dp_ready; 14.0 output3265 (BUFx2_ASAP7_75t_L) A to Y; 0.3 dp5_ready
+   * - link output
+     - 38.8
+     - ``lk_data[8]$_DFF_P_/CLK`` / ``lk_data[8]``
+     - 30.1 lk_data[8]$_DFF_P_ (SDFHx1_ASAP7_75t_L) CLK to QN; 14.5 output3512 (BUFx2_ASAP7_75t_L) A to Y; 6.5 _11174_ (INVx1_ASAP7_75t_L) A to Y
+   * - acknowledge input
+     - 13.6
+     - ``ak_data[6]`` / ``credit_return[6]$_SDFF_PN0_/D``
+     - 11.9 hold3816 (BUFx2_ASAP7_75t_R) A to Y; 11.9 hold3684 (BUFx2_ASAP7_75t_R) A to Y; 11.5 hold3683 (BUFx2_ASAP7_75t_R) A to Y
+   * - partition boundary
+     - 45.1
+     - ``u_port7/clk`` / ``u_regs.counter[7][79]$_SDFFCE_PN0P_/D``
+     - 241.6 u_port7 (rrb_port) clk to st_rewind; 10.4 _18430_ (AND2x2_ASAP7_75t_L) B to Y; 6.6 _18428_ (INVx1_ASAP7_75t_L) A to Y
+   * - scan hop
+     - 71.2
+     - ``u_port5/clk`` / ``rp_oldest[5]$_DFF_P_/SI``
+     - 269.9 u_port5 (rrb_port) clk to scan_out[0]; 1.3 net249
+
+.. list-table:: flat, functional mode, setup at SS (func SS)
+   :header-rows: 1
+
+   * - Class
+     - Slack (ps)
+     - From / to
+     - Largest stages (ps)
+   * - register to register, partition
+     - 19.4
+     - ``u_port0/release_seq[1]$_SDFFE_PN0P_/CLK`` / ``u_port0/ar_beats_next[2]$_SDFF_PN0_/D``
+     - 94.2 u_port0/release_seq[1]$_SDFFE_PN0P_ (SDFHx1_ASAP7_75t_SL) CLK to QN; 83.1 u_port0/_20388_ (OR5x1_ASAP7_75t_L) C to Y; 70.5 u_port0/_20718_ (AO33x2_ASAP7_75t_L) A1 to Y
+   * - register to register, top
+     - 48.5
+     - ``u_arbiter.credit_count[1]$_SDFF_PN0_/CLK`` / ``ar_grant[4]$_SDFF_PN0_/D``
+     - 65.0 u_arbiter.credit_count[1]$_SDFF_PN0_ (SDFHx1_ASAP7_75t_SL) CLK to QN; 64.7 place2780 (BUFx2_ASAP7_75t_L) A to Y; 60.5 _13919_ (OR5x1_ASAP7_75t_L) D to Y
+   * - SRAM read
+     - 518.1
+     - ``u_port7/u_ring_lane1.u_macro/clk`` / ``u_port7/read_data[74]$_DFF_P_/D``
+     - 239.8 u_port7/u_ring_lane1.u_macro (fakeram_256x64) clk to rd_out[10]; 0.2 u_port7/u_ring_lane1.read_data[10]
+   * - SRAM write
+     - 115.8
+     - ``u_port1/u_wbuf.read_select[0]$_SDFFE_PN1P_/CLK`` / ``u_port1/u_ring_lane1.u_macro/wd_in[56]``
+     - 79.3 u_port1/_15205_ (BUFx2_ASAP7_75t_L) A to Y; 70.4 u_port1/u_wbuf.read_select[0]$_SDFFE_PN1P_ (SDFHx1_ASAP7_75t_L) CLK to QN; 69.9 u_port1/_14734_ (BUFx2_ASAP7_75t_L) A to Y
+   * - die port in
+     - 108.2
+     - ``dp5_valid`` / ``u_port5/u_port_in.spare_word[33]$_DFFE_PP_/D``
+     - 55.3 u_port5/_20026_ (BUFx2_ASAP7_75t_L) A to Y; 50.9 u_port5/_20027_ (BUFx2_ASAP7_75t_L) A to Y; 34.9 u_port5/_20025_ (AND2x2_ASAP7_75t_L) B to Y
+   * - die port out
+     - 316.1
+     - ``u_port7/dp_ready$_SDFF_PN0_/CLK`` / ``dp7_ready``
+     - 69.3 u_port7/dp_ready$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L) CLK to QN; 30.0 output3267 (BUFx2_ASAP7_75t_L) A to Y; 26.5 u_port7/output913 (BUFx2_ASAP7_75t_L) A to Y
+   * - link output
+     - 403.5
+     - ``lk_init$_SDFFE_PN1P_/CLK`` / ``lk_init``
+     - 80.0 lk_init$_SDFFE_PN1P_ (SDFHx1_ASAP7_75t_L) CLK to QN; 34.0 place2381 (BUFx2_ASAP7_75t_L) A to Y; 33.5 output3525 (BUFx2_ASAP7_75t_L) A to Y
+   * - acknowledge input
+     - 141.2
+     - ``ak_data[30]`` / ``nak_hit[7]$_SDFF_PN0_/D``
+     - 56.1 hold3714 (BUFx2_ASAP7_75t_R) A to Y; 55.7 _12813_ (AND3x1_ASAP7_75t_L) A to Y; 36.2 _18730_ (AND4x1_ASAP7_75t_L) D to Y
+   * - partition boundary
+     - 30.3
+     - ``u_port5/ar_beats_next[0]$_SDFF_PN0_/CLK`` / ``ar_grant[3]$_SDFF_PN0_/D``
+     - 66.8 _13724_ (OA211x2_ASAP7_75t_SL) C to Y; 55.3 u_port5/ar_beats_next[0]$_SDFF_PN0_ (SDFHx1_ASAP7_75t_SL) CLK to QN; 47.8 u_port5/output902 (BUFx2_ASAP7_75t_L) A to Y
+   * - scan hop
+     - 232.7
+     - ``u_port7/fb_data[121]$_SDFF_PN0_/CLK`` / ``u_port2/fb_data[0]$_SDFF_PN0_/SI``
+     - 77.9 u_port7/fb_data[121]$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L) CLK to QN; 51.9 place2428 (BUFx2_ASAP7_75t_L) A to Y; 44.5 u_port7/hold4294 (BUFx2_ASAP7_75t_R) A to Y
+
+.. list-table:: flat, functional mode, hold at FF (func FF)
+   :header-rows: 1
+
+   * - Class
+     - Slack (ps)
+     - From / to
+     - Largest stages (ps)
+   * - register to register, partition
+     - 9.7
+     - ``u_port7/read_data[47]$_DFF_P_/CLK`` / ``u_port7/corrected_data[47]$_DFF_P_/D``
+     - 40.0 u_port7/read_data[47]$_DFF_P_ (SDFHx1_ASAP7_75t_L) CLK to QN; 21.3 u_port7/hold2525 (BUFx2_ASAP7_75t_R) A to Y; 14.6 u_port7/_17386_ (XNOR2x2_ASAP7_75t_L) A to Y
+   * - register to register, top
+     - 10.1
+     - ``lk_data[46]$_DFF_P_/CLK`` / ``lk_data[50]$_DFF_P_/SI``
+     - 32.1 lk_data[46]$_DFF_P_ (SDFHx1_ASAP7_75t_L) CLK to QN; 0.2 _01543_
+   * - SRAM read
+     - 173.2
+     - ``u_port5/u_ring_lane3.u_macro/clk`` / ``u_port5/read_data[242]$_DFF_P_/D``
+     - 196.2 u_port5/u_ring_lane3.u_macro (fakeram_256x64) clk to rd_out[50]; 0.2 u_port5/u_ring_lane3.read_data[50]
+   * - SRAM write
+     - 20.3
+     - ``u_port7/u_wbuf.entry[175]$_DFF_P_/CLK`` / ``u_port7/u_ring_lane2.u_macro/wd_in[47]``
+     - 30.6 u_port7/u_wbuf.entry[175]$_DFF_P_ (SDFHx1_ASAP7_75t_L) CLK to QN; 18.9 u_port7/hold_sram_3815461 (BUFx2_ASAP7_75t_R) A to Y; 15.8 u_port7/_18546_ (OA222x2_ASAP7_75t_L) B2 to Y
+   * - die port in
+     - 20.3
+     - ``dp7_data[18]`` / ``u_port7/u_port_in.spare_word[18]$_DFFE_PP_/D``
+     - 12.4 u_port7/hold1816 (BUFx2_ASAP7_75t_R) A to Y; 11.6 u_port7/hold1817 (BUFx2_ASAP7_75t_R) A to Y; 11.5 u_port7/hold2148 (BUFx2_ASAP7_75t_R) A to Y
+   * - die port out
+     - 68.9
+     - ``u_port5/dp_ready$_SDFF_PN0_/CLK`` / ``dp5_ready``
+     - 30.9 u_port5/dp_ready$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L) CLK to QN; 13.9 output3265 (BUFx2_ASAP7_75t_L) A to Y; 12.0 u_port5/output913 (BUFx2_ASAP7_75t_L) A to Y
+   * - link output
+     - 33.0
+     - ``lk_data[8]$_DFF_P_/CLK`` / ``lk_data[8]``
+     - 30.1 lk_data[8]$_DFF_P_ (SDFHx1_ASAP7_75t_L) CLK to QN; 14.5 output3512 (BUFx2_ASAP7_75t_L) A to Y; 6.5 _11174_ (INVx1_ASAP7_75t_L) A to Y
+   * - acknowledge input
+     - 19.5
+     - ``ak_data[6]`` / ``credit_return[6]$_SDFF_PN0_/D``
+     - 11.9 hold3816 (BUFx2_ASAP7_75t_R) A to Y; 11.9 hold3684 (BUFx2_ASAP7_75t_R) A to Y; 11.5 hold3683 (BUFx2_ASAP7_75t_R) A to Y
+   * - partition boundary
+     - 32.8
+     - ``u_port7/st_rewind$_SDFF_PN0_/CLK`` / ``u_regs.counter[7][79]$_SDFFCE_PN0P_/D``
+     - 31.6 u_port7/st_rewind$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L) CLK to QN; 12.8 u_port7/output1183 (BUFx2_ASAP7_75t_L) A to Y; 10.4 _18430_ (AND2x2_ASAP7_75t_L) B to Y
+   * - scan hop
+     - 59.4
+     - ``u_port5/fb_data[121]$_SDFF_PN0_/CLK`` / ``rp_oldest[5]$_DFF_P_/SI``
+     - 34.7 u_port5/fb_data[121]$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L) CLK to QN; 18.0 u_port5/hold4294 (BUFx2_ASAP7_75t_R) A to Y; 16.1 u_port5/hold4295 (BUFx2_ASAP7_75t_R) A to Y
+
+The partition's setup is limited by the registers that sum the release
+sequence into the arbiter's beat count (two OR5 stages after a slow
+clock-to-output), and by the reset into a clock-gate enable, which crosses
+the partition on a repeated wire. Its hold is limited by register pairs
+with no logic between them and by the scan outputs. The top's setup alone is
+limited by the beat counts of ``u_port5`` into the arbiter's grant, and its
+hold by the link register's own scan hops and the acknowledge inputs. In
+flat timing every class keeps at least 9.7 ps, the register-to-register hold
+inside a partition.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` ran on this run's databases from the second clone and
+passed its read-back checks::
+
+   abstract_check: PASS build/handoff/etrog_rrb/etrog_rrb.lef, 458.568 x 380.430 um, notch blocked on 10 routing layers, 750 signal pins, 71 bumps
+   views_check: PASS 3 models against 720 timed ports of 752
+   handoff_sdc: PASS rrb_port, 2 modes
+   handoff_sdc: PASS etrog_rrb, 2 modes
+
+The partition's SDC read back with setup +9.85 ps at SS and hold +8.99 ps at
+FF in the functional mode, 0 of 11,000 endpoints violating, and no flop
+clock pin unclocked. The manifest names 4c74a4a and lists one path that
+differed from it in that clone (``runs/signoff.csv``, written there by the
+record run), which is no input of a view.
+
+Placed cells
+~~~~~~~~~~~~
+
+21,015 in each partition and 12,188 of the top's own, 180,308 in all
+(plan: 21,000, 12,000 and 180,000).
+
+Stage wall times
+~~~~~~~~~~~~~~~~
+
+``scripts/stage_times.py``, partition on eight threads and top on four. The
+partition's build shared the machine with the four-thread trials of r28,
+and the top's first 35 minutes with the partition's release and record
+runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``rrb_port`` (min)
+     - ``etrog_rrb`` (min)
+   * - synthesis to detailed placement
+     - 4.8
+     - 12.0
+   * - H-tree, clock tree and repair
+     - 3.3
+     - 4.0
+   * - global and detailed route
+     - 86.5
+     - 73.9
+   * - extraction and ECO
+     - 79.1
+     - 50.8
+   * - final, GDS and views
+     - 3.1
+     - 4.7
+   * - all stages
+     - 176.9
+     - 145.2
+
+The partition's ECO took 79 minutes because its detailed route stopped once
+on the pin without an access point and routed that net again.
