@@ -348,6 +348,102 @@ hold by the link register's own scan hops and the acknowledge inputs. In
 flat timing every class keeps at least 9.7 ps, the register-to-register hold
 inside a partition.
 
+Top's sign-off
+~~~~~~~~~~~~~~
+
+The top's ``signoff run`` in ``make signoff`` passed every check, its
+``record`` comparing the run with r25's figures::
+
+   PASS  electrical   13 of 13 items passed, 115 s
+   PASS  ir           2 of 2 items passed, 886 s
+   PASS  drc          3 of 3 items passed, 3732 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS etrog_rrb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +26.0 ps at SS, hold +10.1 ps at FF, the slowest partition input at
+79.5 ps against its 80 ps limit (``u_port5/rp_seq[1]``, 72.2 ps in r25),
+static drop 0.93% against 2%, 223.9 mW for all levels, outline 174,453 um2.
+The top's ECO saw no slew violation, so its input-slew repair had nothing to
+do, and the margin of 0.5 ps is this build's.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r23
+     - r25
+     - r27
+   * - ``rrb_port`` verdict
+     - SIGNOFF FAIL (``clocks``)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - ``rrb_port`` setup at SS / hold at FF
+     - +7.2 / +7.7 ps
+     - +13.5 / +8.0 ps
+     - +10.1 / +7.0 ps
+   * - ``rrb_port`` register clock slew at TT
+     - 44.4 ps
+     - 41.7 ps
+     - 44.0 ps (limit 60)
+   * - ``rrb_port`` port-register skew at SS
+     - 55.6 ps
+     - 39.7 ps
+     - 38.2 ps (limit 45.45)
+   * - ``rrb_port`` static drop, power
+     - 0.24%, 27.2 mW
+     - 0.26%, 27.3 mW
+     - 0.26%, 27.2 mW
+   * - ``etrog_rrb`` verdict
+     - SIGNOFF FAIL (``levels``)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - ``etrog_rrb`` setup at SS / hold at FF
+     - +18.1 / +9.2 ps
+     - +20.7 / +9.7 ps
+     - +26.0 / +10.1 ps
+   * - ``etrog_rrb`` static drop, power of all levels
+     - 0.91%, 223.8 mW
+     - 1.04%, 224.2 mW
+     - 0.93%, 223.9 mW
+   * - flat setup at SS / hold at FF, func
+     - +18.1 / +7.2 ps
+     - +17.0 / +8.0 ps
+     - +19.4 / +9.7 ps
+   * - flat insertion at SS, flat skew SS / FF
+     - 559.9 ps, 92.1 / 78.7 ps
+     - 556.1 ps, 77.6 / 62.7 ps
+     - 555.8 ps, 96.1 / 64.0 ps
+   * - tap spread SS / FF
+     - 4.0 / 4.0 ps
+     - 5.6 / 4.6 ps
+     - 2.4 / 1.5 ps
+   * - boundary groups over budget
+     - 18 (``dp`` in shift, ``st`` hold)
+     - 1 (``fb`` hold of ``u_port2``)
+     - 1 (``st`` setup of ``u_port5``)
+   * - hold-buffer area, partition / top
+     - 7.30% / 0.86%
+     - 7.18% / 0.91%
+     - 6.31% / 0.85%
+   * - SLVT cells, partition / top
+     - 1.82% / 0.79%
+     - 2.15% / 0.70%
+     - 1.56% / 0.61%
+   * - placed cells, partition / top / all
+     - 21,419 / 12,203 / 183,555
+     - 21,522 / 12,189 / 184,365
+     - 21,015 / 12,188 / 180,308
+
+The flat skew at SS rose from 77.6 to 96.1 ps, 3.9 ps under its target. It
+runs from the top's ``rp_valid[5]`` register at 459.7 ps to a descriptor
+register of ``u_port7`` at 555.8 ps, and the top's own register is the
+early end.
+
 Hand-off
 ~~~~~~~~
 

@@ -15,43 +15,43 @@ control, the APB registers and a scripted clock H-tree.
 
 ## Targets and results
 
-Every figure below comes from the clean run r25: `make signoff` from a fresh
-clone at cee3a77 with an empty `build/` folder, then `signoff run
---release` and `--record` on both levels and `make handoff` on its
-databases (`runs/r25_clean_signoff.rst`). Both levels give SIGNOFF PASS,
-with `--release` too. The columns r23 and r22 are the two clean runs before
-it.
+Every figure below comes from the clean run r27: `make signoff` from a fresh
+clone at 4c74a4a with an empty `build/` folder, then `signoff run --release`
+and `--record` on the partition, a `--record` run on the top, and `make
+handoff` on its databases (`runs/r27_clean_signoff.rst`). Both levels give
+SIGNOFF PASS in `make signoff`. The columns r25 and r23 are the two clean
+runs before it.
 
-| Target | Limit | r25 (cee3a77) | r23 (ed9bb64) | r22 (087921e) |
+| Target | Limit | r27 (4c74a4a) | r25 (cee3a77) | r23 (ed9bb64) |
 |---|---|---|---|---|
 | die-port back-pressure, idle link, replay (bench) | 0 / 0 / 12 cycles | 0 / 0 / 12 | 0 / 0 / 12 | 0 / 0 / 12 |
-| `rrb_port` sign-off | SIGNOFF PASS | PASS | FAIL (port skew) | PASS |
-| `rrb_port` setup at SS / hold at FF | 0 ps | +13.5 / +8.0 ps | +7.2 / +7.7 ps | +10.1 / +7.0 ps |
-| `rrb_port` register clock slew at TT | 60 ps | 41.7 ps | 44.4 ps | 44.0 ps |
-| `rrb_port` port-register skew at SS | 45.45 ps | 39.7 ps | **55.6 ps** | 38.2 ps |
-| `rrb_port` static IR drop | 1% | 0.26% | 0.24% | 0.26% |
+| `rrb_port` sign-off | SIGNOFF PASS | PASS | PASS | FAIL (port skew) |
+| `rrb_port` setup at SS / hold at FF | 0 ps | +10.1 / +7.0 ps | +13.5 / +8.0 ps | +7.2 / +7.7 ps |
+| `rrb_port` register clock slew at TT | 60 ps | 44.0 ps | 41.7 ps | 44.4 ps |
+| `rrb_port` port-register skew at SS | 45.45 ps | 38.2 ps | 39.7 ps | **55.6 ps** |
+| `rrb_port` static IR drop | 1% | 0.26% | 0.26% | 0.24% |
 | `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 | 11,574 um2 | 11,574 um2 |
-| `etrog_rrb` sign-off | SIGNOFF PASS | PASS | FAIL (levels) | FAIL (one slew) |
-| `etrog_rrb` setup at SS / hold at FF | 0 ps | +20.7 / +9.7 ps | +18.1 / +9.2 ps | +9.6 / +10.0 ps |
-| `etrog_rrb` slew at partition inputs, SS | 80 ps | within | within | **81.4 ps** |
-| `etrog_rrb` static IR drop, bumps over the L | 2% | 1.04% | 0.91% | 0.93% |
+| `etrog_rrb` sign-off | SIGNOFF PASS | PASS | PASS | FAIL (levels) |
+| `etrog_rrb` setup at SS / hold at FF | 0 ps | +26.0 / +10.1 ps | +20.7 / +9.7 ps | +18.1 / +9.2 ps |
+| `etrog_rrb` slew at partition inputs, SS | 80 ps | 79.5 ps | 72.2 ps | within |
+| `etrog_rrb` static IR drop, bumps over the L | 2% | 0.93% | 1.04% | 0.91% |
 | `etrog_rrb` outline (goal) | 174,500 um2 | 174,453 um2 | 174,453 um2 | 174,453 um2 |
-| power, sustained workload, all levels | | 224.2 mW | 224 mW | 224 mW |
-| flat setup / hold | 0 ps | +17.0 / +8.0 ps | +18.1 / +7.2 ps | +9.6 / +9.7 ps |
-| flat insertion at SS | under 595 ps | 556.1 ps | 559.9 ps | 553.7 ps |
-| flat skew SS / FF | under 100 ps | 77.6 / 62.7 ps | 92.1 / 78.7 ps | 75.1 / 57.9 ps |
-| tap spread SS / FF | within 20 ps | 5.6 / 4.6 ps | 4.0 / 4.0 ps | 3.7 / 3.1 ps |
-| partition budgets in all eight placements | top within its budget | **1 group over** (`fb` hold, `u_port2`, -2.1 ps) | **18 groups over** | **2 groups over** |
-| hold-buffer area, partition / top | under 10% | 7.18% / 0.91% | 7.30% / 0.86% | 6.31% / 0.85% |
-| SLVT cells, partition / top | under 25% | 2.15% / 0.70% | 1.82% / 0.79% | 1.56% / 0.70% |
+| power, sustained workload, all levels | | 223.9 mW | 224.2 mW | 224 mW |
+| flat setup / hold | 0 ps | +19.4 / +9.7 ps | +17.0 / +8.0 ps | +18.1 / +7.2 ps |
+| flat insertion at SS | under 595 ps | 555.8 ps | 556.1 ps | 559.9 ps |
+| flat skew SS / FF | under 100 ps | 96.1 / 64.0 ps | 77.6 / 62.7 ps | 92.1 / 78.7 ps |
+| tap spread SS / FF | within 20 ps | 2.4 / 1.5 ps | 5.6 / 4.6 ps | 4.0 / 4.0 ps |
+| partition budgets in all eight placements | top within its budget | **1 group over** (`st` setup, `u_port5`, -3.9 ps) | **1 group over** (`fb` hold, `u_port2`, -2.1 ps) | **18 groups over** |
+| hold-buffer area, partition / top | under 10% | 6.31% / 0.85% | 7.18% / 0.91% | 7.30% / 0.86% |
+| SLVT cells, partition / top | under 25% | 1.56% / 0.61% | 2.15% / 0.70% | 1.82% / 0.79% |
 
 Placed cells against the plan (`doc/plan.rst`, section Size):
 
-| Level | Plan | r25 | r23 | r22 |
+| Level | Plan | r27 | r25 | r23 |
 |---|---|---|---|---|
-| `rrb_port`, each | 21,000 | 21,522 | 21,419 | 21,015 |
-| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,189 | 12,203 | 12,206 |
-| all levels | 180,000 | 184,365 | 183,555 | 180,326 |
+| `rrb_port`, each | 21,000 | 21,015 | 21,522 | 21,419 |
+| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,188 | 12,189 | 12,203 |
+| all levels | 180,000 | 180,308 | 184,365 | 183,555 |
 
 Timing, power and drop figures rest on the typical-only SRAM views (derated
 by 10% for timing), so they are estimates.
@@ -112,12 +112,16 @@ views byte for byte) and was stopped before the top, which could not be
 built and signed off in the time left (`runs/r26_clean_signoff.rst`).
 
 Run r27, `make signoff` from a fresh clone of 4c74a4a with an empty build
-folder, built both levels. Its partition gives SIGNOFF PASS with
-`--release` (29 passed), port-register skew 38.2 ps at SS, and its figures
-are recorded in `runs/signoff.csv`. Its partition differs from r25's from
-detailed placement on, because the placer's mirroring step broke one tie
-the other way (`runs/r27_clean_signoff.rst`). The top's sign-off and the
-own checks of r27 were still running at this commit.
+folder, built both levels, and both give SIGNOFF PASS (`rrb_port` 29
+passed, also with `--release`; `etrog_rrb` 30 passed). The frame-bus hold of
+`u_port2` now leaves the top 18.0 ps of its budget. The own checks fail on
+one other group, the status pulses of `u_port5`, where the top takes 3.9 ps
+more than the 665 ps that their budget gives it while the flat path keeps
+77.7 ps of slack, so `make signoff` is not a whole pass. r27's partition
+differs from r25's from detailed placement on, because the placer's
+mirroring step broke one tie the other way, and repeats r22's figures. A
+trial top after r22 missed the same budget by the same 3.9 ps
+(`runs/r27_clean_signoff.rst`).
 
 ## Status
 
@@ -126,41 +130,52 @@ The RTL is frozen at 09be81d (`doc/plan.rst`, RTL freeze).
 Closed:
 - specification, budgets, floorplans, review table, protocol models, RTL,
   bench, coverage and mutants on both levels, in CI
-- both levels signed off by `signoff` from one clean `make signoff` (r25,
-  cee3a77), with `--release`, figures recorded
-- flat timing: every slack, clock, tap and path-class target met in r25,
+- both levels signed off by `signoff` from one clean `make signoff` (r27,
+  4c74a4a, and before it r25, cee3a77), with `--release` on the partition
+  in r27 and on both levels in r25, figures recorded
+- flat timing: every slack, clock, tap and path-class target met in r27,
   and every boundary group within its budget in every placement but one
 - the ECO stage shared by both levels, shown inserting 283 hold buffers into
   a routed partition with a clean route (r17), and repairing both levels in
-  every clean run (r25: 50 cells at the partition, 10 hold buffers at the
-  top)
+  every clean run (r27: 42 hold buffers at the partition, 9 at the top)
 - hand-off: both levels' GDS, databases, netlists and SPEF, the partition's
   LEF and Liberty, the top's LEF abstract of the L and Liberty at three
-  corners, the SDC read-back of setup, hold and endpoint counts, the clock
-  report, flat timing reports, pin orders and the integration guide, all from
-  r25; the `shift` SDC sessions with unconditional clock-gate arcs since
-  b774290 (read back on r25's databases, and failing on the kit's own
-  Liberty)
+  corners, the SDC read-back of setup, hold and endpoint counts (with
+  unconditional clock-gate arcs, and failing on the kit's own Liberty), the
+  clock report, flat timing reports, pin orders and the integration guide,
+  all from r27
 
 Open (listed here, since `signoff/pending` holds only items of `signoff`):
-- one clean `make signoff` of both levels with the 30 ps frame-bus hold
-  budget: the budget is met on r25's databases (above), but no build with it
-  has been signed off
-- `rrb_port` port-register skew margin: 39.7 ps against 45.45 ps in r25,
-  38.2 ps in r22, 55.6 ps in r23 and 46.5 ps in r19, so the margin changes
+- one clean `make signoff` in which every step passes: r27 fails the own
+  checks on the status-pulse budget of `u_port5` (-3.9 ps). The top repairs
+  setup against the partitions' timing models, which are faster than their
+  budgets, so it stops on a boundary path that still has 77 ps of slack
+  there. The fix of that class, a top-level build that times each
+  partition's boundary by its budget, has not been made.
+- repeatable partition builds: `optimize_mirroring` orders nets of equal
+  wire length by their memory address, so the same input can give either of
+  two placements (r27 against r25 and r26), and every later stage differs
+  with it
+- the top's margins that r27 leaves small: slew at the partition inputs
+  79.5 ps against 80 ps (`u_port5/rp_seq[1]`), and flat skew 96.1 ps at SS
+  against 100 ps
+- `rrb_port` port-register skew margin: 38.2 ps against 45.45 ps in r27
+  and r22, 39.7 ps in r25, 55.6 ps in r23 and 46.5 ps in r19, so the margin changes
   from one build to the next. The latest port registers hang on the far
   leaves of the tree, and most port registers arrive after the mean of all
   registers. The clock stage now stops a build whose estimate on the new
-  tree is over 40 ps, but nothing repairs the skew, and routing can still
-  add 4 to 13 ps to the estimate (r25, r23).
+  tree is over 40 ps, but nothing in the flow repairs the skew, and routing
+  can still add 4 to 13 ps to the estimate (r25, r23). The trial r28 moved
+  port registers onto leaves nearer the mean, and lowered the skew but
+  failed setup and routing, so it is kept as a patch in `runs/patches`.
 - the ECO's detailed route can stop on a pin without an access point
   (DRT-1231) on a net it did not touch; the stage then reroutes that net, up
-  to five passes of 15 to 30 minutes each (one reroute in r25's
-  partition). The router's own report on such a database lists spacing markers
+  to five passes of 15 to 30 minutes each (one reroute in the partitions
+  of r25 and r27). The router's own report on such a database lists spacing markers
   that sign-off's routing and DRC checks do not find (r17).
 - the top's input-slew fix (ECO buffers beside partition inputs, tried on
-  r22's routed top) has had nothing to do in r23 and r25, so it is judged
-  only by that trial.
+  r22's routed top) has had nothing to do in r23, r25 and r27, so it is
+  judged only by that trial.
 
 Known weaknesses, found by the mutant runs, probes or reasoning, and listed
 rather than tested away: no legal input reaches a lane-0 syndrome compare for
@@ -227,6 +242,6 @@ flat timing. If you reuse a `build/` folder in a new checkout, run `make
 restamp` first, so that make redoes only the stages whose inputs changed in
 a later commit.
 
-The figures in this file come from the clean run r25 at cee3a77, and the
-comparison columns from r23 (ed9bb64) and r22 (087921e); the records are in
+The figures in this file come from the clean run r27 at 4c74a4a, and the
+comparison columns from r25 (cee3a77) and r23 (ed9bb64); the records are in
 `runs/`.
