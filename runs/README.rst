@@ -246,13 +246,13 @@ did not reach that stage.
      - -
    * - :doc:`r27_clean_signoff`
      - both levels, 4c74a4a, ``make signoff`` from a clean checkout
-     - partition SIGNOFF PASS, also with ``--release``, figures recorded; top built (ECO: 9 hold buffers), its sign-off running when this row was written
-     - +10.1 / +26.0 (top's final stage)
+     - both levels GDS, ECO, SIGNOFF PASS, the partition also with ``--release``, figures recorded; own checks FAIL on one budget group (``st`` setup, ``u_port5``, -3.9 ps)
+     - +10.1 / +26.0
      - 0
      - FF +7.0 / +10.1
      - 0
      - 0
-     - 21,015 cells (partition)
+     - 21,015 and 12,188 cells
    * - :doc:`r28_port_skew_trial`
      - ``rrb_port``, 4c74a4a with a trial clock-stage skew repair (not adopted)
      - clock stage at triggers 35, 25 and 20 ps; global route stopped at 25 ps (congestion); detailed route at 20 ps, judged by ``--only clocks,timing``: skew 35.4 ps against 39.8, setup FAIL
