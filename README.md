@@ -142,8 +142,10 @@ Closed:
   LEF and Liberty, the top's LEF abstract of the L and Liberty at three
   corners, the SDC read-back of setup, hold and endpoint counts (with
   unconditional clock-gate arcs, and failing on the kit's own Liberty), the
-  clock report, flat timing reports, pin orders and the integration guide,
-  all from r27
+  clock report, flat timing reports, pin orders and the integration guide.
+  `make handoff` ran and read back on r27's databases; the figures of
+  `doc/integration.rst` and `doc/pin_orders.rst` are still r25's, the
+  build of release 1.0
 
 Open (listed here, since `signoff/pending` holds only items of `signoff`):
 - one clean `make signoff` in which every step passes: r27 fails the own
