@@ -368,6 +368,11 @@ static drop 0.93% against 2%, 223.9 mW for all levels, outline 174,453 um2.
 The top's ECO saw no slew violation, so its input-slew repair had nothing to
 do, and the margin of 0.5 ps is this build's.
 
+A separate ``signoff run signoff/etrog_rrb.toml -j 5 --record`` from the
+second clone, started when the top's build ended, gave SIGNOFF PASS (29
+passed, ``record`` not applicable) and wrote the top's figures to
+``runs/signoff.csv``. The top had no ``--release`` run in r27.
+
 Figures
 -------
 
