@@ -507,3 +507,25 @@ runs:
 
 The partition's ECO took 79 minutes because its detailed route stopped once
 on the pin without an access point and routed that net again.
+
+``make signoff``
+~~~~~~~~~~~~~~~~
+
+The run's own table of steps::
+
+   step                 result   minutes
+   rrb_port-build       pass     177
+   etrog_rrb-build      pass     145
+   rrb_port-signoff     pass     19
+   etrog_rrb-signoff    pass     62
+   own-checks           fail     25
+   scan-sim-port        pass     1
+   scan-sim-top         pass     11
+   xprop                pass     3
+   floorplan-port       pass     0
+   floorplan-top        pass     0
+   make signoff: not signed off, 9 passed, 0 open, 1 failed or not run (logs in build/signoff/make_signoff)
+
+``own-checks`` failed only on the status-pulse budget of ``u_port5`` at SS
+in both modes, as in the second clone's run above. The whole run took 7.5
+hours, from 17:25 to 00:56.
