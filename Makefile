@@ -56,7 +56,8 @@ check:
 
 # Every output that sign-off, the own checks and the hand-off read
 RRB_PORT_OUTPUTS := $(addprefix $(RRB_PORT_DIR)/,synth.v final.odb final.gds final.v final.spef \
-	views/rrb_port.lef $(foreach corner,SS TT FF,views/rrb_port_$(corner).lib) views/rrb_port.v views/rrb_port.spef)
+	views/rrb_port.lef $(foreach corner,SS TT FF,views/rrb_port_$(corner).lib) views/rrb_port.v views/rrb_port.spef \
+	$(foreach corner,SS FF,views/rrb_port_budget_$(corner).lib))
 ETROG_RRB_OUTPUTS := $(addprefix $(ETROG_RRB_DIR)/,1_synth.v final.odb final.gds final.v final.spef final.def)
 
 rrb_port-outputs: $(RRB_PORT_OUTPUTS)

@@ -16,7 +16,13 @@ ETROG_RRB_PORT_LEF ?= $(ETROG_RRB_VIEWS)/rrb_port.lef
 ETROG_RRB_PORT_LIBS ?= $(foreach corner,SS TT FF,$(ETROG_RRB_VIEWS)/rrb_port_$(corner).lib)
 ETROG_RRB_PORT_GDS ?= $(RRB_PORT_DIR)/final.gds
 
-ETROG_RRB_ENV = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib TOP_BUILD=$(ETROG_RRB_DIR) \
+# The repair stages read the partition's budget views (flow/etrog_rrb/setup.tcl)
+ETROG_RRB_BUDGET_LIBS ?= $(foreach corner,SS FF,$(RRB_PORT_DIR)/views/rrb_port_budget_$(corner).lib)
+ETROG_RRB_REPAIR_STAGES := $(addprefix $(ETROG_RRB_DIR)/,11_cts_repair.odb 12_route.odb 13_eco.odb)
+$(ETROG_RRB_REPAIR_STAGES): ETROG_RRB_BUDGET = TOP_BUDGET_VIEWS=$(RRB_PORT_DIR)/views
+$(ETROG_RRB_REPAIR_STAGES): $(ETROG_RRB_BUDGET_LIBS)
+
+ETROG_RRB_ENV = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib TOP_BUILD=$(ETROG_RRB_DIR) $(ETROG_RRB_BUDGET) \
 	TOP_CORNERS="$(ETROG_RRB_CORNERS)" TOP_PORT_LEF=$(ETROG_RRB_PORT_LEF) TOP_PORT_VIEWS=$(ETROG_RRB_VIEWS) \
 	TOP_PORT_GDS=$(ETROG_RRB_PORT_GDS) TOP_SDC=constraints/etrog_rrb/func.sdc \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)

@@ -6,6 +6,8 @@ RRB_PORT_SDC := $(wildcard constraints/rrb_port/*.sdc)
 # The kit settings that every stage reads; the scan and clock procedures are
 # named by the stages that source them
 RRB_PORT_COMMON := flow/common/kit.tcl
+# Mirroring in a session of its own, which the place and clock repair stages use
+RRB_PORT_MIRROR := flow/common/mirror.tcl flow/common/mirror_session.tcl
 
 # Plain copies of the kit's gzipped Liberty, which Yosys and ABC need
 RRB_PORT_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -56,13 +58,13 @@ $(RRB_PORT_DIR)/global_place.odb: $(RRB_PORT_DIR)/scan.odb flow/rrb_port/global_
 $(RRB_PORT_DIR)/stitch.odb: $(RRB_PORT_DIR)/global_place.odb flow/rrb_port/stitch.tcl flow/common/scan.tcl
 	$(call rrb_port_openroad,stitch)
 
-$(RRB_PORT_DIR)/place.odb: $(RRB_PORT_DIR)/stitch.odb flow/rrb_port/place.tcl $(RRB_PORT_SDC)
+$(RRB_PORT_DIR)/place.odb: $(RRB_PORT_DIR)/stitch.odb flow/rrb_port/place.tcl $(RRB_PORT_MIRROR) $(RRB_PORT_SDC)
 	$(call rrb_port_openroad,place)
 
 $(RRB_PORT_DIR)/cts.odb: $(RRB_PORT_DIR)/place.odb flow/rrb_port/cts.tcl flow/common/clock.tcl flow/common/scan.tcl $(RRB_PORT_SDC)
 	$(call rrb_port_openroad,cts)
 
-$(RRB_PORT_DIR)/cts_repair.odb: $(RRB_PORT_DIR)/cts.odb flow/rrb_port/cts_repair.tcl $(RRB_PORT_SDC)
+$(RRB_PORT_DIR)/cts_repair.odb: $(RRB_PORT_DIR)/cts.odb flow/rrb_port/cts_repair.tcl $(RRB_PORT_MIRROR) $(RRB_PORT_SDC)
 	$(call rrb_port_openroad,cts_repair)
 
 $(RRB_PORT_DIR)/global_route.odb: $(RRB_PORT_DIR)/cts_repair.odb flow/rrb_port/global_route.tcl $(RRB_PORT_SDC)
@@ -95,6 +97,15 @@ $(RRB_PORT_DIR)/views/rrb_port_%.lib: $(RRB_PORT_DIR)/final.odb flow/rrb_port/vi
 
 $(RRB_PORT_DIR)/views/rrb_port.lef: $(RRB_PORT_DIR)/views/rrb_port_SS.lib
 
+# Budget views for the top's repair stages (flow/rrb_port/budget_views.tcl):
+# the models with each output arc at its budget, at SS for late delays and at
+# FF for early ones. They stay in the build and go to no hand-off.
+RRB_PORT_BUDGET_INPUTS := flow/rrb_port/budget_views.tcl scripts/budget_view.py $(RRB_PORT_SDC) \
+	constraints/etrog_rrb/func.sdc
+$(RRB_PORT_DIR)/views/rrb_port_budget_%.lib: $(RRB_PORT_DIR)/views/rrb_port_%.lib $(RRB_PORT_DIR)/final.odb \
+	$(RRB_PORT_BUDGET_INPUTS)
+	$(call rrb_port_openroad,budget_views,$*)
+
 .PHONY: rrb_port-synth rrb_port-floorplan rrb_port-place rrb_port-cts rrb_port-route rrb_port-final rrb_port-views
 rrb_port-synth: $(RRB_PORT_DIR)/synth.v
 rrb_port-floorplan: $(RRB_PORT_DIR)/pdn.odb
@@ -102,7 +113,8 @@ rrb_port-place: $(RRB_PORT_DIR)/place.odb
 rrb_port-cts: $(RRB_PORT_DIR)/cts_repair.odb
 rrb_port-route: $(RRB_PORT_DIR)/detail_route.odb
 rrb_port-final: $(RRB_PORT_DIR)/final.gds
-rrb_port-views: $(foreach corner,SS TT FF,$(RRB_PORT_DIR)/views/rrb_port_$(corner).lib)
+rrb_port-views: $(foreach corner,SS TT FF,$(RRB_PORT_DIR)/views/rrb_port_$(corner).lib) \
+	$(foreach corner,SS FF,$(RRB_PORT_DIR)/views/rrb_port_budget_$(corner).lib)
 
 # Picture of the placed partition, drawn off screen
 $(RRB_PORT_DIR)/place.png: $(RRB_PORT_DIR)/place.odb flow/rrb_port/image.tcl

@@ -7,10 +7,23 @@ kit_read_lef
 read_lef $::env(TOP_PORT_LEF)
 
 # Read the timing views of the stage's corners: SS alone up to placement,
-# FF as well from the clock tree on, for hold
+# FF as well from the clock tree on, for hold. The repair stages read the
+# partitions' budget views (flow/rrb_port/budget_views.tcl) where
+# TOP_BUDGET_VIEWS names their folder: the SS one for late delays and setup,
+# the FF one for early delays and hold, and the models for the other side.
 kit_read_liberty $::env(TOP_CORNERS)
 foreach corner $::env(TOP_CORNERS) {
-  read_liberty -corner $corner $::env(TOP_PORT_VIEWS)/rrb_port_$corner.lib
+  set model $::env(TOP_PORT_VIEWS)/rrb_port_$corner.lib
+  if {[info exists ::env(TOP_BUDGET_VIEWS)] && $corner in {SS FF}} {
+    set budget $::env(TOP_BUDGET_VIEWS)/rrb_port_budget_$corner.lib
+    set budget_side [dict get {SS max FF min} $corner]
+    set model_side [dict get {SS min FF max} $corner]
+    read_liberty -corner $corner -$model_side $model
+    read_liberty -corner $corner -$budget_side $budget
+    puts "setup: partition budget view at $corner for $budget_side delays, model for $model_side"
+  } else {
+    read_liberty -corner $corner $model
+  }
 }
 
 # Load a stage's database, or the netlist for the first one

@@ -1,6 +1,7 @@
 # rrb_port repair after the clock tree
 
 source flow/common/kit.tcl
+source flow/common/mirror.tcl
 set_thread_count $::env(FLOW_THREADS)
 set build $::env(PORT_BUILD)
 file mkdir $build/reports
@@ -37,7 +38,8 @@ repair_timing -setup -skip_last_gasp
 puts "rrb_port cts_repair: repairing hold"
 repair_timing -hold -hold_margin 6
 detailed_placement
-optimize_mirroring
+# Mirror in a session of its own, where it repeats (flow/common/mirror.tcl)
+mirror_in_own_session $build cts_repair
 check_placement -verbose
 
 # Report both corners

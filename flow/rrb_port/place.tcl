@@ -1,6 +1,7 @@
 # rrb_port detailed placement and repair
 
 source flow/common/kit.tcl
+source flow/common/mirror.tcl
 set_thread_count $::env(FLOW_THREADS)
 set build $::env(PORT_BUILD)
 file mkdir $build/reports
@@ -30,7 +31,8 @@ puts "rrb_port place: repairing setup at SS"
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 detailed_placement
-optimize_mirroring
+# Mirror in a session of its own, where it repeats (flow/common/mirror.tcl)
+mirror_in_own_session $build place
 check_placement -verbose
 
 # Report timing at SS
