@@ -31,10 +31,14 @@ ETROG_RRB_ENV = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib TOP_BUILD=$(ETROG_RRB_DIR) $(ETR
 $(ETROG_RRB_DIR)/10_cts.odb $(ETROG_RRB_DIR)/11_cts_repair.odb $(ETROG_RRB_DIR)/12_route.odb $(ETROG_RRB_DIR)/13_eco.odb \
 	$(ETROG_RRB_DIR)/final.odb: ETROG_RRB_CORNERS = SS FF
 
-# Run one stage on four threads: progress and errors on the terminal, all in its log
+# Run one stage on its threads, four but for routing and the ECO, which take
+# eight (run r27 took 74 and 50 minutes for them on four): progress and
+# errors on the terminal, all in its log
+ETROG_RRB_THREADS = 4
+$(ETROG_RRB_DIR)/12_route.odb $(ETROG_RRB_DIR)/13_eco.odb: ETROG_RRB_THREADS = 8
 etrog_rrb_openroad = @mkdir -p $(ETROG_RRB_DIR)/logs $(ETROG_RRB_DIR)/reports && \
 	echo "etrog_rrb: $(1)" && \
-	$(ETROG_RRB_ENV) openroad -no_init -threads 4 -log $(ETROG_RRB_DIR)/logs/$(1).log -exit flow/etrog_rrb/$(1).tcl 2>&1 \
+	$(ETROG_RRB_ENV) openroad -no_init -threads $(ETROG_RRB_THREADS) -log $(ETROG_RRB_DIR)/logs/$(1).log -exit flow/etrog_rrb/$(1).tcl 2>&1 \
 	| grep --line-buffered -E '^([a-z_]+: |\[ERROR|Error)'; \
 	exit $${PIPESTATUS[0]}
 

@@ -18,7 +18,7 @@ $(RRB_PORT_DIR)/lib/%.lib: $(RRB_PORT_KIT_LIB)/%.lib.gz
 	@mkdir -p $(@D)
 	gunzip -c $< > $@
 
-# Run one stage script on eight threads: progress and errors on the terminal,
+# Run one stage script on its threads: progress and errors on the terminal,
 # everything in its log. A second argument names a corner for the script.
 # The post-route ECO repairs hold below ECO_HOLD_MARGIN at FF and setup below
 # ECO_SETUP_MARGIN at SS, in ps, and every slew or capacitance violation.
@@ -26,10 +26,15 @@ $(RRB_PORT_DIR)/lib/%.lib: $(RRB_PORT_KIT_LIB)/%.lib.gz
 # and flat timing reads hold inside a partition a few ps worse than alone.
 ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 10
-RRB_PORT_ENV = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib PORT_BUILD=$(RRB_PORT_DIR) FLOW_THREADS=8 \
+# Detailed routing and the ECO, which routes again, take twelve threads: they
+# take most of the partition's time, and run with nothing beside them in make
+# signoff. Run r27 took 76 and 79 minutes for them on eight threads.
+RRB_PORT_THREADS = 8
+$(RRB_PORT_DIR)/detail_route.odb $(RRB_PORT_DIR)/eco.odb: RRB_PORT_THREADS = 12
+RRB_PORT_ENV = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib PORT_BUILD=$(RRB_PORT_DIR) FLOW_THREADS=$(RRB_PORT_THREADS) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 rrb_port_openroad = @mkdir -p $(RRB_PORT_DIR)/logs && set -o pipefail && \
-	$(RRB_PORT_ENV) VIEW_CORNER=$(2) openroad -no_init -threads 8 -exit $(or $(3),flow/rrb_port/$(1).tcl) 2>&1 \
+	$(RRB_PORT_ENV) VIEW_CORNER=$(2) openroad -no_init -threads $(RRB_PORT_THREADS) -exit $(or $(3),flow/rrb_port/$(1).tcl) 2>&1 \
 	| tee $(RRB_PORT_DIR)/logs/$(1)$(2).log | { grep --line-buffered -E '^(rrb_port |eco: |extract: |\[ERROR|Error)' || true; }
 
 $(RRB_PORT_DIR)/synth.v: $(RRB_PORT_RTL) flow/rrb_port/synth.tcl $(RRB_PORT_COMMON) $(RRB_PORT_LIBS)
