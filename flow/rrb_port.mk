@@ -155,3 +155,14 @@ rrb_port-bad-port-skew: $(RRB_PORT_DIR)/place.odb
 	  || { echo "rrb_port-bad-port-skew: the clock stage failed for another reason"; tail -n 5 $(RRB_PORT_BAD_SKEW)/cts.log; exit 1; }
 	@test ! -f $(RRB_PORT_BAD_SKEW)/cts.odb || { echo "rrb_port-bad-port-skew: cts.odb written"; exit 1; }
 	@echo "rrb_port-bad-port-skew: the clock stage stopped on a limit of 10 ps"
+
+# Bad inputs of the mirroring helper: change files without their end line,
+# with a short line, an origin that is no number or an unknown cell must stop
+# it, and a good one must set its cell (on a copy of the placed database)
+RRB_PORT_BAD_MIRROR := $(RRB_PORT_DIR)/bad_mirror
+.PHONY: rrb_port-bad-mirror
+rrb_port-bad-mirror: $(RRB_PORT_DIR)/place.odb $(RRB_PORT_MIRROR) tests/cases/mirror_bad.tcl
+	@rm -rf $(RRB_PORT_BAD_MIRROR) && mkdir -p $(RRB_PORT_BAD_MIRROR)
+	@MIRROR_TEST_DB=$< MIRROR_TEST_DIR=$(RRB_PORT_BAD_MIRROR) openroad -no_init -threads 1 -exit tests/cases/mirror_bad.tcl \
+	  > $(RRB_PORT_BAD_MIRROR)/mirror_bad.log 2>&1; status=$$?; grep '^mirror_bad: ' $(RRB_PORT_BAD_MIRROR)/mirror_bad.log; \
+	  grep -q '^mirror_bad: every bad change file stopped mirror_apply$$' $(RRB_PORT_BAD_MIRROR)/mirror_bad.log && [ $$status -eq 0 ]

@@ -262,3 +262,12 @@ did not reach that stage.
      - 0
      - -
      - -
+   * - :doc:`r29_no_mirroring_trial`
+     - ``rrb_port``, 1d28067 without ``optimize_mirroring`` (not adopted)
+     - placement from r27's ``stitch.odb``; the clock stage stopped on its port-register skew estimate (40.7 ps, stop at 40 ps)
+     - +1.4 at placement
+     - 0
+     - -
+     - -
+     - -
+     - 15,981 cells

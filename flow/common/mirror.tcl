@@ -11,7 +11,6 @@
 # the orientation and origin of each cell that the child changed.
 
 proc mirror_in_own_session {build tag} {
-  set block [ord::get_db_block]
   set before $build/${tag}_unmirrored.odb
   set changes $build/${tag}_mirrored.txt
   write_db $before
@@ -20,6 +19,17 @@ proc mirror_in_own_session {build tag} {
                 flow/common/mirror_session.tcl > $log 2>@1} message]} {
     error "mirror: the mirroring session failed ($message); see $log"
   }
+  set count [mirror_apply $changes]
+  file delete $before $changes
+  puts "mirror: $count cells mirrored in a session of their own"
+  return $count
+}
+
+# Set the orientation and origin of each cell listed in a file of the
+# mirroring session; a line that is not four fields, an instance that is not
+# in the block, or a file without its end line fails
+proc mirror_apply {changes} {
+  set block [ord::get_db_block]
   set channel [open $changes]
   set lines [split [string trim [read $channel]] \n]
   close $channel
@@ -28,19 +38,20 @@ proc mirror_in_own_session {build tag} {
   }
   set count 0
   foreach line [lrange $lines 0 end-1] {
-    if {[llength $line] != 4} {
+    if {[catch {llength $line} fields] || $fields != 4} {
       error "mirror: unparsed line in $changes: $line"
     }
     lassign $line name orient x y
+    if {![string is integer -strict $x] || ![string is integer -strict $y]} {
+      error "mirror: unparsed line in $changes: $line"
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      error "mirror: no instance $name"
+      error "mirror: no instance $name in the block"
     }
     $inst setOrient $orient
     $inst setLocation $x $y
     incr count
   }
-  file delete $before $changes
-  puts "mirror: $count cells mirrored in a session of their own"
   return $count
 }
