@@ -263,6 +263,93 @@ from the frame bus of ``u_port2`` to the link register took 2.1 ps more than
 the 20 ps allowed, with the partition holding the bus 42.8 ps beyond the
 budget at FF, so the frame bus is now held 30 ps.
 
+Budget views for the top's repair
+---------------------------------
+
+The top is built against the partition's timing models, which carry the
+partition's own delays. Those are faster than the output budgets, by the
+slack that the partition keeps, so a top repaired to zero slack on the
+models can still take more of the cycle than a budget gives it: in r27 the
+top stopped repairing the status pulses of ``u_port5`` with 77.7 ps of flat
+slack and took 3.9 ps more than their 665 ps. The top's repair stages (the
+clock-tree repair, routing and the ECO) therefore read a budget view of the
+partition in place of the model (``flow/rrb_port/budget_views.tcl``, written
+by ``scripts/budget_view.py``):
+
+- At SS, read as the corner's late (``-max``) library, each output's
+  clock-to-output arc is raised, where it is faster, so that at the budget's
+  4 fF it reaches the latest arrival that the budget allows: the reference
+  arrival of the partition's constraints plus the cycle, less the setup
+  uncertainty and the output's budget.
+- At FF, read as the early (``-min``) library, each output's arc is lowered,
+  where it is slower, to the earliest arrival that the budget allows: the
+  reference arrival plus the hold uncertainty, less the output's hold budget.
+- Both are worked out under the top's on-chip-variation derates and then
+  divided by the derate that the top applies to the arc. Each table moves by
+  one shift, so the arc keeps the model's dependence on load.
+- The other side of each corner (early delays at SS, late at FF) and every
+  input keep the model. An input is timed at the top against the clock's
+  early (setup) or late (hold) arrival at the partition's pin, where the flat
+  check counts its budget from the mean late or early arrival at the
+  partition's registers. On r27's databases, budget views of the inputs made
+  the top's view of the replay and configuration inputs of ``u_port5`` about
+  30 ps more pessimistic than the flat check, and the die-port inputs 11 ps
+  at SS and 21 ps at FF, so that setup and hold repair would have worked
+  against each other there.
+
+The table compares, on r27's final top and partition views, the worst slack
+that the top reads through each output group with the flat check's margin
+to the budget (``flat_timing_func_<corner>_boundary.csv`` of r27), over the
+eight placements, in ps. A positive difference means the top's view is
+optimistic. The comparison was a session of its own on r27's databases, not
+a build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, corner
+     - Worst flat margin in r27
+     - Model's slack less the flat margin
+     - Budget view's slack less the flat margin
+   * - ``st``, SS
+     - -3.9 (``u_port5``)
+     - +53.5 to +90.1
+     - -27.7 to +8.9
+   * - ``st``, FF
+     - +8.3
+     - +35.6 to +51.0
+     - -4.1 to +1.3
+   * - ``fb``, SS
+     - +6.4
+     - +32.2 to +46.5
+     - -2.4 to +11.8
+   * - ``fb``, FF
+     - +18.0
+     - +30.0 to +50.0
+     - -5.1 to +5.1
+   * - ``ar``, SS
+     - +9.9
+     - +13.9 to +35.1
+     - -8.4 to +11.1
+   * - ``ar``, FF
+     - +20.6
+     - +21.6 to +27.6
+     - -2.9 to +0.1
+
+With the models, the top's view of every output group was 14 to 90 ps
+optimistic. With the budget views it lies within 12 ps of the flat check on
+the optimistic side, which the repair margins cover (20 ps at the clock-tree
+repair and 10 ps in the ECO), and up to 28 ps on the pessimistic side, where
+the status pulses drive the most load. What remains comes from the top's
+side: the model's output slew and the clock slew at each partition's pin. A
+variant that clamps each table at the budget's arrival instead of shifting
+it (so that the arc no longer depends on load below the crossing) read
+-1.5 to +11.0 ps at SS and -4.6 to -1.2 ps at FF on the same databases. It
+was measured after the clean run r31 had started with the shift, so the
+shift is the flow's; the flat margins of r31 and later runs decide between
+them. The first builds with the budget views are r30, a top on r27's
+partition, and r31.
+
 Budgets in the eight placements
 -------------------------------
 
