@@ -123,6 +123,28 @@ mirroring step broke one tie the other way, and repeats r22's figures. A
 trial top after r22 missed the same budget by the same 3.9 ps
 (`runs/r27_clean_signoff.rst`).
 
+Later commits change the flow again, so r27's figures stand for 4c74a4a
+only:
+
+- af58f83: the partition's place and clock-repair stages mirror cells in a
+  single-threaded session of their own (`flow/common/mirror.tcl`), where the
+  tie order repeats: three place stages and three clock-repair stages side
+  by side each gave r27's database byte for byte. Taking the step out
+  instead (trial r29) raised the port-register skew estimate to 40.7 ps, over
+  the clock stage's stop (`runs/r29_no_mirroring_trial.rst`).
+- af58f83: the top's repair stages read budget views of the partition, in
+  which each output arc is at least as slow at SS, and as fast at FF, as its
+  budget allows, so that the top repairs its own share of every boundary
+  path (`doc/budgets.rst`, section Budget views for the top's repair).
+- 67aab9e: the partition's detailed routing and ECO run on twelve threads,
+  the top's routing and ECO on eight (four and eight before), to shorten
+  `make signoff`; their results differ from r27's from those stages on.
+
+Run r30, a trial top on r27's partition with the budget views (four
+threads), and run r31, `make signoff` from a fresh clone of 67aab9e, are
+under way; until they end, no figure of these commits is claimed. r31's
+partition is equal to r27's byte for byte up to its clock repair.
+
 ## Status
 
 The RTL is frozen at 09be81d (`doc/plan.rst`, RTL freeze).
@@ -149,15 +171,16 @@ Closed:
 
 Open (listed here, since `signoff/pending` holds only items of `signoff`):
 - one clean `make signoff` in which every step passes: r27 fails the own
-  checks on the status-pulse budget of `u_port5` (-3.9 ps). The top repairs
+  checks on the status-pulse budget of `u_port5` (-3.9 ps). The top repaired
   setup against the partitions' timing models, which are faster than their
-  budgets, so it stops on a boundary path that still has 77 ps of slack
-  there. The fix of that class, a top-level build that times each
-  partition's boundary by its budget, has not been made.
-- repeatable partition builds: `optimize_mirroring` orders nets of equal
-  wire length by their memory address, so the same input can give either of
-  two placements (r27 against r25 and r26), and every later stage differs
-  with it
+  budgets, so it stopped on a boundary path that still had 77 ps of slack
+  there. The class fix, budget views of the partition for the top's repair
+  stages, is in af58f83; the clean run that judges it (r31) is under way.
+- the budget views cover outputs only: partition inputs keep the model,
+  because the top times them against the clock at the partition's pin,
+  which read about 30 ps more pessimistic than the flat budget check on
+  r27's replay and configuration inputs (`doc/budgets.rst`). Input budgets
+  are held by the flat check alone, as before.
 - the top's margins that r27 leaves small: slew at the partition inputs
   79.5 ps against 80 ps (`u_port5/rp_seq[1]`), and flat skew 96.1 ps at SS
   against 100 ps
