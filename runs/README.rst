@@ -271,3 +271,12 @@ did not reach that stage.
      - -
      - -
      - 15,981 cells
+   * - :doc:`r30_top_budget_views_trial`
+     - ``etrog_rrb``, af58f83 on r27's partition (trial)
+     - top from r27's clock tree to GDS with the budget views, then the own checks; the status pulses now hold their budget (+33.8 ps), the configuration inputs of ``u_port5`` miss theirs by 0.3 ps
+     - +36.1
+     - 0
+     - FF +10.3
+     - 0
+     - -
+     - 12,264 top cells
