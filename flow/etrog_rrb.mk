@@ -19,7 +19,9 @@ ETROG_RRB_PORT_GDS ?= $(RRB_PORT_DIR)/final.gds
 # The repair stages read the partition's budget views (flow/etrog_rrb/setup.tcl)
 ETROG_RRB_BUDGET_LIBS ?= $(foreach corner,SS FF,$(RRB_PORT_DIR)/views/rrb_port_budget_$(corner).lib)
 ETROG_RRB_REPAIR_STAGES := $(addprefix $(ETROG_RRB_DIR)/,11_cts_repair.odb 12_route.odb 13_eco.odb)
-$(ETROG_RRB_REPAIR_STAGES): ETROG_RRB_BUDGET = TOP_BUDGET_VIEWS=$(RRB_PORT_DIR)/views
+# Like the thread count, the setting follows the recipe's target, so that
+# the stages before the repairs read the models
+ETROG_RRB_BUDGET = $(if $(filter $(ETROG_RRB_REPAIR_STAGES),$@),TOP_BUDGET_VIEWS=$(RRB_PORT_DIR)/views)
 $(ETROG_RRB_REPAIR_STAGES): $(ETROG_RRB_BUDGET_LIBS)
 
 ETROG_RRB_ENV = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib TOP_BUILD=$(ETROG_RRB_DIR) $(ETROG_RRB_BUDGET) \
@@ -34,8 +36,7 @@ $(ETROG_RRB_DIR)/10_cts.odb $(ETROG_RRB_DIR)/11_cts_repair.odb $(ETROG_RRB_DIR)/
 # Run one stage on its threads, four but for routing and the ECO, which take
 # eight (run r27 took 74 and 50 minutes for them on four): progress and
 # errors on the terminal, all in its log
-ETROG_RRB_THREADS = 4
-$(ETROG_RRB_DIR)/12_route.odb $(ETROG_RRB_DIR)/13_eco.odb: ETROG_RRB_THREADS = 8
+ETROG_RRB_THREADS = $(if $(filter $(ETROG_RRB_DIR)/12_route.odb $(ETROG_RRB_DIR)/13_eco.odb,$@),8,4)
 etrog_rrb_openroad = @mkdir -p $(ETROG_RRB_DIR)/logs $(ETROG_RRB_DIR)/reports && \
 	echo "etrog_rrb: $(1)" && \
 	$(ETROG_RRB_ENV) openroad -no_init -threads $(ETROG_RRB_THREADS) -log $(ETROG_RRB_DIR)/logs/$(1).log -exit flow/etrog_rrb/$(1).tcl 2>&1 \

@@ -28,9 +28,10 @@ ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 10
 # Detailed routing and the ECO, which routes again, take twelve threads: they
 # take most of the partition's time, and run with nothing beside them in make
-# signoff. Run r27 took 76 and 79 minutes for them on eight threads.
-RRB_PORT_THREADS = 8
-$(RRB_PORT_DIR)/detail_route.odb $(RRB_PORT_DIR)/eco.odb: RRB_PORT_THREADS = 12
+# signoff. Run r27 took 76 and 79 minutes for them on eight threads. The count
+# follows the target of the recipe, since a target-specific variable would
+# pass to every stage that a target needs (in run r31 every stage took 12).
+RRB_PORT_THREADS = $(if $(filter $(RRB_PORT_DIR)/detail_route.odb $(RRB_PORT_DIR)/eco.odb,$@),12,8)
 RRB_PORT_ENV = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib PORT_BUILD=$(RRB_PORT_DIR) FLOW_THREADS=$(RRB_PORT_THREADS) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 rrb_port_openroad = @mkdir -p $(RRB_PORT_DIR)/logs && set -o pipefail && \
