@@ -109,29 +109,63 @@ run_step() { \
       return; \
     fi; \
   done; \
-  echo "=== $$name: make $$*"; \
+  echo "=== $$name: make $$*$$([ "$$background" = 1 ] && [ $$dry = 0 ] && echo ', in the background')"; \
+  rm -f $(SIGNOFF_STEP_LOGS)/$$name.result; \
   if [ $$dry = 1 ]; then \
     $$make_command "$$@"; \
     result[$$name]=pass; \
     return; \
   fi; \
+  if [ "$$background" = 1 ]; then \
+    step_body quiet $$kind $$name "$$@" & \
+    waiting+=("$$name"); \
+    return; \
+  fi; \
+  step_body shown $$kind $$name "$$@"; \
+  read_step $$name; \
+}; \
+step_body() { \
+  local shown=$$1 kind=$$2 name=$$3 status verdict start outcome note; \
+  shift 3; \
   start=$$SECONDS; \
-  $$make_command "$$@" 2>&1 | tee $(SIGNOFF_STEP_LOGS)/$$name.log; \
-  status=$${PIPESTATUS[0]}; \
-  seconds[$$name]=$$((SECONDS - start)); \
-  result[$$name]=fail; \
+  if [ $$shown = quiet ]; then \
+    $$make_command "$$@" > $(SIGNOFF_STEP_LOGS)/$$name.log 2>&1; \
+    status=$$?; \
+  else \
+    $$make_command "$$@" 2>&1 | tee $(SIGNOFF_STEP_LOGS)/$$name.log; \
+    status=$${PIPESTATUS[0]}; \
+  fi; \
+  outcome=fail; \
   if [ $$kind = verdict ]; then \
     verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_STEP_LOGS)/$$name.log | tail -n 1); \
     if [ $$status -eq 0 ] && [ "$$verdict" = "SIGNOFF PASS" ]; then \
-      result[$$name]=pass; \
+      outcome=pass; \
     elif [ $$status -eq 0 ] && [ "$$verdict" = "SIGNOFF OPEN" ]; then \
-      result[$$name]=open; \
+      outcome=open; \
     fi; \
-    echo "=== $$name: $${result[$$name]} ($${verdict:-no verdict}, exit $$status)"; \
+    note="$${verdict:-no verdict}, exit $$status"; \
   else \
-    [ $$status -eq 0 ] && result[$$name]=pass; \
-    echo "=== $$name: $${result[$$name]} (exit $$status)"; \
+    [ $$status -eq 0 ] && outcome=pass; \
+    note="exit $$status"; \
   fi; \
+  printf '%s %d %s\n' $$outcome $$((SECONDS - start)) "$$note" > $(SIGNOFF_STEP_LOGS)/$$name.result; \
+}; \
+read_step() { \
+  local name=$$1 outcome took note; \
+  if ! read -r outcome took note < $(SIGNOFF_STEP_LOGS)/$$name.result; then \
+    outcome=fail; took=0; note="no result written"; \
+  fi; \
+  result[$$name]=$$outcome; \
+  seconds[$$name]=$$took; \
+  echo "=== $$name: $$outcome ($$note)"; \
+}; \
+join_steps() { \
+  local name; \
+  wait; \
+  for name in "$${waiting[@]}"; do \
+    read_step $$name; \
+  done; \
+  waiting=(); \
 }
 endef
 
@@ -167,19 +201,30 @@ endef
 
 # Both levels to GDS, their signoff runs, then the own checks. Every step
 # runs even after another fails, so that each miss is known. The partition's
-# floorplan rules are held on its placed database, because the fill cells of
-# its final database cover the rows that the utilization rule measures.
+# signoff run goes beside the top's build, and the top's signoff run, whose
+# DRC deck takes most of its hour, beside the own checks and simulations:
+# a step in the background writes only its log, and its result is read
+# when the steps beside it have ended. The partition's floorplan rules are
+# held on its placed database, because the fill cells of its final database
+# cover the rows that the utilization rule measures.
 signoff:
 	@declare -A result seconds; \
 	order=(); \
+	waiting=(); \
+	background=0; \
 	make_command="$(MAKE) --no-print-directory"; \
 	dry=$(if $(findstring n,$(firstword -$(MAKEFLAGS))),1,0); \
 	[ $$dry = 1 ] || mkdir -p $(SIGNOFF_STEP_LOGS); \
 	$(signoff_step); \
 	run_step status rrb_port-build "" rrb_port-outputs; \
-	run_step status etrog_rrb-build "rrb_port-build" etrog_rrb-outputs; \
+	background=1; \
 	run_step verdict rrb_port-signoff "rrb_port-build" signoff-port; \
+	background=0; \
+	run_step status etrog_rrb-build "rrb_port-build" etrog_rrb-outputs; \
+	join_steps; \
+	background=1; \
 	run_step verdict etrog_rrb-signoff "rrb_port-build etrog_rrb-build" signoff-top; \
+	background=0; \
 	run_step status own-checks "rrb_port-build etrog_rrb-build" own-checks; \
 	run_step status scan-sim-port "rrb_port-build" scan-sim-port CHECKS_PORT_DB=$(RRB_PORT_DIR)/final.odb; \
 	run_step status scan-sim-top "rrb_port-build etrog_rrb-build" scan-sim-top \
@@ -187,6 +232,7 @@ signoff:
 	run_step status xprop "" xprop; \
 	run_step status floorplan-port "rrb_port-build" check-floorplan-port CHECKS_PORT_DB=$(RRB_PORT_DIR)/place.odb; \
 	run_step status floorplan-top "etrog_rrb-build" check-floorplan-top CHECKS_TOP_DB=$(ETROG_RRB_DIR)/final.odb; \
+	join_steps; \
 	$(signoff_table)
 
 # Hand-off views, their checks and the checks on bad inputs
