@@ -280,3 +280,12 @@ did not reach that stage.
      - 0
      - -
      - 12,264 top cells
+   * - :doc:`r32_input_budgets_trial`
+     - ``etrog_rrb``, 345ba14 with input budgets on r27's partition (trial, not adopted)
+     - top from r27's clock tree to GDS with the partition inputs' checks at their budgets, then the own checks; configuration inputs now within budget (+43.7 ps), but the ECO's input-slew buffer took the replay input of ``u_port5`` 88.8 ps over its budget and the die-port inputs of two placements 7 ps over
+     - +38.6
+     - 0
+     - FF +9.9
+     - 0
+     - -
+     - -
