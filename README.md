@@ -140,10 +140,28 @@ only:
   the top's routing and ECO on eight (four and eight before), to shorten
   `make signoff`; their results differ from r27's from those stages on.
 
-Run r30, a trial top on r27's partition with the budget views (four
-threads), and run r31, `make signoff` from a fresh clone of 67aab9e, are
-under way; until they end, no figure of these commits is claimed. r31's
-partition is equal to r27's byte for byte up to its clock repair.
+- e670cc7: each thread count and the budget views' setting follow the
+  recipe's own target. In 67aab9e they were target-specific variables, which
+  make passes to every stage that a target needs, so r31 ran every
+  partition stage on twelve threads and every top stage up to the ECO on
+  eight with the budget views.
+- bcc237c: `make signoff` runs the partition's `signoff run` beside the
+  top's build, and the top's `signoff run` beside the own checks and
+  simulations. This was tried only on a stand-in make that sleeps and fails
+  on chosen steps, not yet in a build.
+
+Run r31, `make signoff` from a fresh clone of 67aab9e, built the partition
+equal to r27's byte for byte (SIGNOFF PASS, also with `--release`) and the
+top on budget views in 84 minutes. Every output group now holds its budget
+(the status pulses of `u_port5` leave the top 55.9 ps), but the own checks
+fail on the configuration inputs of `u_port5`, where the top takes 13.5 ps
+more than their budget while the flat path keeps 41.2 ps of slack
+(`runs/r31_clean_signoff.rst`). The top's `signoff run` and the steps after
+it were still running when this was written. The trials r30 (the top on
+budget views, `runs/r30_top_budget_views_trial.rst`) and r32 (input budgets
+as well, not adopted, `runs/r32_input_budgets_trial.rst`) were built on
+r27's partition. The table above keeps r27's figures until a clean run
+passes every step.
 
 ## Status
 
@@ -160,6 +178,9 @@ Closed:
 - the ECO stage shared by both levels, shown inserting 283 hold buffers into
   a routed partition with a clean route (r17), and repairing both levels in
   every clean run (r27: 42 hold buffers at the partition, 9 at the top)
+- repeatable partition builds: mirroring runs in a session of its own
+  (af58f83); r31's partition equals r27's byte for byte from placement to
+  the final DEF and models
 - hand-off: both levels' GDS, databases, netlists and SPEF, the partition's
   LEF and Liberty, the top's LEF abstract of the L and Liberty at three
   corners, the SDC read-back of setup, hold and endpoint counts (with
@@ -170,20 +191,23 @@ Closed:
   build of release 1.0
 
 Open (listed here, since `signoff/pending` holds only items of `signoff`):
-- one clean `make signoff` in which every step passes: r27 fails the own
-  checks on the status-pulse budget of `u_port5` (-3.9 ps). The top repaired
-  setup against the partitions' timing models, which are faster than their
-  budgets, so it stopped on a boundary path that still had 77 ps of slack
-  there. The class fix, budget views of the partition for the top's repair
-  stages, is in af58f83; the clean run that judges it (r31) is under way.
-- the budget views cover outputs only: partition inputs keep the model,
-  because the top times them against the clock at the partition's pin,
-  which read about 30 ps more pessimistic than the flat budget check on
-  r27's replay and configuration inputs (`doc/budgets.rst`). Input budgets
-  are held by the flat check alone, as before.
+- one clean `make signoff` in which every step passes. The top repaired
+  against the partitions' timing models, which are faster than their
+  budgets. For outputs, the budget views of af58f83 fixed that (r30, r31:
+  every output group within budget). Inputs keep the model, and r31 fails
+  the own checks on the configuration inputs of `u_port5` (-13.5 ps; -0.3 ps
+  in r30). The trial r32 assigned each input's setup and hold at its budget
+  at the top: it fixed those inputs but put the replay input of `u_port5`
+  88.8 ps over budget through the ECO's input-slew buffer, and the die-port
+  inputs of two placements 7 ps over through hold buffers. The next attempt
+  is setup only, with hold on the model.
+- the ECO's input-slew repair: in r32, the first build in which it had
+  anything to do, its buffer beside `u_port5/rp_seq[2]` took 89 ps and the
+  ECO's setup check did not see the path it lengthened. Until that is
+  understood, the repair is a risk to any build in which it fires.
 - the top's margins that r27 leaves small: slew at the partition inputs
   79.5 ps against 80 ps (`u_port5/rp_seq[1]`), and flat skew 96.1 ps at SS
-  against 100 ps
+  against 100 ps (73.6 ps in r31)
 - `rrb_port` port-register skew margin: 38.2 ps against 45.45 ps in r27
   and r22, 39.7 ps in r25, 55.6 ps in r23 and 46.5 ps in r19, so the margin changes
   from one build to the next. The latest port registers hang on the far
@@ -199,8 +223,8 @@ Open (listed here, since `signoff/pending` holds only items of `signoff`):
   of r25 and r27). The router's own report on such a database lists spacing markers
   that sign-off's routing and DRC checks do not find (r17).
 - the top's input-slew fix (ECO buffers beside partition inputs, tried on
-  r22's routed top) has had nothing to do in r23, r25 and r27, so it is
-  judged only by that trial.
+  r22's routed top) had nothing to do in r23, r25, r27, r30 and r31; in r32
+  it fired once and broke a budget (above).
 
 Known weaknesses, found by the mutant runs, probes or reasoning, and listed
 rather than tested away: no legal input reaches a lane-0 syndrome compare for
