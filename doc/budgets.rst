@@ -346,9 +346,16 @@ variant that clamps each table at the budget's arrival instead of shifting
 it (so that the arc no longer depends on load below the crossing) read
 -1.5 to +11.0 ps at SS and -4.6 to -1.2 ps at FF on the same databases. It
 was measured after the clean run r31 had started with the shift, so the
-shift is the flow's; the flat margins of r31 and later runs decide between
-them. The first builds with the budget views are r30, a top on r27's
-partition, and r31.
+shift is the flow's; the flat margins of later runs decide between them.
+
+In the first builds with the budget views, r30 (a top on r27's partition)
+and the clean run r31, every output group held its budget in every
+placement: the status pulses of ``u_port5`` left the top +33.8 and +55.9 ps,
+against -3.9 ps in r27. The configuration inputs of ``u_port5``, which keep
+the model, fell from +20.9 ps in r27 to -0.3 ps (r30) and -13.5 ps (r31), as
+the top's repairs moved their paths while the model still read 77 ps of
+slack. The trial r32 assigned each input's setup and hold at its budget as
+well (``runs/r32_input_budgets_trial.rst``); it is not part of the flow.
 
 Budgets in the eight placements
 -------------------------------
