@@ -222,6 +222,12 @@ Open (listed here, since `signoff/pending` holds only items of `signoff`):
   to five passes of 15 to 30 minutes each (one reroute in the partitions
   of r25 and r27). The router's own report on such a database lists spacing markers
   that sign-off's routing and DRC checks do not find (r17).
+- the top's corner list (`ETROG_RRB_CORNERS = SS FF` from the clock tree
+  on) is a target-specific variable as well, so in every build of the whole
+  top its stages from the floorplan on read FF too, where
+  `flow/etrog_rrb/setup.tcl` says SS alone up to placement (seen in r31's
+  floorplan log). It has not been changed, since every clean run since r23
+  was built so.
 - the top's input-slew fix (ECO buffers beside partition inputs, tried on
   r22's routed top) had nothing to do in r23, r25, r27, r30 and r31; in r32
   it fired once and broke a budget (above).
