@@ -375,21 +375,20 @@ positive, and so does a group without a timed path. The exception is
 
 The tables below give the flat slack and the top's margin of every group and
 placement in ps, with failures in bold. They come from the flat timing of the
-clean run r27 (commit 4c74a4a), judged against the budgets of that commit.
-Every group held its budget in every placement and both modes except the
-status pulses of ``u_port5`` at SS, where the top took 3.9 ps more than the
-665 ps that their budget gives it, while the flat path kept 77.7 ps of setup
-slack. The frame-bus hold of ``u_port2``, which missed the 20 ps budget by
-2.1 ps in r25, leaves the top 18.0 ps of the 30 ps budget in r27. The top's
-side of the status pulses follows the partition's timing model. r27's
-partition repeats r22's, and a trial top build after r22 took the same 3.9
-ps too much, while r25's top kept 9.9 ps (section Outputs to the top). The tables of r16, judged against the first
-budgets, were the reason for the corrections in the sections above (run
-records r16 and r18). ``make budget-table`` writes the tables from the
+clean run r31 (commit 67aab9e), judged against the budgets of that commit,
+whose top's repair stages read the budget views (section Budget views for
+the top's repair). Every group held its budget in every placement and both
+modes except the configuration inputs of ``u_port5`` at SS, where the top
+took 13.5 ps more than the 510 ps that their budget gives it, while the flat
+path kept 41.2 ps of setup slack. In r27, before the budget views, the
+status pulses of ``u_port5`` were the one group over (-3.9 ps); in r31 they
+leave the top 55.9 ps. The tables of r16, judged against the first budgets,
+were the reason for the corrections in the sections above (run records r16
+and r18). ``make budget-table`` writes the tables from the
 ``flat_timing_<mode>_<corner>_boundary.csv`` files of ``make flat-timing``.
 
 .. budget table begin
-   Generated from the flat timing of r27 by: python3 scripts/budget_table.py --dir build/own_rec --run r27 --update doc/budgets.rst
+   Generated from the flat timing of r31 by: python3 scripts/budget_table.py --dir build/own_rec --run r31 --update doc/budgets.rst
 
 .. list-table:: func, setup at SS: flat slack / top's margin to the budget (ps)
    :header-rows: 1
@@ -405,77 +404,77 @@ records r16 and r18). ``make budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 109.8 / 7.6
-     - 109.9 / 7.5
-     - 109.1 / 8.4
-     - 108.3 / 8.7
-     - 108.9 / 8.5
-     - 108.2 / 9.2
-     - 110.0 / 7.4
-     - 110.6 / 6.8
+     - 108.0 / 14.0
+     - 107.7 / 13.6
+     - 108.4 / 14.5
+     - 106.9 / 12.9
+     - 107.8 / 13.4
+     - 105.7 / 11.3
+     - 108.2 / 14.1
+     - 108.1 / 14.0
    * - ``fb``
-     - 159.9 / 109.3
-     - 149.9 / 100.9
-     - 110.7 / 57.1
-     - 186.4 / 131.3
-     - 128.1 / 87.6
-     - 61.3 / 6.4
-     - 107.6 / 64.0
-     - 173.8 / 124.4
+     - 134.2 / 84.0
+     - 198.4 / 142.8
+     - 166.3 / 115.5
+     - 150.0 / 94.1
+     - 154.3 / 122.0
+     - 62.2 / 7.5
+     - 141.7 / 98.9
+     - 134.5 / 86.4
    * - ``ar``
-     - 122.1 / 79.9
-     - 125.9 / 96.8
-     - 133.5 / 114.5
-     - 100.3 / 59.5
-     - 87.0 / 66.3
-     - 30.3 / 9.9
-     - 127.0 / 105.9
-     - 177.2 / 149.0
+     - 120.9 / 78.7
+     - 130.1 / 103.2
+     - 126.9 / 106.6
+     - 104.0 / 74.7
+     - 86.3 / 44.4
+     - 66.4 / 47.0
+     - 95.2 / 74.4
+     - 178.4 / 149.7
    * - ``rp``
-     - 321.8 / 211.0
-     - 435.7 / 324.4
-     - 432.2 / 342.3
-     - 313.2 / 213.4
-     - 157.6 / 50.1
-     - 119.2 / 13.1
-     - 324.1 / 212.1
-     - 410.7 / 291.5
+     - 309.9 / 212.6
+     - 423.9 / 327.1
+     - 401.8 / 315.4
+     - 316.1 / 217.5
+     - 164.1 / 67.3
+     - 115.8 / 25.4
+     - 310.7 / 213.3
+     - 396.3 / 294.1
    * - ``cf``
-     - 405.7 / 386.9
-     - 316.1 / 294.0
-     - 265.8 / 245.9
-     - 189.2 / 169.6
-     - 152.9 / 115.5
-     - 43.8 / 20.9
-     - 379.2 / 350.6
-     - 259.0 / 230.8
+     - 322.7 / 303.1
+     - 345.9 / 324.1
+     - 277.5 / 227.5
+     - 183.3 / 132.5
+     - 147.4 / 94.9
+     - 41.2 / **-13.5**
+     - 301.8 / 273.1
+     - 249.4 / 223.2
    * - ``st``
-     - 153.0 / 90.5
-     - 240.8 / 152.0
-     - 202.5 / 128.2
-     - 213.5 / 115.0
-     - 108.3 / 46.9
-     - 77.7 / **-3.9**
-     - 250.3 / 184.9
-     - 328.4 / 246.1
+     - 188.5 / 88.7
+     - 247.2 / 159.3
+     - 202.8 / 132.4
+     - 199.6 / 99.4
+     - 117.2 / 38.4
+     - 118.4 / 55.9
+     - 249.1 / 182.8
+     - 332.1 / 249.3
    * - ``rst_n``
-     - 165.5 / 180.4
-     - 168.5 / 181.3
-     - 156.1 / 171.2
-     - 123.3 / 142.0
-     - 131.6 / 147.7
-     - 68.3 / 82.0
-     - 144.3 / 159.0
-     - 162.8 / 175.8
+     - 168.2 / 182.7
+     - 146.0 / 161.0
+     - 158.3 / 172.2
+     - 85.9 / 104.6
+     - 97.1 / 116.9
+     - 30.7 / 44.3
+     - 135.1 / 150.0
+     - 154.5 / 167.6
    * - ``scan``
-     - 297.4 / 250.8
-     - 297.4 / 250.8
-     - 232.7 / 195.6
-     - 272.2 / 224.4
-     - 272.2 / 240.4
-     - 299.2 / 263.2
-     - 257.1 / 226.5
-     - 232.7 / 188.2
+     - 304.6 / 257.2
+     - 304.6 / 266.1
+     - 252.3 / 215.2
+     - 274.9 / 228.1
+     - 274.9 / 241.8
+     - 308.9 / 246.0
+     - 259.8 / 229.5
+     - 252.3 / 199.1
    * - ``scan_en``
      - untimed
      - untimed
@@ -500,77 +499,77 @@ records r16 and r18). ``make budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 21.4 / 11.0
-     - 21.0 / 10.6
-     - 21.1 / 10.8
-     - 21.7 / 11.4
-     - 22.0 / 11.2
-     - 22.3 / 11.6
-     - 21.4 / 11.0
-     - 20.3 / 10.1
+     - 20.6 / 10.5
+     - 21.1 / 10.2
+     - 20.3 / 10.2
+     - 21.6 / 9.7
+     - 22.3 / 9.7
+     - 23.5 / 8.5
+     - 20.7 / 10.6
+     - 20.7 / 10.4
    * - ``fb``
-     - 93.4 / 54.3
-     - 73.3 / 49.3
-     - 37.0 / 18.0
-     - 93.3 / 67.4
-     - 108.4 / 78.6
-     - 142.1 / 108.2
-     - 97.0 / 64.5
-     - 65.8 / 45.4
+     - 83.0 / 53.0
+     - 69.6 / 46.3
+     - 47.5 / 25.9
+     - 80.9 / 60.1
+     - 107.6 / 77.5
+     - 137.0 / 103.4
+     - 88.1 / 59.5
+     - 60.1 / 39.9
    * - ``ar``
-     - 74.4 / 57.4
-     - 36.3 / 21.9
-     - 34.9 / 20.6
-     - 63.9 / 50.1
-     - 112.0 / 101.2
-     - 135.3 / 119.8
-     - 58.5 / 44.4
-     - 35.4 / 21.3
+     - 61.8 / 43.8
+     - 39.8 / 23.1
+     - 35.3 / 20.9
+     - 56.7 / 47.0
+     - 116.1 / 104.2
+     - 138.8 / 122.9
+     - 54.7 / 40.5
+     - 30.7 / 20.7
    * - ``rp``
-     - 59.0 / 34.7
-     - 64.0 / 39.7
-     - 57.6 / 38.0
-     - 115.8 / 90.7
-     - 60.2 / 41.4
-     - 70.6 / 48.2
-     - 53.3 / 32.5
-     - 65.8 / 47.6
+     - 64.4 / 40.0
+     - 70.9 / 44.6
+     - 57.9 / 41.9
+     - 118.3 / 90.1
+     - 98.1 / 74.3
+     - 111.5 / 85.4
+     - 58.8 / 34.1
+     - 65.6 / 47.8
    * - ``cf``
-     - 64.9 / 43.6
-     - 96.3 / 60.4
-     - 113.3 / 91.1
-     - 176.7 / 158.1
-     - 206.4 / 182.8
-     - 259.3 / 231.9
-     - 74.1 / 51.4
-     - 98.9 / 62.2
+     - 76.4 / 53.0
+     - 96.0 / 59.3
+     - 126.1 / 103.1
+     - 185.8 / 145.5
+     - 218.4 / 184.1
+     - 268.6 / 239.4
+     - 85.6 / 54.9
+     - 101.1 / 63.2
    * - ``st``
-     - 50.9 / 24.6
-     - 33.2 / 10.1
-     - 66.4 / 37.7
-     - 101.4 / 78.0
-     - 140.8 / 112.9
-     - 191.4 / 152.9
-     - 50.0 / 22.1
-     - 32.8 / 8.3
+     - 53.9 / 24.2
+     - 49.7 / 21.2
+     - 64.2 / 34.2
+     - 95.8 / 71.6
+     - 137.0 / 114.8
+     - 162.1 / 135.1
+     - 51.0 / 24.4
+     - 50.0 / 22.3
    * - ``rst_n``
-     - 51.9 / 34.9
-     - 50.7 / 34.8
-     - 56.8 / 39.8
-     - 74.2 / 55.4
-     - 68.8 / 49.9
-     - 107.7 / 88.1
-     - 62.0 / 44.8
-     - 52.5 / 36.8
+     - 51.2 / 34.6
+     - 62.9 / 45.8
+     - 56.7 / 40.8
+     - 104.9 / 85.9
+     - 102.0 / 81.3
+     - 141.3 / 122.7
+     - 65.9 / 49.4
+     - 57.6 / 41.8
    * - ``scan``
-     - 128.5 / 97.4
-     - 129.2 / 118.4
-     - 146.2 / 129.0
-     - 160.7 / 129.8
-     - 156.8 / 129.9
-     - 59.4 / 36.4
-     - 67.2 / 53.6
-     - 129.2 / 97.3
+     - 128.5 / 97.1
+     - 129.3 / 118.7
+     - 149.2 / 130.3
+     - 153.9 / 129.6
+     - 153.9 / 121.9
+     - 42.0 / 22.6
+     - 66.5 / 53.0
+     - 129.3 / 97.9
    * - ``scan_en``
      - untimed
      - untimed
@@ -595,86 +594,86 @@ records r16 and r18). ``make budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 9200.8 / 7.6
-     - 9200.9 / 7.5
-     - 9200.1 / 8.4
-     - 9199.3 / 8.7
-     - 9199.9 / 8.5
-     - 9199.2 / 9.2
-     - 9201.0 / 7.4
-     - 9201.6 / 6.8
+     - 9199.0 / 14.0
+     - 9198.7 / 13.6
+     - 9199.4 / 14.5
+     - 9197.9 / 12.9
+     - 9198.8 / 13.4
+     - 9196.7 / 11.3
+     - 9199.2 / 14.1
+     - 9199.1 / 14.0
    * - ``fb``
-     - 9250.9 / 109.3
-     - 9240.9 / 100.9
-     - 9201.7 / 57.1
-     - 9277.4 / 131.3
-     - 9219.1 / 87.6
-     - 9152.3 / 6.4
-     - 9198.6 / 64.0
-     - 9264.8 / 124.4
+     - 9225.2 / 84.0
+     - 9289.4 / 142.8
+     - 9257.3 / 115.5
+     - 9241.0 / 94.1
+     - 9245.3 / 122.0
+     - 9153.2 / 7.5
+     - 9232.7 / 98.9
+     - 9225.5 / 86.4
    * - ``ar``
-     - 9213.1 / 79.9
-     - 9216.9 / 96.8
-     - 9224.5 / 114.5
-     - 9191.3 / 59.5
-     - 9178.0 / 66.3
-     - 9121.3 / 9.9
-     - 9218.0 / 105.9
-     - 9268.2 / 149.0
+     - 9211.9 / 78.7
+     - 9221.1 / 103.2
+     - 9217.9 / 106.6
+     - 9195.0 / 74.7
+     - 9177.3 / 44.4
+     - 9157.4 / 47.0
+     - 9186.2 / 74.4
+     - 9269.4 / 149.7
    * - ``rp``
-     - 9412.8 / 211.0
-     - 9526.7 / 324.4
-     - 9523.2 / 342.3
-     - 9404.2 / 213.4
-     - 9248.6 / 50.1
-     - 9210.2 / 13.1
-     - 9415.1 / 212.1
-     - 9501.7 / 291.5
+     - 9400.9 / 212.6
+     - 9514.9 / 327.1
+     - 9492.8 / 315.4
+     - 9407.1 / 217.5
+     - 9255.1 / 67.3
+     - 9206.8 / 25.4
+     - 9401.7 / 213.3
+     - 9487.3 / 294.1
    * - ``cf``
-     - 9496.7 / 386.9
-     - 9407.1 / 294.0
-     - 9356.8 / 245.9
-     - 9280.2 / 169.6
-     - 9243.9 / 115.5
-     - 9134.8 / 20.9
-     - 9470.2 / 350.6
-     - 9350.0 / 230.8
+     - 9413.7 / 303.1
+     - 9436.9 / 324.1
+     - 9368.5 / 227.5
+     - 9274.3 / 132.5
+     - 9238.4 / 94.9
+     - 9132.2 / **-13.5**
+     - 9392.8 / 273.1
+     - 9340.4 / 223.2
    * - ``st``
-     - 9244.0 / 90.5
-     - 9331.8 / 152.0
-     - 9293.5 / 128.2
-     - 9304.5 / 115.0
-     - 9199.3 / 46.9
-     - 9168.7 / **-3.9**
-     - 9341.3 / 184.9
-     - 9419.4 / 246.1
+     - 9279.5 / 88.7
+     - 9338.2 / 159.3
+     - 9293.8 / 132.4
+     - 9290.6 / 99.4
+     - 9208.2 / 38.4
+     - 9209.4 / 55.9
+     - 9340.1 / 182.8
+     - 9423.1 / 249.3
    * - ``rst_n``
-     - 9256.5 / 180.4
-     - 9259.5 / 181.3
-     - 9247.1 / 171.2
-     - 9214.3 / 142.0
-     - 9222.6 / 147.7
-     - 9159.3 / 82.0
-     - 9235.3 / 159.0
-     - 9253.8 / 175.8
+     - 9259.2 / 182.7
+     - 9237.0 / 161.0
+     - 9249.3 / 172.2
+     - 9176.9 / 104.6
+     - 9188.1 / 116.9
+     - 9121.7 / 44.3
+     - 9226.1 / 150.0
+     - 9245.5 / 167.6
    * - ``scan``
-     - 9388.4 / 250.8
-     - 9388.4 / 250.8
-     - 9323.7 / 195.6
-     - 9363.2 / 224.4
-     - 9363.2 / 240.4
-     - 9390.2 / 263.2
-     - 9348.1 / 226.5
-     - 9323.7 / 188.2
+     - 9395.5 / 257.2
+     - 9395.5 / 266.1
+     - 9343.3 / 215.2
+     - 9365.9 / 228.1
+     - 9365.9 / 241.8
+     - 9399.9 / 246.0
+     - 9350.8 / 229.5
+     - 9343.3 / 199.1
    * - ``scan_en``
-     - 8670.9 / 4585.1
-     - 8341.1 / 4275.4
-     - 8468.9 / 4383.2
-     - 8577.6 / 4506.5
-     - 8466.5 / 4392.2
-     - 8444.1 / 4356.6
-     - 8716.6 / 4633.7
-     - 8262.2 / 4196.9
+     - 8575.3 / 4491.3
+     - 8335.9 / 4270.6
+     - 8431.0 / 4365.2
+     - 8625.7 / 4550.2
+     - 8504.8 / 4420.8
+     - 8477.2 / 4400.0
+     - 8625.6 / 4543.9
+     - 8272.1 / 4206.9
 
 .. list-table:: shift, hold at FF: flat slack / top's margin to the budget (ps)
    :header-rows: 1
@@ -690,91 +689,91 @@ records r16 and r18). ``make budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 21.4 / 11.0
-     - 21.0 / 10.6
-     - 21.1 / 10.8
-     - 21.7 / 11.4
-     - 22.0 / 11.2
-     - 22.3 / 11.6
-     - 21.4 / 11.0
-     - 20.3 / 10.1
+     - 20.6 / 10.5
+     - 21.1 / 10.2
+     - 20.3 / 10.2
+     - 21.6 / 9.7
+     - 22.3 / 9.7
+     - 23.5 / 8.5
+     - 20.7 / 10.6
+     - 20.7 / 10.4
    * - ``fb``
-     - 93.4 / 54.3
-     - 73.3 / 49.3
-     - 37.0 / 18.0
-     - 93.3 / 67.4
-     - 108.4 / 78.6
-     - 142.1 / 108.2
-     - 97.0 / 64.5
-     - 65.8 / 45.4
+     - 83.0 / 53.0
+     - 69.6 / 46.3
+     - 47.5 / 25.9
+     - 80.9 / 60.1
+     - 107.6 / 77.5
+     - 137.0 / 103.4
+     - 88.1 / 59.5
+     - 60.1 / 39.9
    * - ``ar``
-     - 74.4 / 57.4
-     - 36.3 / 21.9
-     - 34.9 / 20.6
-     - 63.9 / 50.1
-     - 112.0 / 101.2
-     - 135.3 / 119.8
-     - 58.5 / 44.4
-     - 35.4 / 21.3
+     - 61.8 / 43.8
+     - 39.8 / 23.1
+     - 35.3 / 20.9
+     - 56.7 / 47.0
+     - 116.1 / 104.2
+     - 138.8 / 122.9
+     - 54.7 / 40.5
+     - 30.7 / 20.7
    * - ``rp``
-     - 59.0 / 34.7
-     - 64.0 / 39.7
-     - 57.6 / 38.0
-     - 115.8 / 90.7
-     - 60.2 / 41.4
-     - 70.6 / 48.2
-     - 53.3 / 32.5
-     - 65.8 / 47.6
+     - 64.4 / 40.0
+     - 70.9 / 44.6
+     - 57.9 / 41.9
+     - 118.3 / 90.1
+     - 98.1 / 74.3
+     - 111.5 / 85.4
+     - 58.8 / 34.1
+     - 65.6 / 47.8
    * - ``cf``
-     - 64.9 / 43.6
-     - 96.3 / 60.4
-     - 113.3 / 91.1
-     - 176.7 / 158.1
-     - 206.4 / 182.8
-     - 259.3 / 231.9
-     - 74.1 / 51.4
-     - 98.9 / 62.2
+     - 76.4 / 53.0
+     - 96.0 / 59.3
+     - 126.1 / 103.1
+     - 185.8 / 145.5
+     - 218.4 / 184.1
+     - 268.6 / 239.4
+     - 85.6 / 54.9
+     - 101.1 / 63.2
    * - ``st``
-     - 50.9 / 24.6
-     - 33.2 / 10.1
-     - 66.4 / 37.7
-     - 101.4 / 78.0
-     - 140.8 / 112.9
-     - 191.4 / 152.9
-     - 50.0 / 22.1
-     - 32.8 / 8.3
+     - 53.9 / 24.2
+     - 49.7 / 21.2
+     - 64.2 / 34.2
+     - 95.8 / 71.6
+     - 137.0 / 114.8
+     - 162.1 / 135.1
+     - 51.0 / 24.4
+     - 50.0 / 22.3
    * - ``rst_n``
-     - 51.9 / 34.9
-     - 50.7 / 34.8
-     - 56.8 / 39.8
-     - 74.2 / 55.4
-     - 68.8 / 49.9
-     - 107.7 / 88.1
-     - 62.0 / 44.8
-     - 52.5 / 36.8
+     - 51.2 / 34.6
+     - 62.9 / 45.8
+     - 56.7 / 40.8
+     - 104.9 / 85.9
+     - 102.0 / 81.3
+     - 141.3 / 122.7
+     - 65.9 / 49.4
+     - 57.6 / 41.8
    * - ``scan``
-     - 128.5 / 97.4
-     - 129.2 / 118.4
-     - 146.2 / 129.0
-     - 160.7 / 129.8
-     - 156.8 / 129.9
-     - 59.4 / 36.4
-     - 67.2 / 53.6
-     - 129.2 / 97.3
+     - 128.5 / 97.1
+     - 129.3 / 118.7
+     - 149.2 / 130.3
+     - 153.9 / 129.6
+     - 153.9 / 121.9
+     - 42.0 / 22.6
+     - 66.5 / 53.0
+     - 129.3 / 97.9
    * - ``scan_en``
-     - 257.7 / 112.3
-     - 389.2 / 238.6
-     - 359.0 / 214.1
-     - 333.0 / 181.0
-     - 402.5 / 251.7
-     - 419.5 / 266.8
-     - 234.1 / 87.2
-     - 416.1 / 265.5
+     - 288.7 / 142.8
+     - 379.5 / 228.7
+     - 363.4 / 213.4
+     - 298.4 / 148.0
+     - 366.1 / 220.0
+     - 387.5 / 237.4
+     - 261.6 / 114.6
+     - 409.4 / 258.5
 
-Groups below their budget in the flat timing of r27, with the top's margin:
+Groups below their budget in the flat timing of r31, with the top's margin:
 
-- ``st``, func setup at SS: u_port5 -3.9 ps at ``st_ack_error``.
-- ``st``, shift setup at SS: u_port5 -3.9 ps at ``st_ack_error``.
+- ``cf``, func setup at SS: u_port5 -13.5 ps at ``cf_inject[2]``.
+- ``cf``, shift setup at SS: u_port5 -13.5 ps at ``cf_inject[2]``.
 
 .. budget table end
 
