@@ -186,7 +186,7 @@ Closed:
   corners, the SDC read-back of setup, hold and endpoint counts (with
   unconditional clock-gate arcs, and failing on the kit's own Liberty), the
   clock report, flat timing reports, pin orders and the integration guide.
-  `make handoff` ran and read back on r27's databases; the figures of
+  `make handoff` ran and read back on r27's and on r31's databases; the figures of
   `doc/integration.rst` and `doc/pin_orders.rst` are still r25's, the
   build of release 1.0
 
