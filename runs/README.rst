@@ -291,7 +291,7 @@ did not reach that stage.
      - -
    * - :doc:`r31_clean_signoff`
      - both levels, 67aab9e, ``make signoff`` from a clean checkout
-     - partition equal to r27's, SIGNOFF PASS, also with ``--release``; top to GDS on budget views; own checks FAIL on one budget group (``cf`` setup, ``u_port5``, -13.5 ps); the top's sign-off was still running when this row was written
+     - partition equal to r27's, SIGNOFF PASS, also with ``--release``; top on budget views SIGNOFF PASS (30 passed), figures recorded; own checks FAIL on one budget group (``cf`` setup, ``u_port5``, -13.5 ps)
      - +10.1 / +17.1
      - 0
      - FF +7.0 / +9.9

@@ -7,9 +7,8 @@ their own (``flow/common/mirror.tcl``), gives the top's repair stages the
 partition's budget views, and routes the partition on twelve threads and the
 top on eight. ``signoff/pending`` was empty. The release and record runs and
 a second set of own checks ran from a second clone at the same commit whose
-``build/`` points at this run's folder. This record was written while the
-top's ``signoff run`` and the steps after it were still running; their
-results are added below when they end.
+``build/`` points at this run's folder. The first version of this record
+was written while the top's ``signoff run`` was still running.
 
 Thread counts as run
 --------------------
@@ -54,6 +53,20 @@ The top's flow took 84.2 minutes (145.2 in r27 on four threads): routing
 39.7, ECO 26.6, final 4.2. Its ECO resized one cell and added 10 buffers,
 and the router left no marker. Its final report: setup +17.1 ps at SS, hold
 +9.9 ps at FF, the eight partition ``clk`` pins at 188.7 to 191.7 ps.
+
+Its ``signoff run`` in ``make signoff`` (DRC took 4,231 s of it) gave::
+
+   PASS  drc          3 of 3 items passed, 4231 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS etrog_rrb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A ``--record`` run beside it in the second clone gave SIGNOFF PASS (29
+passed) and wrote the top's figures to ``runs/signoff.csv``: setup +17.1 ps
+(+26.0 in r27), hold +9.9 ps (+10.1), 223.9 mW, cell area 1,621.2 um2
+(1,614.4), wire length 277,264 um (277,289). The partition's rows are r27's.
+No ``--release`` run was made on the top.
 
 Own checks
 ----------

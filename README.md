@@ -156,8 +156,10 @@ top on budget views in 84 minutes. Every output group now holds its budget
 (the status pulses of `u_port5` leave the top 55.9 ps), but the own checks
 fail on the configuration inputs of `u_port5`, where the top takes 13.5 ps
 more than their budget while the flat path keeps 41.2 ps of slack
-(`runs/r31_clean_signoff.rst`). The top's `signoff run` and the steps after
-it were still running when this was written. The trials r30 (the top on
+(`runs/r31_clean_signoff.rst`). Both levels give SIGNOFF PASS in r31's
+`make signoff` (`rrb_port` 29 passed, `etrog_rrb` 30 passed, with record
+checks against r27's figures), and a `--record` run wrote the top's new
+figures (setup +17.1 ps, hold +9.9 ps) to `runs/signoff.csv`. The trials r30 (the top on
 budget views, `runs/r30_top_budget_views_trial.rst`) and r32 (input budgets
 as well, not adopted, `runs/r32_input_budgets_trial.rst`) were built on
 r27's partition. The table above keeps r27's figures until a clean run
