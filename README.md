@@ -172,10 +172,11 @@ The RTL is frozen at 09be81d (`doc/plan.rst`, RTL freeze).
 Closed:
 - specification, budgets, floorplans, review table, protocol models, RTL,
   bench, coverage and mutants on both levels, in CI
-- both levels signed off by `signoff` from one clean `make signoff` (r27,
-  4c74a4a, and before it r25, cee3a77), with `--release` on the partition
-  in r27 and on both levels in r25, figures recorded
-- flat timing: every slack, clock, tap and path-class target met in r27,
+- both levels signed off by `signoff` from one clean `make signoff` (r31,
+  67aab9e; r27, 4c74a4a; r25, cee3a77), with `--release` on the partition
+  in r31 and r27 and on both levels in r25, figures recorded
+- flat timing: every slack, clock, tap and path-class target met in r27 and
+  r31,
   and every boundary group within its budget in every placement but one
 - the ECO stage shared by both levels, shown inserting 283 hold buffers into
   a routed partition with a clean route (r17), and repairing both levels in
