@@ -341,3 +341,30 @@ partition repairs to 6 ps.
      - 42.0
      - ``u_port5/fb_data[121]$_SDFF_PN0_/CLK`` / ``rp_oldest[5]$_DFF_P_/SI``
      - 34.7 u_port5/fb_data[121]$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L) CLK to QN; 18.0 u_port5/hold4294 (BUFx2_ASAP7_75t_R) A to Y; 13.5 hold4022 (BUFx2_ASAP7_75t_R) A to Y
+
+make signoff
+------------
+
+``make signoff`` ended at 07:53, 366 minutes after it started, with 9 of 10
+steps passed. Its own checks failed on the same item as the second clone's
+(the configuration inputs of ``u_port5``, -13.5 ps, in the functional and
+shift sessions at SS); the scan shift of every chain at both levels, the
+four-state reset simulation and both floorplan checks passed::
+
+   step                 result   minutes
+   rrb_port-build       pass     147
+   etrog_rrb-build      pass     84
+   rrb_port-signoff     pass     24
+   etrog_rrb-signoff    pass     70
+   own-checks           fail     23
+   scan-sim-port        pass     2
+   scan-sim-top         pass     9
+   xprop                pass     3
+   floorplan-port       pass     0
+   floorplan-top        pass     0
+   make signoff: not signed off, 9 passed, 0 open, 1 failed or not run
+
+The steps ran one after another, as 67aab9e has them. bcc237c runs the
+partition's signoff run beside the top's build and the top's signoff run
+beside the own checks and simulations, which on these times would have
+taken about 300 minutes.
