@@ -159,7 +159,10 @@ more than their budget while the flat path keeps 41.2 ps of slack
 (`runs/r31_clean_signoff.rst`). Both levels give SIGNOFF PASS in r31's
 `make signoff` (`rrb_port` 29 passed, `etrog_rrb` 30 passed, with record
 checks against r27's figures), and a `--record` run wrote the top's new
-figures (setup +17.1 ps, hold +9.9 ps) to `runs/signoff.csv`. The trials r30 (the top on
+figures (setup +17.1 ps, hold +9.9 ps) to `runs/signoff.csv`. `make
+signoff` ended after 366 minutes with 9 of 10 steps passed: every
+simulation and floorplan check passed, and the own checks failed only on
+that input budget. The trials r30 (the top on
 budget views, `runs/r30_top_budget_views_trial.rst`) and r32 (input budgets
 as well, not adopted, `runs/r32_input_budgets_trial.rst`) were built on
 r27's partition. The table above keeps r27's figures until a clean run
