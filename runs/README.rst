@@ -298,3 +298,12 @@ did not reach that stage.
      - 0
      - 0
      - 21,015 and 12,311 cells
+   * - :doc:`r33_input_setup_trial`
+     - ``etrog_rrb``, r32 with hold on the model, on r27's partition (trial, not adopted)
+     - top from r27's clock tree to GDS, then flat timing in the functional mode; every input and output group within budget but the replay input of ``u_port5`` (-88.6 ps), lengthened by the ECO's input-slew buffer
+     - +38.6
+     - 0
+     - FF +9.9
+     - 0
+     - -
+     - -

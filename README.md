@@ -205,8 +205,10 @@ Open (listed here, since `signoff/pending` holds only items of `signoff`):
   in r30). The trial r32 assigned each input's setup and hold at its budget
   at the top: it fixed those inputs but put the replay input of `u_port5`
   88.8 ps over budget through the ECO's input-slew buffer, and the die-port
-  inputs of two placements 7 ps over through hold buffers. The next attempt
-  is setup only, with hold on the model.
+  inputs of two placements 7 ps over through hold buffers. The trial r33
+  assigned setup only, with hold on the model: every group then held its
+  budget but that replay input (-88.6 ps), which the ECO's input-slew
+  buffer lengthens (`runs/r33_input_setup_trial.rst`).
 - the ECO's input-slew repair: in r32, the first build in which it had
   anything to do, its buffer beside `u_port5/rp_seq[2]` took 89 ps and the
   ECO's setup check did not see the path it lengthened. Until that is
