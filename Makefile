@@ -48,13 +48,15 @@ check:
 	python3 scripts/run_steps.py \
 	  "reference model=$(MAKE) --no-print-directory test-model" \
 	  "budget view script=python3 -m pytest -q tests/test_budget_view.py" \
+	  "input budgets bad inputs=$(MAKE) --no-print-directory etrog_rrb-bad-input-budgets" \
 	  "rrb_port bench, mutants and coverage=$(MAKE) --no-print-directory bench-port" \
 	  "etrog_rrb bench, mutants and coverage=$(MAKE) --no-print-directory bench-top" \
 	  "rrb_port placement gate=$(MAKE) --no-print-directory gate-port" \
 	  "rrb_port early sign-off=$(MAKE) --no-print-directory early-port" \
 	  "etrog_rrb early sign-off=$(MAKE) --no-print-directory early-top" \
 	  "rrb_port floorplan rules=$(MAKE) --no-print-directory check-floorplan-port CHECKS_PORT_DB=$(RRB_PORT_DIR)/place.odb" \
-	  "mirroring bad inputs=$(MAKE) --no-print-directory rrb_port-bad-mirror"
+	  "mirroring bad inputs=$(MAKE) --no-print-directory rrb_port-bad-mirror" \
+	  "ECO guards bad inputs=$(MAKE) --no-print-directory rrb_port-bad-eco"
 
 # Every output that sign-off, the own checks and the hand-off read
 RRB_PORT_OUTPUTS := $(addprefix $(RRB_PORT_DIR)/,synth.v final.odb final.gds final.v final.spef \

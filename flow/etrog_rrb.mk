@@ -22,7 +22,7 @@ ETROG_RRB_REPAIR_STAGES := $(addprefix $(ETROG_RRB_DIR)/,11_cts_repair.odb 12_ro
 # Like the thread count, the setting follows the recipe's target, so that
 # the stages before the repairs read the models
 ETROG_RRB_BUDGET = $(if $(filter $(ETROG_RRB_REPAIR_STAGES),$@),TOP_BUDGET_VIEWS=$(RRB_PORT_DIR)/views)
-$(ETROG_RRB_REPAIR_STAGES): $(ETROG_RRB_BUDGET_LIBS)
+$(ETROG_RRB_REPAIR_STAGES): $(ETROG_RRB_BUDGET_LIBS) flow/etrog_rrb/input_budgets.tcl
 
 ETROG_RRB_ENV = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib TOP_BUILD=$(ETROG_RRB_DIR) $(ETROG_RRB_BUDGET) \
 	TOP_CORNERS="$(ETROG_RRB_CORNERS)" TOP_PORT_LEF=$(ETROG_RRB_PORT_LEF) TOP_PORT_VIEWS=$(ETROG_RRB_VIEWS) \
@@ -151,3 +151,16 @@ $(ETROG_RRB_DIR)/etrog_rrb_routed.png: $(ETROG_RRB_DIR)/final.odb flow/etrog_rrb
 
 .PHONY: etrog_rrb-image
 etrog_rrb-image: $(ETROG_RRB_DIR)/etrog_rrb_routed.png
+
+# Bad inputs of the top's input budgets: tables that are missing, of another
+# header, with a value that is no number, or without any input must stop
+# the reading, and a good pair must give its values
+ETROG_RRB_BAD_INPUT_BUDGETS := $(ETROG_RRB_DIR)/bad_input_budgets
+.PHONY: etrog_rrb-bad-input-budgets
+etrog_rrb-bad-input-budgets: flow/etrog_rrb/input_budgets.tcl tests/cases/input_budgets_bad.tcl
+	@rm -rf $(ETROG_RRB_BAD_INPUT_BUDGETS) && mkdir -p $(ETROG_RRB_BAD_INPUT_BUDGETS)
+	@INPUT_BUDGETS_TEST_DIR=$(ETROG_RRB_BAD_INPUT_BUDGETS) openroad -no_init -threads 1 -exit tests/cases/input_budgets_bad.tcl \
+	  > $(ETROG_RRB_BAD_INPUT_BUDGETS)/input_budgets_bad.log 2>&1; status=$$?; \
+	  grep '^input_budgets_bad: ' $(ETROG_RRB_BAD_INPUT_BUDGETS)/input_budgets_bad.log; \
+	  grep -q '^input_budgets_bad: every bad table stopped input_budgets_tables$$' \
+	    $(ETROG_RRB_BAD_INPUT_BUDGETS)/input_budgets_bad.log && [ $$status -eq 0 ]

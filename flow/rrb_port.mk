@@ -105,7 +105,9 @@ $(RRB_PORT_DIR)/views/rrb_port.lef: $(RRB_PORT_DIR)/views/rrb_port_SS.lib
 
 # Budget views for the top's repair stages (flow/rrb_port/budget_views.tcl):
 # the models with each output arc at its budget, at SS for late delays and at
-# FF for early ones. They stay in the build and go to no hand-off.
+# FF for early ones, and beside each its budget table and the model's input
+# checks (CSV), which flow/etrog_rrb/input_budgets.tcl reads. They stay in
+# the build and go to no hand-off.
 RRB_PORT_BUDGET_INPUTS := flow/rrb_port/budget_views.tcl scripts/budget_view.py $(RRB_PORT_SDC) \
 	constraints/etrog_rrb/func.sdc
 $(RRB_PORT_DIR)/views/rrb_port_budget_%.lib: $(RRB_PORT_DIR)/views/rrb_port_%.lib $(RRB_PORT_DIR)/final.odb \
@@ -167,3 +169,14 @@ rrb_port-bad-mirror: $(RRB_PORT_DIR)/place.odb $(RRB_PORT_MIRROR) tests/cases/mi
 	@MIRROR_TEST_DB=$< MIRROR_TEST_DIR=$(RRB_PORT_BAD_MIRROR) openroad -no_init -threads 1 -exit tests/cases/mirror_bad.tcl \
 	  > $(RRB_PORT_BAD_MIRROR)/mirror_bad.log 2>&1; status=$$?; grep '^mirror_bad: ' $(RRB_PORT_BAD_MIRROR)/mirror_bad.log; \
 	  grep -q '^mirror_bad: every bad change file stopped mirror_apply$$' $(RRB_PORT_BAD_MIRROR)/mirror_bad.log && [ $$status -eq 0 ]
+
+# Bad inputs of the ECO's guards (flow/common/eco.tcl): a repair without wire
+# estimates and slacks that move when the extraction is read again must stop
+# the round, and the good cases must pass (on the placed database)
+RRB_PORT_BAD_ECO := $(RRB_PORT_DIR)/bad_eco
+.PHONY: rrb_port-bad-eco
+rrb_port-bad-eco: $(RRB_PORT_DIR)/place.odb flow/common/eco.tcl tests/cases/eco_bad.tcl
+	@rm -rf $(RRB_PORT_BAD_ECO) && mkdir -p $(RRB_PORT_BAD_ECO)
+	@KIT_LIB_DIR=$(RRB_PORT_DIR)/lib ECO_TEST_DB=$< openroad -no_init -threads 1 -exit tests/cases/eco_bad.tcl \
+	  > $(RRB_PORT_BAD_ECO)/eco_bad.log 2>&1; status=$$?; grep '^eco_bad: ' $(RRB_PORT_BAD_ECO)/eco_bad.log; \
+	  grep -q '^eco_bad: every bad input stopped the ECO.s guards$$' $(RRB_PORT_BAD_ECO)/eco_bad.log && [ $$status -eq 0 ]

@@ -69,7 +69,28 @@ VALUES = re.compile(r'^(\s*)values\("([^"]*)"\);\s*$')
 INDEX = re.compile(r'^\s*index_1\("([^"]*)"\);\s*$')
 
 
-def edit_group(lines, pin, budgets, side, used, changes):
+def constraint_values(lines):
+    """Rise and fall values of a setup or hold group's scalar tables."""
+    found = {}
+    table = None
+    for line in lines:
+        opening = re.match(r"^\s*(rise_constraint|fall_constraint)\(", line)
+        if opening:
+            table = opening.group(1)
+            continue
+        match = VALUES.match(line)
+        if match and table:
+            values = numbers(match.group(2), table)
+            if len(values) != 1:
+                fail(f"{table} is not a single value")
+            found[table] = values[0]
+            table = None
+    if set(found) != {"rise_constraint", "fall_constraint"}:
+        fail("a setup or hold group without its rise and fall constraints")
+    return found["rise_constraint"], found["fall_constraint"]
+
+
+def edit_group(lines, pin, budgets, side, used, changes, checks):
     """Edit one timing() group of a pin; lines are its text, braces included."""
     text = "".join(lines)
     kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", text)
@@ -83,6 +104,8 @@ def edit_group(lines, pin, budgets, side, used, changes):
         fail(f"{pin}: a {kind} arc that is not related to clk")
     if pin not in budgets:
         fail(f"{pin}: a {kind} arc with no row in the budget table")
+    if kind in ("setup_rising", "hold_rising"):
+        checks.append((pin, kind.split("_")[0], *constraint_values(lines)))
     used.add(pin)
     budget = budgets[pin]
     if budget is None:
@@ -152,6 +175,7 @@ def main():
     parser.add_argument("--budgets", required=True, help="budget table of flow/rrb_port/budget_views.tcl")
     parser.add_argument("--side", required=True, choices=["max", "min"])
     parser.add_argument("--out", required=True, help="the budget view to write")
+    parser.add_argument("--checks-out", help="a table of the model's setup and hold values of each input")
     arguments = parser.parse_args()
 
     budgets = read_budgets(arguments.budgets)
@@ -161,6 +185,7 @@ def main():
     output = []
     used = set()
     changes = []
+    checks = []
     pin = None
     group = None
     depth = 0
@@ -175,7 +200,7 @@ def main():
             group.append(line)
             depth += line.count("{") - line.count("}")
             if depth == 0:
-                output.extend(edit_group(group, pin, budgets, arguments.side, used, changes))
+                output.extend(edit_group(group, pin, budgets, arguments.side, used, changes, checks))
                 group = None
             continue
         match = re.match(r'^\s*pin\("([^"]+)"\)\s*\{', line)
@@ -198,6 +223,11 @@ def main():
 
     with open(arguments.out, "w") as handle:
         handle.writelines(output)
+    if arguments.checks_out:
+        with open(arguments.checks_out, "w") as handle:
+            handle.write("pin,check,rise_ps,fall_ps\n")
+            for pin, check, rise, fall in checks:
+                handle.write(f"{pin},{check},{rise:.5f},{fall:.5f}\n")
     for change in changes:
         print(f"budget_view: {change}")
     print(f"budget_view: {len(changes)} tables changed on the {arguments.side} side, "

@@ -72,11 +72,41 @@ proc eco_nets {block} {
   return $nets
 }
 
+# Run a repair command and stop if it repaired on wire-load models (EST-0027):
+# with the extraction alone loaded, the nets that a repair makes or changes
+# get no wire at all. In run r33 the top's design repair so drove the 65 um
+# net into u_port5/rp_seq[2] from a BUFx2 that it took for a 1.5 fF load,
+# and after routing the replay input missed its budget by 88.6 ps.
+proc eco_repair {args} {
+  utl::teeStringBegin
+  set failed [catch {uplevel 1 $args} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error $message
+  }
+  if {[string match *EST-0027* $log]} {
+    error "eco_round: [lindex $args 0] repaired without wire estimates (EST-0027): give eco_round -extraction"
+  }
+}
+
+# Stop unless two measures give the same worst slacks within 0.05 ps
+proc eco_same_slacks {before again} {
+  foreach key {setup hold} {
+    if {abs([dict get $again $key] - [dict get $before $key]) > 0.05} {
+      error [format "eco_round: the extraction read over the estimates gives %s WNS %.2f ps, not %.2f ps" \
+        $key [dict get $again $key] [dict get $before $key]]
+    }
+  }
+}
+
 # One round on the routed database that the level has loaded with its
 # extraction. Nothing to fix copies the database unchanged, so that the stage
-# always runs.
+# always runs. With -extraction {corner SPEF ...}, the round estimates every
+# wire from the placement once the fill is out and then reads the extraction
+# again over the estimates, so that the nets that it changes are estimated
+# and every other net keeps its extracted wires.
 proc eco_round {args} {
-  array set option {-setup_margin 0 -hold_margin 5 -slew_margin 20 -block_input_slew 0 -block_input_exempt {}}
+  array set option {-setup_margin 0 -hold_margin 5 -slew_margin 20 -block_input_slew 0 -block_input_exempt {} -extraction {}}
   array set option $args
   foreach name {-out -report -drc_report -in} {
     if {![info exists option($name)]} {
@@ -116,17 +146,35 @@ proc eco_round {args} {
   # global router drops the wires of every net on a changed cell in this
   # session, so each such net is routed again below.
   global_route -start_incremental
+  if {[llength $option(-extraction)]} {
+    estimate_parasitics -placement
+    foreach {corner spef} $option(-extraction) {
+      read_spef -corner $corner $spef
+    }
+    if {[catch {eco_same_slacks $before [eco_measure]} message]} {
+      close $report
+      error $message
+    }
+  }
   if {$fix_design} {
-    repair_design -slew_margin $option(-slew_margin) -cap_margin $option(-slew_margin)
+    eco_repair repair_design -slew_margin $option(-slew_margin) -cap_margin $option(-slew_margin)
     if {$option(-block_input_slew) > 0} {
       eco_buffer_block_inputs $block $report $option(-block_input_slew) $option(-block_input_exempt) $option(-slew_margin)
     }
+    # A design repair lengthens the paths through the nets that it buffers,
+    # so setup is judged again after it
+    set designed [worst_slack -max -corner SS]
+    eco_log $report [format "after design repair: setup WNS %.1f ps at SS" $designed]
+    if {!$fix_setup && $designed < $option(-setup_margin)} {
+      eco_log $report "setup repaired as well, since the design repair took it below its margin"
+      set fix_setup 1
+    }
   }
   if {$fix_setup} {
-    repair_timing -setup -setup_margin $option(-setup_margin) -skip_buffer_removal -skip_pin_swap
+    eco_repair repair_timing -setup -setup_margin $option(-setup_margin) -skip_buffer_removal -skip_pin_swap
   }
   if {$fix_hold || [worst_slack -min -corner FF] < $option(-hold_margin)} {
-    repair_timing -hold -hold_margin $option(-hold_margin) -skip_buffer_removal -skip_pin_swap
+    eco_repair repair_timing -hold -hold_margin $option(-hold_margin) -skip_buffer_removal -skip_pin_swap
   }
 
   # Legalize the new and changed cells only: every cell that kept its master

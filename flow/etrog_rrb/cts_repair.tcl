@@ -10,6 +10,7 @@ free_scan_enable
 # Estimate clock wires on M5 and M6, where the trees run
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+budget_inputs
 
 # Measure the cell area before repair
 proc cell_area {} {

@@ -11,14 +11,17 @@ load_stage $::env(TOP_BUILD)/12_route.odb
 
 # Repair the shift paths too, as the routing stage does
 free_scan_enable
+set extraction {}
 foreach corner $::env(TOP_CORNERS) {
   read_spef -corner $corner $::env(TOP_BUILD)/12_route.spef
+  lappend extraction $corner $::env(TOP_BUILD)/12_route.spef
 }
 kit_set_layers M7
 set_wire_rc -clock -layer M5
+budget_inputs
 
 eco_round -in $::env(TOP_BUILD)/12_route.odb -out $::env(TOP_BUILD)/13_eco.odb \
   -report $::env(TOP_BUILD)/reports/eco.txt -drc_report $::env(TOP_BUILD)/reports/eco_drc.rpt \
   -pre_route $::env(TOP_BUILD)/13_eco_pre_route.odb \
   -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -block_input_slew 80 -block_input_exempt {scan_en}
+  -block_input_slew 80 -block_input_exempt {scan_en} -extraction $extraction

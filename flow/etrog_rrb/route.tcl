@@ -13,6 +13,7 @@ kit_set_layers M7
 set_wire_rc -clock -layer M5
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
+budget_inputs
 puts [format "route: after global routing, setup WNS %.1f ps, hold WNS %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

@@ -60,3 +60,13 @@ proc save_stage {name} {
   regsub {^\d+_} $name {} label
   puts "$label: wrote $path"
 }
+
+# In the repair stages, assign each partition input's setup at SS at its
+# budget (flow/etrog_rrb/input_budgets.tcl), once the stage's parasitics are
+# set; hold stays on the model
+proc budget_inputs {} {
+  if {[info exists ::env(TOP_BUDGET_VIEWS)]} {
+    source flow/etrog_rrb/input_budgets.tcl
+    annotate_input_budgets $::env(TOP_BUDGET_VIEWS)
+  }
+}

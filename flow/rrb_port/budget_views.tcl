@@ -142,5 +142,5 @@ puts "rrb_port budget views: $counted port budgets at $corner in $table"
 # Write the view
 set view $build/views/rrb_port_budget_$corner.lib
 exec python3 scripts/budget_view.py --model $build/views/rrb_port_$corner.lib --budgets $table \
-  --side $side --out $view >@ stdout 2>@ stderr
+  --side $side --out $view --checks-out $build/views/rrb_port_checks_$corner.csv >@ stdout 2>@ stderr
 puts "rrb_port budget views: wrote $view"
