@@ -23,6 +23,12 @@ proc eco_measure {} {
 # repair_design left it. The buffer takes the long wire at its own input,
 # whose limit is the cells' 320 ps, and drives the pin over a few microns.
 proc eco_buffer_block_inputs {block report limit exempt margin} {
+  # Bring the timing up to date first: the slews read below were otherwise
+  # those from before the design repair. In run r33, and in a trial of 5b4d9be, the
+  # pin u_port5/rp_seq[2] read its old 68.0 ps and got a buffer, though the
+  # repair had already brought it to 51 ps (a session that timed first read
+  # 51.3 ps and added none).
+  sta::worst_slack_cmd max
   set count 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
