@@ -357,6 +357,28 @@ the top's repairs moved their paths while the model still read 77 ps of
 slack. The trial r32 assigned each input's setup and hold at its budget as
 well (``runs/r32_input_budgets_trial.rst``); it is not part of the flow.
 
+Input budgets at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From 5b4d9be the top's repair stages also assign each partition input's
+setup at SS at its budget (``flow/etrog_rrb/input_budgets.tcl``). The budget
+view of each corner is written with a table of the budget-implied check of
+every input (``rrb_port_budget_<corner>.csv``) and a table of the model's own
+rise and fall values (``rrb_port_checks_<corner>.csv``). For each placement,
+the stage takes the spread between the late and the early clock arrival at
+that instance's ``clk`` pin in its own session, and sets the check from the
+pin's ``clk`` to each input at the implied value less that spread, never
+below the model's (``set_assigned_check``), so that the top's setup repair
+sees the budget rather than the model. Hold stays on the model: the trial
+r32, which assigned hold as well, let the ECO's hold repair chase the die-port
+inputs' hold budgets and break their setup budgets in two placements, while
+the model's hold values met the flat hold budgets in r27, r30 and r31. In the
+trial r33 (setup only) every input and output group held its budget but the
+replay input of ``u_port5``, which the ECO's design repair had lengthened on
+nets without wire estimates (``runs/r33_input_setup_trial.rst``); that
+repair now estimates the nets that it changes (``flow/common/eco.tcl``,
+``eco_round -extraction``).
+
 Budgets in the eight placements
 -------------------------------
 

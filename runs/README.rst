@@ -307,3 +307,12 @@ did not reach that stage.
      - 0
      - -
      - -
+   * - :doc:`r35_eco_estimates_trial`
+     - ``etrog_rrb``, 1f5aaec on r27's partition (trial)
+     - ECO with wire estimates and input setup budgets on r33's routed top, to GDS, then the own checks and ``signoff run --only timing``; no input-slew buffer, every boundary group within budget, 0 FAIL in the own checks; setup figure 21.5 ps above r31's record
+     - +38.6
+     - 0
+     - FF +9.9
+     - 0
+     - 0
+     - 12,274 top cells

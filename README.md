@@ -168,6 +168,25 @@ as well, not adopted, `runs/r32_input_budgets_trial.rst`) were built on
 r27's partition. The table above keeps r27's figures until a clean run
 passes every step.
 
+Commits after r31 that change the top's flow:
+
+- 5b4d9be: the top's repair stages assign each partition input's setup at
+  SS at its budget, with hold on the model (trial r33;
+  `doc/budgets.rst`, section Input budgets at the top).
+- 5b4d9be: the ECO estimates the nets that it changes. With only the
+  extraction loaded, every net that a repair made or changed had no wire
+  (EST-0027), so in r33 the design repair drove the 65 um replay net of
+  `u_port5` from a BUFx2 that it took for a 1.5 fF load. `eco_round
+  -extraction` now estimates every wire from the placement and reads the
+  extraction over the estimates; each repair stops if it reports EST-0027,
+  design repair is followed by setup repair when it takes setup below the
+  margin, and `make rrb_port-bad-eco` (in `make check`) shows those guards
+  stopping on bad inputs.
+- 1f5aaec: the ECO's input-slew step times the design before it reads pin
+  slews. It had read the slews from before the design repair, so it put a
+  buffer beside `u_port5/rp_seq[2]` at 68.0 ps, where the repair had
+  already brought the pin to 51.3 ps.
+
 ## Status
 
 The RTL is frozen at 09be81d (`doc/plan.rst`, RTL freeze).
@@ -197,22 +216,26 @@ Closed:
   build of release 1.0
 
 Open (listed here, since `signoff/pending` holds only items of `signoff`):
-- one clean `make signoff` in which every step passes. The top repaired
-  against the partitions' timing models, which are faster than their
-  budgets. For outputs, the budget views of af58f83 fixed that (r30, r31:
-  every output group within budget). Inputs keep the model, and r31 fails
-  the own checks on the configuration inputs of `u_port5` (-13.5 ps; -0.3 ps
-  in r30). The trial r32 assigned each input's setup and hold at its budget
-  at the top: it fixed those inputs but put the replay input of `u_port5`
-  88.8 ps over budget through the ECO's input-slew buffer, and the die-port
-  inputs of two placements 7 ps over through hold buffers. The trial r33
-  assigned setup only, with hold on the model: every group then held its
-  budget but that replay input (-88.6 ps), which the ECO's input-slew
-  buffer lengthens (`runs/r33_input_setup_trial.rst`).
-- the ECO's input-slew repair: in r32, the first build in which it had
-  anything to do, its buffer beside `u_port5/rp_seq[2]` took 89 ps and the
-  ECO's setup check did not see the path it lengthened. Until that is
-  understood, the repair is a risk to any build in which it fires.
+- one clean `make signoff` in which every step passes. r31 failed only the
+  own checks, on the configuration inputs of `u_port5` (-13.5 ps), since
+  the top repaired its inputs against the partition's models. 5b4d9be
+  assigns the inputs' setup budgets in the top's repair stages, and
+  1f5aaec fixes two faults of the ECO that the trial r33 showed (below).
+  The trial r35 (a top of 1f5aaec on r27's partition) passes every own
+  check, with every boundary group of every placement within its budget
+  (`runs/r35_eco_estimates_trial.rst`). Its top setup figure, +38.6 ps, is
+  21.5 ps above the recorded +17.1 ps of r31, more than the 18.2 ps that
+  `record` allows, so a top built so fails `record` until a clean run's
+  figures are recorded. The clean run r34 (`make signoff` from a fresh
+  clone of 1f5aaec) was started at 09:40 on the day of this commit.
+- the ECO: in r33 its design repair ran on nets without wire estimates
+  (EST-0027) and its input-slew step read pin slews from before that
+  repair, so a replay input of `u_port5` missed its budget by 88.6 ps.
+  5b4d9be and 1f5aaec fix both, and in r35 the step added no buffer; the
+  step has not fired since the fix. The partition's ECO still reads the
+  extraction alone: its hold repair, the only repair it has run, reported
+  no EST-0027, but by the same reasoning the nets of its new hold buffers
+  are timed without wire until the final extraction (not measured).
 - the top's margins that r27 leaves small: slew at the partition inputs
   79.5 ps against 80 ps (`u_port5/rp_seq[1]`), and flat skew 96.1 ps at SS
   against 100 ps (73.6 ps in r31)
@@ -236,9 +259,6 @@ Open (listed here, since `signoff/pending` holds only items of `signoff`):
   `flow/etrog_rrb/setup.tcl` says SS alone up to placement (seen in r31's
   floorplan log). It has not been changed, since every clean run since r23
   was built so.
-- the top's input-slew fix (ECO buffers beside partition inputs, tried on
-  r22's routed top) had nothing to do in r23, r25, r27, r30 and r31; in r32
-  it fired once and broke a budget (above).
 
 Known weaknesses, found by the mutant runs, probes or reasoning, and listed
 rather than tested away: no legal input reaches a lane-0 syndrome compare for
