@@ -233,9 +233,10 @@ Open (listed here, since `signoff/pending` holds only items of `signoff`):
   repair, so a replay input of `u_port5` missed its budget by 88.6 ps.
   5b4d9be and 1f5aaec fix both, and in r35 the step added no buffer; the
   step has not fired since the fix. The partition's ECO still reads the
-  extraction alone: its hold repair, the only repair it has run, reported
-  no EST-0027, but by the same reasoning the nets of its new hold buffers
-  are timed without wire until the final extraction (not measured).
+  extraction alone, which its hold repair, the only repair it has run,
+  does not need: a session repeating that repair on r27's routed
+  partition reported no EST-0027 and gave the nets of its 42 new buffers
+  their wire capacitance (0.3 to 2.4 fF on the three read).
 - the top's margins that r27 leaves small: slew at the partition inputs
   79.5 ps against 80 ps (`u_port5/rp_seq[1]`), and flat skew 96.1 ps at SS
   against 100 ps (73.6 ps in r31)
