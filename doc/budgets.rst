@@ -397,20 +397,24 @@ positive, and so does a group without a timed path. The exception is
 
 The tables below give the flat slack and the top's margin of every group and
 placement in ps, with failures in bold. They come from the flat timing of the
-clean run r31 (commit 67aab9e), judged against the budgets of that commit,
-whose top's repair stages read the budget views (section Budget views for
-the top's repair). Every group held its budget in every placement and both
-modes except the configuration inputs of ``u_port5`` at SS, where the top
-took 13.5 ps more than the 510 ps that their budget gives it, while the flat
-path kept 41.2 ps of setup slack. In r27, before the budget views, the
-status pulses of ``u_port5`` were the one group over (-3.9 ps); in r31 they
-leave the top 55.9 ps. The tables of r16, judged against the first budgets,
+clean run r34 (commit 1f5aaec), judged against the budgets of that commit,
+whose top's repair stages read the budget views for outputs and assign the
+inputs' setup budgets (sections Budget views for the top's repair and Input
+budgets at the top). Every group holds its budget in every placement, both
+modes and both corners; the smallest margins are the die-port inputs of
+``u_port1`` at FF (+7.3 ps) and of ``u_port5`` at SS (+16.3 ps), and the
+replay inputs of ``u_port5`` at SS (+19.3 ps). In r31, before the input
+budgets, the configuration inputs of ``u_port5`` took 13.5 ps more than
+their 510 ps with 41.2 ps of flat slack (+41.6 ps in r34), and in r27,
+before the budget views, the status pulses of ``u_port5`` were the one
+group over (-3.9 ps; +38.0 ps in r34). The tables of r16, judged against
+the first budgets,
 were the reason for the corrections in the sections above (run records r16
 and r18). ``make budget-table`` writes the tables from the
 ``flat_timing_<mode>_<corner>_boundary.csv`` files of ``make flat-timing``.
 
 .. budget table begin
-   Generated from the flat timing of r31 by: python3 scripts/budget_table.py --dir build/own_rec --run r31 --update doc/budgets.rst
+   Generated from the flat timing of r34 by: python3 scripts/budget_table.py --dir build/own_rec --run r34 --update doc/budgets.rst
 
 .. list-table:: func, setup at SS: flat slack / top's margin to the budget (ps)
    :header-rows: 1
@@ -426,77 +430,77 @@ and r18). ``make budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 108.0 / 14.0
-     - 107.7 / 13.6
-     - 108.4 / 14.5
-     - 106.9 / 12.9
-     - 107.8 / 13.4
-     - 105.7 / 11.3
-     - 108.2 / 14.1
-     - 108.1 / 14.0
+     - 114.6 / 20.1
+     - 115.2 / 17.3
+     - 113.3 / 19.5
+     - 113.9 / 19.3
+     - 111.9 / 17.8
+     - 110.5 / 16.3
+     - 114.9 / 20.3
+     - 115.5 / 17.1
    * - ``fb``
-     - 134.2 / 84.0
-     - 198.4 / 142.8
-     - 166.3 / 115.5
-     - 150.0 / 94.1
-     - 154.3 / 122.0
-     - 62.2 / 7.5
-     - 141.7 / 98.9
-     - 134.5 / 86.4
+     - 173.2 / 123.8
+     - 138.8 / 91.0
+     - 130.9 / 77.0
+     - 193.0 / 138.1
+     - 185.7 / 144.2
+     - 80.9 / 26.1
+     - 91.4 / 52.0
+     - 181.0 / 130.6
    * - ``ar``
-     - 120.9 / 78.7
-     - 130.1 / 103.2
-     - 126.9 / 106.6
-     - 104.0 / 74.7
-     - 86.3 / 44.4
-     - 66.4 / 47.0
-     - 95.2 / 74.4
-     - 178.4 / 149.7
+     - 132.6 / 103.3
+     - 144.1 / 114.7
+     - 156.5 / 137.7
+     - 95.9 / 66.5
+     - 79.5 / 63.3
+     - 76.8 / 52.5
+     - 132.9 / 111.9
+     - 198.5 / 170.7
    * - ``rp``
-     - 309.9 / 212.6
-     - 423.9 / 327.1
-     - 401.8 / 315.4
-     - 316.1 / 217.5
-     - 164.1 / 67.3
-     - 115.8 / 25.4
-     - 310.7 / 213.3
-     - 396.3 / 294.1
+     - 299.8 / 200.7
+     - 417.4 / 317.4
+     - 424.2 / 334.5
+     - 326.8 / 231.7
+     - 193.3 / 92.2
+     - 101.0 / 19.3
+     - 300.9 / 201.8
+     - 391.9 / 290.2
    * - ``cf``
-     - 322.7 / 303.1
-     - 345.9 / 324.1
-     - 277.5 / 227.5
-     - 183.3 / 132.5
-     - 147.4 / 94.9
-     - 41.2 / **-13.5**
-     - 301.8 / 273.1
-     - 249.4 / 223.2
+     - 395.6 / 376.7
+     - 330.9 / 309.8
+     - 263.0 / 244.6
+     - 188.3 / 167.9
+     - 149.3 / 127.2
+     - 67.3 / 41.6
+     - 370.1 / 341.7
+     - 277.0 / 220.1
    * - ``st``
-     - 188.5 / 88.7
-     - 247.2 / 159.3
-     - 202.8 / 132.4
-     - 199.6 / 99.4
-     - 117.2 / 38.4
-     - 118.4 / 55.9
-     - 249.1 / 182.8
-     - 332.1 / 249.3
+     - 180.7 / 117.2
+     - 256.1 / 168.2
+     - 227.6 / 159.2
+     - 172.3 / 72.6
+     - 145.4 / 63.1
+     - 125.9 / 38.0
+     - 266.6 / 195.1
+     - 344.9 / 262.1
    * - ``rst_n``
-     - 168.2 / 182.7
-     - 146.0 / 161.0
-     - 158.3 / 172.2
-     - 85.9 / 104.6
-     - 97.1 / 116.9
-     - 30.7 / 44.3
-     - 135.1 / 150.0
-     - 154.5 / 167.6
+     - 156.5 / 171.6
+     - 161.6 / 175.4
+     - 151.6 / 166.7
+     - 96.0 / 113.7
+     - 91.3 / 110.1
+     - 30.7 / 44.9
+     - 136.0 / 150.7
+     - 157.9 / 171.6
    * - ``scan``
-     - 304.6 / 257.2
-     - 304.6 / 266.1
-     - 252.3 / 215.2
-     - 274.9 / 228.1
-     - 274.9 / 241.8
-     - 308.9 / 246.0
-     - 259.8 / 229.5
-     - 252.3 / 199.1
+     - 301.5 / 255.2
+     - 301.5 / 257.9
+     - 231.4 / 194.3
+     - 294.6 / 245.7
+     - 270.0 / 222.7
+     - 270.0 / 234.8
+     - 258.0 / 225.6
+     - 231.4 / 187.9
    * - ``scan_en``
      - untimed
      - untimed
@@ -521,77 +525,77 @@ and r18). ``make budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 20.6 / 10.5
-     - 21.1 / 10.2
-     - 20.3 / 10.2
-     - 21.6 / 9.7
-     - 22.3 / 9.7
-     - 23.5 / 8.5
-     - 20.7 / 10.6
-     - 20.7 / 10.4
+     - 20.2 / 9.5
+     - 17.3 / 7.3
+     - 19.9 / 9.7
+     - 21.2 / 9.0
+     - 21.6 / 9.1
+     - 22.7 / 8.1
+     - 20.1 / 9.6
+     - 17.0 / 7.4
    * - ``fb``
-     - 83.0 / 53.0
-     - 69.6 / 46.3
-     - 47.5 / 25.9
-     - 80.9 / 60.1
-     - 107.6 / 77.5
-     - 137.0 / 103.4
-     - 88.1 / 59.5
-     - 60.1 / 39.9
+     - 84.7 / 53.7
+     - 71.7 / 48.2
+     - 46.0 / 21.6
+     - 84.3 / 61.2
+     - 105.6 / 69.4
+     - 148.8 / 113.8
+     - 97.4 / 66.5
+     - 63.8 / 43.5
    * - ``ar``
-     - 61.8 / 43.8
-     - 39.8 / 23.1
-     - 35.3 / 20.9
-     - 56.7 / 47.0
-     - 116.1 / 104.2
-     - 138.8 / 122.9
-     - 54.7 / 40.5
-     - 30.7 / 20.7
+     - 68.2 / 53.4
+     - 36.6 / 23.1
+     - 30.7 / 19.0
+     - 68.7 / 55.2
+     - 114.2 / 102.0
+     - 135.6 / 117.1
+     - 63.6 / 52.6
+     - 37.4 / 21.7
    * - ``rp``
-     - 64.4 / 40.0
-     - 70.9 / 44.6
-     - 57.9 / 41.9
-     - 118.3 / 90.1
-     - 98.1 / 74.3
-     - 111.5 / 85.4
-     - 58.8 / 34.1
-     - 65.6 / 47.8
+     - 62.3 / 38.0
+     - 64.1 / 40.1
+     - 60.9 / 40.4
+     - 117.1 / 89.1
+     - 84.2 / 65.4
+     - 107.8 / 79.8
+     - 56.3 / 35.2
+     - 66.9 / 48.5
    * - ``cf``
-     - 76.4 / 53.0
-     - 96.0 / 59.3
-     - 126.1 / 103.1
-     - 185.8 / 145.5
-     - 218.4 / 184.1
-     - 268.6 / 239.4
-     - 85.6 / 54.9
-     - 101.1 / 63.2
+     - 69.2 / 44.1
+     - 96.3 / 59.7
+     - 129.7 / 107.2
+     - 178.6 / 160.4
+     - 213.5 / 191.9
+     - 245.6 / 205.3
+     - 77.4 / 54.8
+     - 97.5 / 64.3
    * - ``st``
-     - 53.9 / 24.2
-     - 49.7 / 21.2
-     - 64.2 / 34.2
-     - 95.8 / 71.6
-     - 137.0 / 114.8
-     - 162.1 / 135.1
-     - 51.0 / 24.4
-     - 50.0 / 22.3
+     - 46.3 / 19.8
+     - 50.0 / 21.9
+     - 67.2 / 37.0
+     - 124.7 / 92.8
+     - 133.2 / 110.9
+     - 180.3 / 144.4
+     - 45.4 / 18.2
+     - 44.9 / 21.6
    * - ``rst_n``
-     - 51.2 / 34.6
-     - 62.9 / 45.8
-     - 56.7 / 40.8
-     - 104.9 / 85.9
-     - 102.0 / 81.3
-     - 141.3 / 122.7
-     - 65.9 / 49.4
-     - 57.6 / 41.8
+     - 55.6 / 38.5
+     - 50.9 / 35.5
+     - 58.1 / 41.2
+     - 96.2 / 77.8
+     - 99.0 / 78.3
+     - 145.5 / 125.2
+     - 65.5 / 48.5
+     - 52.3 / 36.9
    * - ``scan``
-     - 128.5 / 97.1
-     - 129.3 / 118.7
-     - 149.2 / 130.3
-     - 153.9 / 129.6
-     - 153.9 / 121.9
-     - 42.0 / 22.6
-     - 66.5 / 53.0
-     - 129.3 / 97.9
+     - 128.6 / 96.8
+     - 129.1 / 118.4
+     - 146.8 / 129.8
+     - 157.0 / 125.5
+     - 156.6 / 128.2
+     - 40.5 / 19.1
+     - 69.0 / 54.8
+     - 129.1 / 97.6
    * - ``scan_en``
      - untimed
      - untimed
@@ -616,86 +620,86 @@ and r18). ``make budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 9199.0 / 14.0
-     - 9198.7 / 13.6
-     - 9199.4 / 14.5
-     - 9197.9 / 12.9
-     - 9198.8 / 13.4
-     - 9196.7 / 11.3
-     - 9199.2 / 14.1
-     - 9199.1 / 14.0
+     - 9205.6 / 20.1
+     - 9206.2 / 17.3
+     - 9204.3 / 19.5
+     - 9204.9 / 19.3
+     - 9202.9 / 17.8
+     - 9201.5 / 16.3
+     - 9205.9 / 20.3
+     - 9206.5 / 17.1
    * - ``fb``
-     - 9225.2 / 84.0
-     - 9289.4 / 142.8
-     - 9257.3 / 115.5
-     - 9241.0 / 94.1
-     - 9245.3 / 122.0
-     - 9153.2 / 7.5
-     - 9232.7 / 98.9
-     - 9225.5 / 86.4
+     - 9264.2 / 123.8
+     - 9229.8 / 91.0
+     - 9221.9 / 77.0
+     - 9284.0 / 138.2
+     - 9276.7 / 144.2
+     - 9171.9 / 26.1
+     - 9182.4 / 52.0
+     - 9272.0 / 130.6
    * - ``ar``
-     - 9211.9 / 78.7
-     - 9221.1 / 103.2
-     - 9217.9 / 106.6
-     - 9195.0 / 74.7
-     - 9177.3 / 44.4
-     - 9157.4 / 47.0
-     - 9186.2 / 74.4
-     - 9269.4 / 149.7
+     - 9223.6 / 103.3
+     - 9235.1 / 114.7
+     - 9247.5 / 137.7
+     - 9186.9 / 66.5
+     - 9170.5 / 63.3
+     - 9167.8 / 52.5
+     - 9223.9 / 111.9
+     - 9289.5 / 170.7
    * - ``rp``
-     - 9400.9 / 212.6
-     - 9514.9 / 327.1
-     - 9492.8 / 315.4
-     - 9407.1 / 217.5
-     - 9255.1 / 67.3
-     - 9206.8 / 25.4
-     - 9401.7 / 213.3
-     - 9487.3 / 294.1
+     - 9390.8 / 200.7
+     - 9508.4 / 317.4
+     - 9515.2 / 334.5
+     - 9417.8 / 231.7
+     - 9284.3 / 92.2
+     - 9192.0 / 19.3
+     - 9391.9 / 201.8
+     - 9482.9 / 290.2
    * - ``cf``
-     - 9413.7 / 303.1
-     - 9436.9 / 324.1
-     - 9368.5 / 227.5
-     - 9274.3 / 132.5
-     - 9238.4 / 94.9
-     - 9132.2 / **-13.5**
-     - 9392.8 / 273.1
-     - 9340.4 / 223.2
+     - 9486.6 / 376.7
+     - 9421.9 / 309.8
+     - 9354.0 / 244.6
+     - 9279.3 / 167.9
+     - 9240.3 / 127.2
+     - 9158.3 / 41.6
+     - 9461.1 / 341.7
+     - 9368.0 / 220.1
    * - ``st``
-     - 9279.5 / 88.7
-     - 9338.2 / 159.3
-     - 9293.8 / 132.4
-     - 9290.6 / 99.4
-     - 9208.2 / 38.4
-     - 9209.4 / 55.9
-     - 9340.1 / 182.8
-     - 9423.1 / 249.3
+     - 9271.7 / 117.2
+     - 9347.1 / 168.2
+     - 9318.6 / 159.2
+     - 9263.3 / 72.6
+     - 9236.4 / 63.1
+     - 9216.9 / 38.0
+     - 9357.6 / 195.1
+     - 9435.9 / 262.1
    * - ``rst_n``
-     - 9259.2 / 182.7
-     - 9237.0 / 161.0
-     - 9249.3 / 172.2
-     - 9176.9 / 104.6
-     - 9188.1 / 116.9
-     - 9121.7 / 44.3
-     - 9226.1 / 150.0
-     - 9245.5 / 167.6
+     - 9247.5 / 171.6
+     - 9252.6 / 175.4
+     - 9242.6 / 166.7
+     - 9187.0 / 113.7
+     - 9182.3 / 110.1
+     - 9121.7 / 44.9
+     - 9227.0 / 150.7
+     - 9248.9 / 171.6
    * - ``scan``
-     - 9395.5 / 257.2
-     - 9395.5 / 266.1
-     - 9343.3 / 215.2
-     - 9365.9 / 228.1
-     - 9365.9 / 241.8
-     - 9399.9 / 246.0
-     - 9350.8 / 229.5
-     - 9343.3 / 199.1
+     - 9392.5 / 255.2
+     - 9392.5 / 257.9
+     - 9322.4 / 194.3
+     - 9385.6 / 245.7
+     - 9361.0 / 222.7
+     - 9361.0 / 234.8
+     - 9349.0 / 225.6
+     - 9322.4 / 187.9
    * - ``scan_en``
-     - 8575.3 / 4491.3
-     - 8335.9 / 4270.6
-     - 8431.0 / 4365.2
-     - 8625.7 / 4550.2
-     - 8504.8 / 4420.8
-     - 8477.2 / 4400.0
-     - 8625.6 / 4543.9
-     - 8272.1 / 4206.9
+     - 8672.2 / 4586.2
+     - 8341.8 / 4277.0
+     - 8464.9 / 4379.2
+     - 8547.4 / 4478.9
+     - 8436.0 / 4361.9
+     - 8411.1 / 4324.0
+     - 8716.6 / 4633.6
+     - 8260.7 / 4195.7
 
 .. list-table:: shift, hold at FF: flat slack / top's margin to the budget (ps)
    :header-rows: 1
@@ -711,91 +715,88 @@ and r18). ``make budget-table`` writes the tables from the
      - ``u_port6``
      - ``u_port7``
    * - ``dp``
-     - 20.6 / 10.5
-     - 21.1 / 10.2
-     - 20.3 / 10.2
-     - 21.6 / 9.7
-     - 22.3 / 9.7
-     - 23.5 / 8.5
-     - 20.7 / 10.6
-     - 20.7 / 10.4
+     - 20.2 / 9.5
+     - 17.3 / 7.3
+     - 19.9 / 9.7
+     - 21.2 / 9.0
+     - 21.6 / 9.1
+     - 22.7 / 8.1
+     - 20.1 / 9.6
+     - 17.0 / 7.4
    * - ``fb``
-     - 83.0 / 53.0
-     - 69.6 / 46.3
-     - 47.5 / 25.9
-     - 80.9 / 60.1
-     - 107.6 / 77.5
-     - 137.0 / 103.4
-     - 88.1 / 59.5
-     - 60.1 / 39.9
+     - 84.7 / 53.7
+     - 71.7 / 48.2
+     - 46.0 / 21.6
+     - 84.3 / 61.2
+     - 105.6 / 69.4
+     - 148.8 / 113.8
+     - 97.4 / 66.5
+     - 63.8 / 43.5
    * - ``ar``
-     - 61.8 / 43.8
-     - 39.8 / 23.1
-     - 35.3 / 20.9
-     - 56.7 / 47.0
-     - 116.1 / 104.2
-     - 138.8 / 122.9
-     - 54.7 / 40.5
-     - 30.7 / 20.7
+     - 68.2 / 53.4
+     - 36.6 / 23.1
+     - 30.7 / 19.0
+     - 68.7 / 55.2
+     - 114.2 / 102.0
+     - 135.6 / 117.1
+     - 63.6 / 52.6
+     - 37.4 / 21.7
    * - ``rp``
-     - 64.4 / 40.0
-     - 70.9 / 44.6
-     - 57.9 / 41.9
-     - 118.3 / 90.1
-     - 98.1 / 74.3
-     - 111.5 / 85.4
-     - 58.8 / 34.1
-     - 65.6 / 47.8
+     - 62.3 / 38.0
+     - 64.1 / 40.1
+     - 60.9 / 40.4
+     - 117.1 / 89.1
+     - 84.2 / 65.4
+     - 107.8 / 79.8
+     - 56.3 / 35.2
+     - 66.9 / 48.5
    * - ``cf``
-     - 76.4 / 53.0
-     - 96.0 / 59.3
-     - 126.1 / 103.1
-     - 185.8 / 145.5
-     - 218.4 / 184.1
-     - 268.6 / 239.4
-     - 85.6 / 54.9
-     - 101.1 / 63.2
+     - 69.2 / 44.1
+     - 96.3 / 59.7
+     - 129.7 / 107.2
+     - 178.6 / 160.4
+     - 213.5 / 191.9
+     - 245.6 / 205.3
+     - 77.4 / 54.8
+     - 97.5 / 64.3
    * - ``st``
-     - 53.9 / 24.2
-     - 49.7 / 21.2
-     - 64.2 / 34.2
-     - 95.8 / 71.6
-     - 137.0 / 114.8
-     - 162.1 / 135.1
-     - 51.0 / 24.4
-     - 50.0 / 22.3
+     - 46.3 / 19.8
+     - 50.0 / 21.9
+     - 67.2 / 37.0
+     - 124.7 / 92.8
+     - 133.2 / 110.9
+     - 180.3 / 144.4
+     - 45.4 / 18.2
+     - 44.9 / 21.6
    * - ``rst_n``
-     - 51.2 / 34.6
-     - 62.9 / 45.8
-     - 56.7 / 40.8
-     - 104.9 / 85.9
-     - 102.0 / 81.3
-     - 141.3 / 122.7
-     - 65.9 / 49.4
-     - 57.6 / 41.8
+     - 55.6 / 38.5
+     - 50.9 / 35.5
+     - 58.1 / 41.2
+     - 96.2 / 77.8
+     - 99.0 / 78.3
+     - 145.5 / 125.2
+     - 65.5 / 48.5
+     - 52.3 / 36.9
    * - ``scan``
-     - 128.5 / 97.1
-     - 129.3 / 118.7
-     - 149.2 / 130.3
-     - 153.9 / 129.6
-     - 153.9 / 121.9
-     - 42.0 / 22.6
-     - 66.5 / 53.0
-     - 129.3 / 97.9
+     - 128.6 / 96.8
+     - 129.1 / 118.4
+     - 146.8 / 129.8
+     - 157.0 / 125.5
+     - 156.6 / 128.2
+     - 40.5 / 19.1
+     - 69.0 / 54.8
+     - 129.1 / 97.6
    * - ``scan_en``
-     - 288.7 / 142.8
-     - 379.5 / 228.7
-     - 363.4 / 213.4
-     - 298.4 / 148.0
-     - 366.1 / 220.0
-     - 387.5 / 237.4
-     - 261.6 / 114.6
-     - 409.4 / 258.5
+     - 256.4 / 111.1
+     - 387.6 / 237.5
+     - 362.6 / 217.9
+     - 355.3 / 202.3
+     - 424.4 / 273.6
+     - 443.8 / 290.8
+     - 233.5 / 86.9
+     - 417.9 / 267.8
 
-Groups below their budget in the flat timing of r31, with the top's margin:
-
-- ``cf``, func setup at SS: u_port5 -13.5 ps at ``cf_inject[2]``.
-- ``cf``, shift setup at SS: u_port5 -13.5 ps at ``cf_inject[2]``.
+Every group keeps its budget in every placement in the flat timing of r34.
 
 .. budget table end
 
