@@ -318,7 +318,7 @@ did not reach that stage.
      - 12,274 top cells
    * - :doc:`r34_clean_signoff`
      - both levels, 1f5aaec, ``make signoff`` from a clean checkout
-     - partition equal to r27's, SIGNOFF PASS, also with ``--release``; top with input setup budgets built in 79 minutes, own checks PASS with every boundary group within budget, simulations and floorplan checks PASS; top's setup figure 21.5 ps above r31's record
+     - partition equal to r27's, SIGNOFF PASS, also with ``--release``; top with input setup budgets built in 79 minutes, SIGNOFF FAIL on ``record`` only (setup figure 21.5 ps above r31's); own checks PASS with every boundary group within budget, simulations and floorplan checks PASS; 9 of 10 steps in 279 minutes
      - +10.1 / +38.6
      - 0
      - FF +7.0 / +9.9

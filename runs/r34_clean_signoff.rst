@@ -54,12 +54,33 @@ nets, and its detailed route left no violation. Its final report: setup
 +38.6 ps at SS, hold +9.9 ps at FF, the eight partition ``clk`` pins at
 188.7 to 194.3 ps.
 
-The top's ``signoff run`` in ``make signoff`` and a ``--record`` run in the
-second clone had passed every check up to the IR drop and the mutants, and
-were in their DRC, when this version of the record was written. From the
-trial r35, whose databases these are, its setup figure is +38.6 ps, 21.5 ps
-above r31's recorded +17.1 ps and beyond the 18.2 ps that ``record``
-allows, so ``record`` is expected to fail in ``make signoff``.
+Its ``signoff run`` in ``make signoff`` (56 minutes, DRC 3,406 s of it)
+passed every check but ``record``::
+
+   PASS  drc          3 of 3 items passed, 3406 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail setup_slack_ns: 0.038559, recorded as 0.017111 (within 0.0182)
+   SIGNOFF FAIL etrog_rrb (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The setup figure, +38.6 ps, is 21.5 ps above r31's recorded +17.1 ps, and
+``record`` allows 2% of the cycle (18.2 ps). The cause is the input
+budgets of 5b4d9be: the top's repair stages now meet each partition input's
+setup budget, which changed what the clock-tree repair and routing
+repaired, and the top's worst path, the arbiter's credit compare into the
+grant registers, came out 21.5 ps better (``credit_count[3]`` to
+``ar_grant[6]``, where r31's ran from ``credit_count[0]``). No stage read a
+database that was not rebuilt from its inputs, every thread count was
+pinned, and the trial r35, built with the same scripts, gave these
+databases and this figure before this run did. Every other figure is
+within its record: hold +9.9 ps at FF, cell area 1,627.3 um2 (1,621.2),
+wire length 277,389 um (277,264), 223.9 mW, static drop 0.93%.
+
+A ``--record`` run on this top in the second clone, which writes its figures
+to ``runs/signoff.csv`` when it passes, was still in its DRC when this
+version of the record was written; no ``--release`` run had been made on
+the top.
 
 Own checks
 ----------
@@ -355,7 +376,22 @@ passed their checks, and ``make budget-table`` wrote the tables of
 make signoff
 ------------
 
-Every step but the top's ``signoff run`` had passed when this version was
-written: the partition's build and ``signoff run``, the top's build, the own
-checks, the scan shift of every chain at both levels, the four-state reset
-simulation and both floorplan checks.
+``make signoff`` ended at 14:19, 279 minutes after it started (366 in r31,
+which ran its steps one after another), with 9 of 10 steps passed::
+
+   step                 result   minutes
+   rrb_port-build       pass     142
+   rrb_port-signoff     pass     18
+   etrog_rrb-build      pass     79
+   etrog_rrb-signoff    fail     56
+   own-checks           pass     25
+   scan-sim-port        pass     2
+   scan-sim-top         pass     9
+   xprop                pass     4
+   floorplan-port       pass     0
+   floorplan-top        pass     0
+   make signoff: not signed off, 9 passed, 0 open, 1 failed or not run
+
+The partition's ``signoff run`` ran beside the top's build, and the top's
+beside the own checks and simulations, as bcc237c has them; this was their
+first run in a build.

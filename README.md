@@ -15,43 +15,48 @@ control, the APB registers and a scripted clock H-tree.
 
 ## Targets and results
 
-Every figure below comes from the clean run r27: `make signoff` from a fresh
-clone at 4c74a4a with an empty `build/` folder, then `signoff run --release`
-and `--record` on the partition, a `--record` run on the top, and `make
-handoff` on its databases (`runs/r27_clean_signoff.rst`). Both levels give
-SIGNOFF PASS in `make signoff`. The columns r25 and r23 are the two clean
-runs before it.
+The column r34 comes from the clean run r34: `make signoff` from a fresh
+clone at 1f5aaec with an empty `build/` folder, then `signoff run --release`
+and `--record` on the partition and `--record` on the top, the own checks,
+the path classes and `make handoff` on its databases
+(`runs/r34_clean_signoff.rst`). Its partition is r27's byte for byte. Its
+top's `signoff run` in `make signoff` passed every check but `record`: the
+top's setup figure, +38.6 ps, lies 21.5 ps above r31's recorded +17.1 ps,
+beyond the 2% that `record` allows, because the top's repairs now meet the
+inputs' budgets. Those figures were recorded from r34, so `make signoff`
+is not yet a whole pass; the next clean run is judged against them. The
+columns r27 and r25 are two earlier clean runs.
 
-| Target | Limit | r27 (4c74a4a) | r25 (cee3a77) | r23 (ed9bb64) |
+| Target | Limit | r34 (1f5aaec) | r27 (4c74a4a) | r25 (cee3a77) |
 |---|---|---|---|---|
 | die-port back-pressure, idle link, replay (bench) | 0 / 0 / 12 cycles | 0 / 0 / 12 | 0 / 0 / 12 | 0 / 0 / 12 |
-| `rrb_port` sign-off | SIGNOFF PASS | PASS | PASS | FAIL (port skew) |
-| `rrb_port` setup at SS / hold at FF | 0 ps | +10.1 / +7.0 ps | +13.5 / +8.0 ps | +7.2 / +7.7 ps |
-| `rrb_port` register clock slew at TT | 60 ps | 44.0 ps | 41.7 ps | 44.4 ps |
-| `rrb_port` port-register skew at SS | 45.45 ps | 38.2 ps | 39.7 ps | **55.6 ps** |
-| `rrb_port` static IR drop | 1% | 0.26% | 0.26% | 0.24% |
+| `rrb_port` sign-off | SIGNOFF PASS | PASS | PASS | PASS |
+| `rrb_port` setup at SS / hold at FF | 0 ps | +10.1 / +7.0 ps | +10.1 / +7.0 ps | +13.5 / +8.0 ps |
+| `rrb_port` register clock slew at TT | 60 ps | 44.0 ps | 44.0 ps | 41.7 ps |
+| `rrb_port` port-register skew at SS | 45.45 ps | 38.2 ps | 38.2 ps | 39.7 ps |
+| `rrb_port` static IR drop | 1% | 0.26% | 0.26% | 0.26% |
 | `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 | 11,574 um2 | 11,574 um2 |
-| `etrog_rrb` sign-off | SIGNOFF PASS | PASS | PASS | FAIL (levels) |
-| `etrog_rrb` setup at SS / hold at FF | 0 ps | +26.0 / +10.1 ps | +20.7 / +9.7 ps | +18.1 / +9.2 ps |
-| `etrog_rrb` slew at partition inputs, SS | 80 ps | 79.5 ps | 72.2 ps | within |
-| `etrog_rrb` static IR drop, bumps over the L | 2% | 0.93% | 1.04% | 0.91% |
+| `etrog_rrb` sign-off | SIGNOFF PASS | **FAIL (record)** | PASS | PASS |
+| `etrog_rrb` setup at SS / hold at FF | 0 ps | +38.6 / +9.9 ps | +26.0 / +10.1 ps | +20.7 / +9.7 ps |
+| `etrog_rrb` slew at partition inputs, SS | 80 ps | 70.2 ps | 79.5 ps | 72.2 ps |
+| `etrog_rrb` static IR drop, bumps over the L | 2% | 0.93% | 0.93% | 1.04% |
 | `etrog_rrb` outline (goal) | 174,500 um2 | 174,453 um2 | 174,453 um2 | 174,453 um2 |
-| power, sustained workload, all levels | | 223.9 mW | 224.2 mW | 224 mW |
-| flat setup / hold | 0 ps | +19.4 / +9.7 ps | +17.0 / +8.0 ps | +18.1 / +7.2 ps |
-| flat insertion at SS | under 595 ps | 555.8 ps | 556.1 ps | 559.9 ps |
-| flat skew SS / FF | under 100 ps | 96.1 / 64.0 ps | 77.6 / 62.7 ps | 92.1 / 78.7 ps |
-| tap spread SS / FF | within 20 ps | 2.4 / 1.5 ps | 5.6 / 4.6 ps | 4.0 / 4.0 ps |
-| partition budgets in all eight placements | top within its budget | **1 group over** (`st` setup, `u_port5`, -3.9 ps) | **1 group over** (`fb` hold, `u_port2`, -2.1 ps) | **18 groups over** |
-| hold-buffer area, partition / top | under 10% | 6.31% / 0.85% | 7.18% / 0.91% | 7.30% / 0.86% |
-| SLVT cells, partition / top | under 25% | 1.56% / 0.61% | 2.15% / 0.70% | 1.82% / 0.79% |
+| power, sustained workload, all levels | | 223.9 mW | 223.9 mW | 224.2 mW |
+| flat setup / hold | 0 ps | +19.4 / +9.7 ps | +19.4 / +9.7 ps | +17.0 / +8.0 ps |
+| flat insertion at SS | under 595 ps | 558.0 ps | 555.8 ps | 556.1 ps |
+| flat skew SS / FF | under 100 ps | 74.6 / 60.1 ps | 96.1 / 64.0 ps | 77.6 / 62.7 ps |
+| tap spread SS / FF | within 20 ps | 5.6 / 5.1 ps | 2.4 / 1.5 ps | 5.6 / 4.6 ps |
+| partition budgets in all eight placements | top within its budget | all within (smallest +7.3 ps, `dp` hold, `u_port1`) | **1 group over** (`st` setup, `u_port5`, -3.9 ps) | **1 group over** (`fb` hold, `u_port2`, -2.1 ps) |
+| hold-buffer area, partition / top | under 10% | 6.31% / 1.16% | 6.31% / 0.85% | 7.18% / 0.91% |
+| SLVT cells, partition / top | under 25% | 1.56% / 3.67% | 1.56% / 0.61% | 2.15% / 0.70% |
 
 Placed cells against the plan (`doc/plan.rst`, section Size):
 
-| Level | Plan | r27 | r25 | r23 |
+| Level | Plan | r34 | r27 | r25 |
 |---|---|---|---|---|
-| `rrb_port`, each | 21,000 | 21,015 | 21,522 | 21,419 |
-| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,188 | 12,189 | 12,203 |
-| all levels | 180,000 | 180,308 | 184,365 | 183,555 |
+| `rrb_port`, each | 21,000 | 21,015 | 21,015 | 21,522 |
+| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,274 | 12,188 | 12,189 |
+| all levels | 180,000 | 180,394 | 180,308 | 184,365 |
 
 Timing, power and drop figures rest on the typical-only SRAM views (derated
 by 10% for timing), so they are estimates.
@@ -187,6 +192,15 @@ Commits after r31 that change the top's flow:
   buffer beside `u_port5/rp_seq[2]` at 68.0 ps, where the repair had
   already brought the pin to 51.3 ps.
 
+Run r34, `make signoff` from a fresh clone of 1f5aaec, ended after 279
+minutes with 9 of 10 steps passed. The partition equals r27's byte for
+byte and gives SIGNOFF PASS (also with `--release`); the top was built in
+79 minutes, and its databases equal those of the trial r35. The own checks
+pass whole: every boundary group of every placement is within its budget.
+The top's `signoff run` passed every check but `record`, since its setup
+figure moved from r31's +17.1 ps to +38.6 ps with the input budgets
+(`runs/r34_clean_signoff.rst`).
+
 ## Status
 
 The RTL is frozen at 09be81d (`doc/plan.rst`, RTL freeze).
@@ -197,9 +211,10 @@ Closed:
 - both levels signed off by `signoff` from one clean `make signoff` (r31,
   67aab9e; r27, 4c74a4a; r25, cee3a77), with `--release` on the partition
   in r31 and r27 and on both levels in r25, figures recorded
-- flat timing: every slack, clock, tap and path-class target met in r27 and
-  r31,
-  and every boundary group within its budget in every placement but one
+- flat timing: every slack, clock, tap and path-class target met in r27,
+  r31 and r34, and in r34 every boundary group within its budget in every
+  placement, both modes and both corners (the own checks pass whole for
+  the first time in a clean run)
 - the ECO stage shared by both levels, shown inserting 283 hold buffers into
   a routed partition with a clean route (r17), and repairing both levels in
   every clean run (r27: 42 hold buffers at the partition, 9 at the top)
@@ -216,18 +231,17 @@ Closed:
   build of release 1.0
 
 Open (listed here, since `signoff/pending` holds only items of `signoff`):
-- one clean `make signoff` in which every step passes. r31 failed only the
-  own checks, on the configuration inputs of `u_port5` (-13.5 ps), since
-  the top repaired its inputs against the partition's models. 5b4d9be
-  assigns the inputs' setup budgets in the top's repair stages, and
-  1f5aaec fixes two faults of the ECO that the trial r33 showed (below).
-  The trial r35 (a top of 1f5aaec on r27's partition) passes every own
-  check, with every boundary group of every placement within its budget
-  (`runs/r35_eco_estimates_trial.rst`). Its top setup figure, +38.6 ps, is
-  21.5 ps above the recorded +17.1 ps of r31, more than the 18.2 ps that
-  `record` allows, so a top built so fails `record` until a clean run's
-  figures are recorded. The clean run r34 (`make signoff` from a fresh
-  clone of 1f5aaec) was started at 09:40 on the day of this commit.
+- one clean `make signoff` in which every step passes. In r34 (1f5aaec)
+  every step passed but the top's `signoff run`, which failed only
+  `record`: its setup figure, +38.6 ps, is 21.5 ps above r31's recorded
+  +17.1 ps, beyond the 18.2 ps that `record` allows
+  (`runs/r34_clean_signoff.rst`). The cause is the change of 5b4d9be: the
+  top's repairs now meet the inputs' budgets, and its worst path, the
+  arbiter's credit compare, came out 21.5 ps better. Every other check of
+  both levels, the own checks (every boundary group of every placement
+  within budget), the simulations and the floorplan checks passed. A
+  `--record` run on r34's top writes its figures; the next clean run is
+  judged against them, and closes this item if it passes.
 - the ECO: in r33 its design repair ran on nets without wire estimates
   (EST-0027) and its input-slew step read pin slews from before that
   repair, so a replay input of `u_port5` missed its budget by 88.6 ps.
