@@ -17,15 +17,15 @@ control, the APB registers and a scripted clock H-tree.
 
 The column r34 comes from the clean run r34: `make signoff` from a fresh
 clone at 1f5aaec with an empty `build/` folder, then `signoff run --release`
-and `--record` on the partition and `--record` on the top, the own checks,
-the path classes and `make handoff` on its databases
-(`runs/r34_clean_signoff.rst`). Its partition is r27's byte for byte. Its
-top's `signoff run` in `make signoff` passed every check but `record`: the
-top's setup figure, +38.6 ps, lies 21.5 ps above r31's recorded +17.1 ps,
-beyond the 2% that `record` allows, because the top's repairs now meet the
-inputs' budgets. Those figures were recorded from r34, so `make signoff`
-is not yet a whole pass; the next clean run is judged against them. The
-columns r27 and r25 are two earlier clean runs.
+and `--record` on the partition, the own checks, the path classes and `make
+handoff` on its databases (`runs/r34_clean_signoff.rst`). Its partition is
+r27's byte for byte. Its top's `signoff run` in `make signoff` passed every
+check but `record`: the top's setup figure, +38.6 ps, lies 21.5 ps above
+r31's recorded +17.1 ps, beyond the 2% that `record` allows, because the
+top's repairs now meet the inputs' budgets. So `make signoff` is not yet a
+whole pass. `runs/signoff.csv` still holds r31's figures for the top until a
+`--record` run on r34's top passes; the next clean run is then judged
+against them. The columns r27 and r25 are two earlier clean runs.
 
 | Target | Limit | r34 (1f5aaec) | r27 (4c74a4a) | r25 (cee3a77) |
 |---|---|---|---|---|
@@ -240,8 +240,8 @@ Open (listed here, since `signoff/pending` holds only items of `signoff`):
   arbiter's credit compare, came out 21.5 ps better. Every other check of
   both levels, the own checks (every boundary group of every placement
   within budget), the simulations and the floorplan checks passed. A
-  `--record` run on r34's top writes its figures; the next clean run is
-  judged against them, and closes this item if it passes.
+  `--record` run on r34's top is to write its figures; the next clean run
+  is judged against them, and closes this item if it passes.
 - the ECO: in r33 its design repair ran on nets without wire estimates
   (EST-0027) and its input-slew step read pin slews from before that
   repair, so a replay input of `u_port5` missed its budget by 88.6 ps.
