@@ -77,10 +77,11 @@ databases and this figure before this run did. Every other figure is
 within its record: hold +9.9 ps at FF, cell area 1,627.3 um2 (1,621.2),
 wire length 277,389 um (277,264), 223.9 mW, static drop 0.93%.
 
-A ``--record`` run on this top in the second clone, which writes its figures
-to ``runs/signoff.csv`` when it passes, was still in its DRC when this
-version of the record was written; no ``--release`` run had been made on
-the top.
+A ``--record`` run on this top in the second clone gave SIGNOFF PASS (29
+passed; ``record`` not applicable) and wrote the top's figures to
+``runs/signoff.csv``: setup +38.6 ps (+17.1 in r31), hold +9.9 ps, cell
+area 1,627.3 um2, wire length 277,389 um, 223.9 mW. A ``--release`` run on
+the top, against these figures, was started after it.
 
 Own checks
 ----------

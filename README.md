@@ -23,9 +23,9 @@ r27's byte for byte. Its top's `signoff run` in `make signoff` passed every
 check but `record`: the top's setup figure, +38.6 ps, lies 21.5 ps above
 r31's recorded +17.1 ps, beyond the 2% that `record` allows, because the
 top's repairs now meet the inputs' budgets. So `make signoff` is not yet a
-whole pass. `runs/signoff.csv` still holds r31's figures for the top until a
-`--record` run on r34's top passes; the next clean run is then judged
-against them. The columns r27 and r25 are two earlier clean runs.
+whole pass. A `--record` run on r34's top (SIGNOFF PASS, 29 passed) wrote
+its figures to `runs/signoff.csv`, and the next clean run is judged against
+them. The columns r27 and r25 are two earlier clean runs.
 
 | Target | Limit | r34 (1f5aaec) | r27 (4c74a4a) | r25 (cee3a77) |
 |---|---|---|---|---|
@@ -240,8 +240,9 @@ Open (listed here, since `signoff/pending` holds only items of `signoff`):
   arbiter's credit compare, came out 21.5 ps better. Every other check of
   both levels, the own checks (every boundary group of every placement
   within budget), the simulations and the floorplan checks passed. A
-  `--record` run on r34's top is to write its figures; the next clean run
-  is judged against them, and closes this item if it passes.
+  `--record` run on r34's top wrote its figures; the next clean run is
+  judged against them, and closes this item if it passes. The top has had
+  no `--release` run since r25.
 - the ECO: in r33 its design repair ran on nets without wire estimates
   (EST-0027) and its input-slew step read pin slews from before that
   repair, so a replay input of `u_port5` missed its budget by 88.6 ps.
