@@ -252,9 +252,10 @@ Open (listed here, since `signoff/pending` holds only items of `signoff`):
   does not need: a session repeating that repair on r27's routed
   partition reported no EST-0027 and gave the nets of its 42 new buffers
   their wire capacitance (0.3 to 2.4 fF on the three read).
-- the top's margins that r27 leaves small: slew at the partition inputs
+- the top's margins that r27 left small: slew at the partition inputs
   79.5 ps against 80 ps (`u_port5/rp_seq[1]`), and flat skew 96.1 ps at SS
-  against 100 ps (73.6 ps in r31)
+  against 100 ps. r34 reads 70.2 ps (`u_port5/rp_seq[2]`) and 74.6 ps, but
+  nothing in the flow holds these margins from one build to the next.
 - `rrb_port` port-register skew margin: 38.2 ps against 45.45 ps in r27
   and r22, 39.7 ps in r25, 55.6 ps in r23 and 46.5 ps in r19, so the margin changes
   from one build to the next. The latest port registers hang on the far
