@@ -81,7 +81,8 @@ A ``--record`` run on this top in the second clone gave SIGNOFF PASS (29
 passed; ``record`` not applicable) and wrote the top's figures to
 ``runs/signoff.csv``: setup +38.6 ps (+17.1 in r31), hold +9.9 ps, cell
 area 1,627.3 um2, wire length 277,389 um, 223.9 mW. A ``--release`` run on
-the top, against these figures, was started after it.
+the top, against these figures, then gave SIGNOFF PASS (30 passed,
+``record`` 18 of 18, DRC 5,489 s).
 
 Own checks
 ----------

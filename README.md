@@ -241,8 +241,8 @@ Open (listed here, since `signoff/pending` holds only items of `signoff`):
   both levels, the own checks (every boundary group of every placement
   within budget), the simulations and the floorplan checks passed. A
   `--record` run on r34's top wrote its figures; the next clean run is
-  judged against them, and closes this item if it passes. The top has had
-  no `--release` run since r25.
+  judged against them, and closes this item if it passes. A `--release`
+  run on r34's top against those figures gave SIGNOFF PASS (30 passed).
 - the ECO: in r33 its design repair ran on nets without wire estimates
   (EST-0027) and its input-slew step read pin slews from before that
   repair, so a replay input of `u_port5` missed its budget by 88.6 ps.
