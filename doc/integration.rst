@@ -7,9 +7,8 @@ hardened L-shaped block that contains eight placements of the port partition
 the bridge die beside the write path's block, with the host-link SerDes PHY in
 its notch and the NAND die-port PHYs along its far edges.
 
-The figures come from run r25 (commit cee3a77), which built and signed off
-both levels with ``make signoff`` from a fresh clone, and each is named with
-its run.
+The figures come from run r34 (commit 1f5aaec), which built both levels with
+``make signoff`` from a fresh clone, and each is named with its run.
 Timing, power and IR drop rest on typical-only SRAM views, so they are
 estimates (see `Memory models`_).
 
@@ -22,29 +21,35 @@ estimates (see `Memory models`_).
      - Setup, SS
      - Hold, FF
    * - ``rrb_port``
-     - r25
+     - r34
      - SIGNOFF PASS
-     - +13.5 ps
-     - +8.0 ps
+     - +10.1 ps
+     - +7.0 ps
    * - ``etrog_rrb``
-     - r25
-     - SIGNOFF PASS, 30 checks
-     - +20.7 ps
-     - +9.7 ps
+     - r34
+     - SIGNOFF PASS with ``--release``, 30 checks
+     - +38.6 ps
+     - +9.9 ps
    * - both levels, flat, func
-     - r25
-     - own checks pass but for one hold budget
-     - +17.0 ps
-     - +8.0 ps
+     - r34
+     - own checks pass
+     - +19.4 ps
+     - +9.7 ps
 
-Flat timing of run r25 meets every slack and clock target in both modes.
-Against the budgets of r25's commit one hold budget was not met: the frame bus
-of ``u_port2`` reached the top's link register at FF 2.1 ps sooner than its
-20 ps budget allowed the top, while that path kept 40.7 ps of flat hold slack.
-The frame bus is now held 30 ps past the partition's mean clock, and the FF
-sessions of the flat timing, run again on r25's databases against it, pass
-every budget (top's margin +7.9 ps there). A build of both levels with the
-30 ps budget has not been signed off yet.
+Flat timing of run r34 meets every slack and clock target in both modes.
+Every boundary group of every placement is within its budget in both modes at
+SS and FF. The smallest margin is that of the die-port inputs of ``u_port1``,
+whose hold at FF leaves the top 7.3 ps of its budget.
+
+The partition gave SIGNOFF PASS in ``make signoff`` and again in a
+``--release`` run (29 checks). The top's ``signoff run`` in ``make signoff``
+passed every check but ``record``, so the ``make signoff`` of r34 was not a
+whole pass. The top's setup figure, +38.6 ps, lies 21.5 ps above the +17.1 ps
+recorded from run r31, and ``record`` allows 2% of the cycle (18.2 ps). The
+figure moved because the top's repair stages now meet the setup budget of
+each partition input. A ``--record`` run on r34's top then passed (29 checks)
+and recorded its figures, and a ``--release`` run against them gave SIGNOFF
+PASS (30 checks).
 
 Outline
 -------
@@ -190,40 +195,40 @@ are balanced to the partitions' internal insertion delay.
      - Run
    * - mean arrival at the top's registers (top clock latency), SS
      -
-     - 459 ps
-     - r25
+     - 463 ps
+     - r34
    * - skew at the top's registers, SS
      -
-     - 47 ps
-     - r25
+     - 43 ps
+     - r34
    * - arrival at the eight partition ``clk`` pins, extracted
      -
-     - 188.9 to 194.5 ps
-     - r25
+     - 188.7 to 194.3 ps
+     - r34
    * - spread of the nine taps, SS / FF
      - within 20 ps
-     - 5.6 ps / 4.6 ps
-     - r25
+     - 5.6 ps / 5.1 ps
+     - r34
    * - insertion delay, flat, SS
      - under 595 ps
-     - 556.1 ps
-     - r25
+     - 558.0 ps
+     - r34
    * - flat skew, SS / FF
      - under 100 ps
-     - 77.6 ps / 62.7 ps
-     - r25
+     - 74.6 ps / 60.1 ps
+     - r34
    * - worst clock slew at the top's registers
      -
-     - 30.3 ps
-     - r25
+     - 31.8 ps
+     - r34
    * - partition clock latency / skew, SS
      -
-     - 303 ps / 66 ps
-     - r25
+     - 307 ps / 63 ps
+     - r34
    * - partition register clock slew, TT
      - 60 ps
-     - 41.7 ps
-     - r25
+     - 44.0 ps
+     - r34
 
 Phase at the PHYs
 ~~~~~~~~~~~~~~~~~
@@ -231,8 +236,8 @@ Phase at the PHYs
 The port budgets count from the mean arrival of the clock at the block's
 registers, not from the ``clk`` pin. Your PHYs must therefore clock their
 interface registers at that phase. Measured without a driver on the pin, it
-is 443.3 ps after the ``clk`` pin at SS, 340.5 ps at TT and 282.7 ps at FF
-(run r25). The 459 ps in the table above includes the ``BUFx4`` driver that
+is 446.6 ps after the ``clk`` pin at SS, 341.3 ps at TT and 282.5 ps at FF
+(run r34). The 463 ps in the table above includes the ``BUFx4`` driver that
 the constraints put on the pin. A PHY that clocks at the root phase loses
 the whole phase from its budget. The self-contained SDC of the hand-off takes
 the phase from a register clock pin of the block, so a timer places it
@@ -354,13 +359,13 @@ through the top's core flops.
      - ``u_port6``, ``u_port0``, ``u_port1``, ``u_port7``, ``u_port2``,
        ``u_port3``, ``u_port4``, ``u_port5``, then the top's core flops from
        east to west
-     - 10,729 each (r25)
+     - 10,729 each (r34)
      - inverted
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``pclk``
      - the top's APB-domain flops
-     - 70 (r25)
+     - 70 (r34)
      - true
 
 ``SDFH`` has a QN output only, so each flop inverts. A chain of an odd number
@@ -382,7 +387,7 @@ To shift:
 
 The shift simulation (``scripts/scan_shift_sim.py``) ran on the final
 databases of both levels with both clocks pulsed together at 10 ns, both
-resets and the other inputs held low, and passed all five chains (r25). No
+resets and the other inputs held low, and passed all five chains (r34). No
 capture cycle was simulated and no test patterns were generated.
 
 Supply and bumps
@@ -422,20 +427,20 @@ are fewer or further apart, the drop must be analysed again.
      - Run
    * - static drop, top, bumps over the L
      - 2%
-     - 1.04%
-     - r25
+     - 0.93%
+     - r34
    * - static drop inside a partition, worst rail
      - 1%
      - 0.26%
-     - r25
+     - r34
    * - power, all levels, sustained workload
      -
-     - 224 mW
-     - r25
+     - 223.9 mW
+     - r34
    * - power of one partition, sustained workload
      -
-     - 27.3 mW
-     - r25
+     - 27.2 mW
+     - r34
 
 The two drops add, so the 3% per rail is shared as 1% in a partition and 2% at
 the top. The drop analysis takes 1.5 mW for each 256x64 macro and 0.8 mW for
@@ -489,7 +494,7 @@ Hand-off files
 --------------
 
 ``make handoff`` writes the hand-off into ``build/handoff``. The files of
-both levels come from run r25 (commit cee3a77).
+both levels come from run r34 (commit 1f5aaec).
 
 .. list-table::
    :header-rows: 1
@@ -553,8 +558,8 @@ Use the self-contained SDC unless you run the project's flow. The files under
 named in the manifest) to find the mean clock arrival, and they read only on a
 machine that has it. Each self-contained file was read back on the final
 database to the original's worst setup slack at SS and worst hold slack at FF
-(top ``func`` +20.692 ps and +9.721 ps over 4,158 and 4,153 endpoints,
-partition ``func`` +12.658 ps and +8.045 ps over 11,000 endpoints, run r25).
+(top ``func`` +38.559 ps and +9.869 ps over 4,158 and 4,153 endpoints,
+partition ``func`` +9.853 ps and +8.994 ps over 11,000 endpoints, run r34).
 That comparison covers the worst slacks and the endpoint counts, so a delay
 off the worst paths that leaves both alone is not compared.
 
@@ -563,15 +568,18 @@ no rising edge in OpenSTA, whose Liberty arcs of the ``ICG`` cells carry the
 condition ``(ENA) + (!ENA * SE)``. The hand-off's SDC sessions therefore read
 copies of the kit's sequential Liberty without that condition
 (``scripts/icg_liberty.py``), and they fail when any flop clock pin gets no
-clock edge. With the kit's own files, 4,291 of the partition's 5,168 flop
-clock pins went unclocked in the ``shift`` mode, so the mean clock arrival,
-and with it the reference pin of every port delay, came from the other 877,
-and hold read -7.5 ps on 2,096 timed endpoints. With the copies, r25's
-partition reads +8.05 ps of hold at FF over 11,000 endpoints in ``shift``, as
-``signoff`` does (+8.0 ps), and the top's figures do not change (commit
-b774290, on r25's databases). Time the ``shift`` files with unconditional
-clock-gate arcs, or with case analysis on the scan flops' ``SE`` pins in place
-of ``scan_en``, as the flat timing does.
+clock edge. A session of the hand-off's script with the kit's own files on
+r34's partition leaves 4,291 of its 5,168 flop clock pins unclocked in the
+``shift`` mode, so the mean clock arrival, and with it the reference pin of
+every port delay, comes from the other 877, and hold reads -4.9 ps on 2,096
+timed endpoints. With the copies, r34's partition reads +8.99 ps of hold at FF
+over 11,000 endpoints in ``shift``, and the top's figures are the same with
+either file. ``signoff`` reads +7.0 ps for the partition in both modes,
+because it times each corner alone and takes the port delays at FF from a
+register clock pin that the clock reaches 2.0 ps later than the pin that the
+self-contained file names for both corners. Time the ``shift`` files with
+unconditional clock-gate arcs, or with case analysis on the scan flops' ``SE``
+pins in place of ``scan_en``, as the flat timing does.
 
 The ``rrb_port`` Liberty carries no clock uncertainty, which the top adds once
 at its checks, and it gives each input a slew limit of 80 ps. Its setup and
@@ -585,7 +593,9 @@ the top's constraints assume (a ``BUFx4`` driver).
 Not done
 ~~~~~~~~
 
-The figures in this guide come from run r25, which rebuilt both levels with
-``make signoff`` from a fresh clone and signed them off (``runs/``), and whose
-scan shift simulation passed all five chains. Only the shift of the scan chains was simulated, and no figure
-here was measured with real memory views.
+The figures in this guide come from run r34, which rebuilt both levels with
+``make signoff`` from a fresh clone (``runs/``), and whose scan shift
+simulation passed all five chains. In that run the top's ``record`` check
+failed, and the top was signed off by a later ``--release`` run against its
+recorded figures. Only the shift of the scan chains was simulated, and no
+figure here was measured with real memory views.
