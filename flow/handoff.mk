@@ -19,7 +19,7 @@ HANDOFF_FILES := \
 # The kit's sequential Liberty with unconditional clock-gate arcs, for the SDC
 # sessions (scripts/icg_liberty.py)
 HANDOFF_ICG_LIB_DIR := $(RRB_PORT_DIR)/lib_icg
-HANDOFF_ICG_LIBS := $(foreach vt,L SL R,$(foreach corner,SS FF,\
+HANDOFF_ICG_LIBS := $(foreach vt,L SL R,$(foreach corner,SS TT FF,\
 	$(HANDOFF_ICG_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
 
 $(HANDOFF_ICG_LIB_DIR)/asap7sc7p5t_SEQ_%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_%.lib scripts/icg_liberty.py
@@ -32,8 +32,9 @@ HANDOFF_INPUTS := $(HANDOFF_ICG_LIBS) $(RRB_PORT_DIR)/final.odb $(RRB_PORT_DIR)/
 $(RRB_PORT_DIR)/final.def: $(RRB_PORT_DIR)/final.odb
 	@test -f $@ || { echo "$@ is missing: remove $< to rerun its stage"; exit 1; }
 
-# Self-contained SDC of each mode, resolved on a level's final database and
-# read back to the same figures
+# Self-contained SDC of each mode and corner, resolved on a level's final
+# database in a session of that corner alone and read back to the same
+# figures at that corner
 handoff_sdc = KIT_LIB_DIR=$(RRB_PORT_DIR)/lib HANDOFF_ICG_LIB_DIR=$(HANDOFF_ICG_LIB_DIR) HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2)/final.odb HANDOFF_SPEF=$(2)/final.spef \
 	HANDOFF_PORT_VIEWS=$(ETROG_RRB_VIEWS) HANDOFF_SDC_DIR=$(HANDOFF_DIR)/$(1)/sdc HANDOFF_SDC_LOGS=$(HANDOFF_LOGS)/$(1) \
 	openroad -no_init -threads 4 -exit flow/common/handoff_sdc.tcl
@@ -97,7 +98,10 @@ handoff: $(foreach pair,$(HANDOFF_FILES),$(firstword $(subst :, ,$(pair)))) $(HA
 	    echo "# tree clean"; \
 	  fi; \
 	  grep -ho '^source /[^ ]*' $(HANDOFF_DIR)/constraints/*/*.sdc | sort -u | sed 's/^source /# SDC sources from outside: /'; \
-	  echo "# Self-contained SDC: rrb_port/sdc and etrog_rrb/sdc, one file a mode"; \
+	  echo "# Self-contained SDC: rrb_port/sdc and etrog_rrb/sdc, one file a mode and corner"; \
+	  echo "#   (func_SS.sdc, func_TT.sdc, func_FF.sdc, shift_SS.sdc, shift_TT.sdc, shift_FF.sdc)."; \
+	  echo "#   Time each file at its own corner only, because its port delays count from the"; \
+	  echo "#   register clock pin nearest the mean clock arrival at that corner."; \
 	  echo "# Pin lists: rrb_port/pins.csv and etrog_rrb/pins.csv"; \
 	  echo "# Databases: rrb_port/rrb_port.odb and etrog_rrb/etrog_rrb.odb"; \
 	  echo "# Reports: reports/clock_report.txt, and reports/flat_timing with each mode at SS and FF"; \

@@ -20,9 +20,10 @@ set_thread_count 4
 set database [setting HANDOFF_DB build/$level/final.odb]
 set spef [setting HANDOFF_SPEF build/$level/final.spef]
 set port_views [setting HANDOFF_PORT_VIEWS build/rrb_port/views]
-set setup_corner SS
-set hold_corner FF
-set corners [list $setup_corner $hold_corner]
+set corners [setting HANDOFF_CORNERS {SS TT FF}]
+
+# Checks of each corner
+set corner_checks {SS setup TT {setup hold} FF hold}
 
 # The kit's sequential Liberty with unconditional clock-gate arcs
 # (scripts/icg_liberty.py). With the kit's own, OpenSTA passes no rising edge
@@ -43,32 +44,27 @@ proc level_liberty {corner} {
   return $files
 }
 
-# Load the routed level at both corners, each with the extracted parasitics
-proc load_level {} {
-  global level database spef port_views corners
+# Load the routed level at one corner with the extracted parasitics. Load
+# no other corner, because the port delays count from the register clock
+# pin nearest the mean clock arrival at every corner loaded, and a timer of
+# one corner picks another pin. With SS and FF loaded together, r34's
+# partition read 2.03 ps more hold at FF than signoff.
+proc load_level {corner} {
+  global level database spef port_views
   if {$level eq "etrog_rrb"} {
     kit_read_lef
     read_lef $port_views/rrb_port.lef
   }
   suppress_message STA 1212
-  define_corners {*}$corners
-  foreach corner $corners {
-    foreach file [level_liberty $corner] {
-      read_liberty -corner $corner $file
-    }
+  define_corners $corner
+  foreach file [level_liberty $corner] {
+    read_liberty -corner $corner $file
   }
   if {$level eq "etrog_rrb"} {
-    foreach corner $corners {
-      read_liberty -corner $corner $port_views/rrb_port_$corner.lib
-    }
+    read_liberty -corner $corner $port_views/rrb_port_$corner.lib
   }
   read_db $database
-
-  # Name the corner of each read, because a read without one leaves the
-  # other corner without parasitics
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+  read_spef -corner $corner $spef
 }
 
 # Worst slack of a corner and side, and the number of violating and of timed
@@ -95,32 +91,35 @@ proc endpoint_figures {corner side} {
   return [list [format %.4f [tcl::mathfunc::min {*}[dict values $worst]]] $violating [dict size $worst]]
 }
 
-# Print the setup figures at SS and the hold figures at FF. Besides the
-# worst slack of all paths, the worst setup slacks from inputs and to
-# outputs are printed, because a missing input or output delay often leaves
-# the first alone, and the endpoint counts catch a budget lost off the worst
-# paths.
-proc report_figures {label} {
-  global setup_corner hold_corner
-  lassign [endpoint_figures $setup_corner max] all violating timed
-  set inputs none
-  set start ""
-  set path [lindex [find_timing_paths -corner $setup_corner -from [all_inputs -no_clocks] -path_delay max -sort_by_slack] 0]
-  if {$path ne ""} {
-    set inputs [format %.4f [get_property $path slack]]
-    set start " ([get_full_name [get_property $path startpoint]])"
+# Print the setup or hold figures of the corner, or both. Besides the worst
+# slack of all paths, the worst setup slacks from inputs and to outputs are
+# printed, because a missing input or output delay often leaves the first
+# alone, and the endpoint counts catch a budget lost off the worst paths.
+proc report_figures {label corner} {
+  global corner_checks
+  if {"setup" in [dict get $corner_checks $corner]} {
+    lassign [endpoint_figures $corner max] all violating timed
+    set inputs none
+    set start ""
+    set path [lindex [find_timing_paths -corner $corner -from [all_inputs -no_clocks] -path_delay max -sort_by_slack] 0]
+    if {$path ne ""} {
+      set inputs [format %.4f [get_property $path slack]]
+      set start " ([get_full_name [get_property $path startpoint]])"
+    }
+    set outputs none
+    set end ""
+    set path [lindex [find_timing_paths -corner $corner -to [all_outputs] -path_delay max -sort_by_slack] 0]
+    if {$path ne ""} {
+      set outputs [format %.4f [get_property $path slack]]
+      set end " ([get_full_name [get_property $path endpoint]])"
+    }
+    puts "handoff_sdc: $label, setup at $corner: all $all ps, from inputs $inputs ps$start,\
+      to outputs $outputs ps$end, $violating of $timed endpoints violating"
   }
-  set outputs none
-  set end ""
-  set path [lindex [find_timing_paths -corner $setup_corner -to [all_outputs] -path_delay max -sort_by_slack] 0]
-  if {$path ne ""} {
-    set outputs [format %.4f [get_property $path slack]]
-    set end " ([get_full_name [get_property $path endpoint]])"
+  if {"hold" in [dict get $corner_checks $corner]} {
+    lassign [endpoint_figures $corner min] all violating timed
+    puts "handoff_sdc: $label, hold at $corner: all $all ps, $violating of $timed endpoints violating"
   }
-  puts "handoff_sdc: $label, setup at $setup_corner: all $all ps, from inputs $inputs ps$start,\
-    to outputs $outputs ps$end, $violating of $timed endpoints violating"
-  lassign [endpoint_figures $hold_corner min] all violating timed
-  puts "handoff_sdc: $label, hold at $hold_corner: all $all ps, $violating of $timed endpoints violating"
 
   # Count the flop clock pins without a clock edge, once the timing graph is
   # built by the searches above
@@ -139,15 +138,16 @@ proc report_figures {label} {
   puts "handoff_sdc: $label, clock: $unclocked of $flops flop clock pins unclocked"
 }
 
-# Resolve one mode: source the flow's SDC on the routed database and write
-# what OpenSTA holds
+# Resolve one mode at one corner: source the flow's SDC on the routed
+# database and write what OpenSTA holds
 set step [setting HANDOFF_SDC_STEP ""]
 if {$step eq "resolve"} {
-  load_level
+  set corner $::env(HANDOFF_SDC_CORNER)
+  load_level $corner
   set mode $::env(HANDOFF_SDC_MODE)
   set ::clock_tree_built 1
   read_sdc constraints/$level/$mode.sdc
-  report_figures "$mode original"
+  report_figures "$mode $corner original" $corner
   write_sdc -no_timestamp -digits 4 $::env(HANDOFF_SDC_OUT)
   exit 0
 }
@@ -155,9 +155,10 @@ if {$step eq "resolve"} {
 # Read a resolved SDC back in a fresh session. ::clock_tree_built stays unset,
 # so the file must propagate its clocks by itself.
 if {$step eq "readback"} {
-  load_level
+  set corner $::env(HANDOFF_SDC_CORNER)
+  load_level $corner
   read_sdc $::env(HANDOFF_SDC_READ)
-  report_figures "$::env(HANDOFF_SDC_MODE) readback"
+  report_figures "$::env(HANDOFF_SDC_MODE) $corner readback" $corner
   exit 0
 }
 
@@ -168,11 +169,21 @@ set tolerance 0.5
 file mkdir $log_dir
 
 # Check the inputs
+foreach corner $corners {
+  if {![dict exists $corner_checks $corner]} {
+    puts "handoff_sdc: FAIL $level, corner $corner is none of [dict keys $corner_checks]"
+    exit 1
+  }
+}
 set inputs [list $database $spef]
 foreach mode $modes {
   lappend inputs constraints/$level/$mode.sdc
 }
 if {[setting HANDOFF_SDC_CHECK ""] ne ""} {
+  if {[llength $modes] != 1 || [llength $corners] != 1} {
+    puts "handoff_sdc: FAIL HANDOFF_SDC_CHECK names one file, so set one mode and one corner"
+    exit 1
+  }
   lappend inputs $::env(HANDOFF_SDC_CHECK)
 }
 if {$icg_lib_dir eq ""} {
@@ -201,7 +212,7 @@ if {[llength $missing]} {
   puts "handoff_sdc: FAIL $level, missing [join $missing {, }]"
   exit 1
 }
-puts "handoff_sdc: $level from $database and $spef, modes $modes"
+puts "handoff_sdc: $level from $database and $spef, modes $modes, corners $corners"
 
 # Read a whole file
 proc read_text {path} {
@@ -211,13 +222,15 @@ proc read_text {path} {
   return $text
 }
 
-# Run one step in a new session of this script and return its figures
+# Run one step in a new session of this script and return the figures of
+# the corner's checks
 set script [info script]
-proc run_step {step mode log} {
-  global level script
-  puts "handoff_sdc: $level $mode $step, log $log"
+proc run_step {step mode corner log} {
+  global level script corner_checks
+  puts "handoff_sdc: $level $mode $corner $step, log $log"
   set ::env(HANDOFF_SDC_STEP) $step
   set ::env(HANDOFF_SDC_MODE) $mode
+  set ::env(HANDOFF_SDC_CORNER) $corner
   set failed [catch {exec openroad -no_init -threads 4 -exit $script >& $log}]
   set text [read_text $log]
   set lines [split $text \n]
@@ -226,46 +239,73 @@ proc run_step {step mode log} {
   set clock [lsearch -inline -regexp $lines {^handoff_sdc: .*, clock: }]
   set setup_pattern {setup at \S+: all (\S+) ps, from inputs (\S+) ps.*, to outputs (\S+) ps.*, (\d+) of (\d+) endpoints violating$}
   set hold_pattern {hold at \S+: all (\S+) ps, (\d+) of (\d+) endpoints violating$}
-  if {$failed || ![regexp $setup_pattern $setup -> all inputs outputs violating timed]
-      || ![regexp $hold_pattern $hold -> hold_all hold_violating hold_timed]
-      || ![regexp {clock: (\d+) of (\d+) flop clock pins unclocked$} $clock -> unclocked flops]} {
-    puts "handoff_sdc: FAIL $level $mode $step, its session ended without figures:"
+  set checks [dict get $corner_checks $corner]
+  set complete [expr {!$failed && [regexp {clock: (\d+) of (\d+) flop clock pins unclocked$} $clock -> unclocked flops]}]
+  set figures {}
+  if {"setup" in $checks} {
+    if {[regexp $setup_pattern $setup -> all inputs outputs violating timed]} {
+      lappend figures \
+        "setup worst" $all "setup from inputs" $inputs "setup to outputs" $outputs \
+        "setup violating endpoints" [list count $violating] "setup timed endpoints" [list count $timed]
+    } else {
+      set complete 0
+    }
+  }
+  if {"hold" in $checks} {
+    if {[regexp $hold_pattern $hold -> all violating timed]} {
+      lappend figures \
+        "hold worst" $all "hold violating endpoints" [list count $violating] "hold timed endpoints" [list count $timed]
+    } else {
+      set complete 0
+    }
+  }
+  if {!$complete} {
+    puts "handoff_sdc: FAIL $level $mode $corner $step, its session ended without figures:"
     puts [join [lrange [split [string trimright $text] \n] end-9 end] \n]
     return ""
   }
   puts $clock
-  puts $setup
-  puts $hold
+  foreach line [list $setup $hold] {
+    if {$line ne ""} {
+      puts $line
+    }
+  }
   if {$unclocked > 0 || $flops == 0} {
-    puts "handoff_sdc: FAIL $level $mode $step, $unclocked of $flops flop clock pins get no clock edge"
+    puts "handoff_sdc: FAIL $level $mode $corner $step, $unclocked of $flops flop clock pins get no clock edge"
     return ""
   }
-  return [list \
-    "setup worst" $all "setup from inputs" $inputs "setup to outputs" $outputs \
-    "setup violating endpoints" [list count $violating] "setup timed endpoints" [list count $timed] \
-    "hold worst" $hold_all \
-    "hold violating endpoints" [list count $hold_violating] "hold timed endpoints" [list count $hold_timed]]
+  return $figures
 }
 
-# Resolve each mode, check that it stands alone and reads back to the same
-# figures, then put it into the hand-off
-set failures {}
+# Resolve each mode at each corner in a session of its own, check that the
+# file stands alone and reads back to the same figures at that corner, then
+# put it into the hand-off
+set files {}
 foreach mode $modes {
-  set resolved $log_dir/$mode.written.sdc
+  foreach corner $corners {
+    lappend files $mode $corner
+  }
+}
+set failures {}
+foreach {mode corner} $files {
+  set name ${mode}_$corner
+  set resolved $log_dir/$name.written.sdc
   file delete $resolved
   set ::env(HANDOFF_SDC_OUT) $resolved
-  set original [run_step resolve $mode $log_dir/${mode}_resolve.log]
+  set original [run_step resolve $mode $corner $log_dir/${name}_resolve.log]
   if {$original eq "" || ![file isfile $resolved]} {
-    lappend failures "$mode not resolved"
+    lappend failures "$name not resolved"
     continue
   }
 
-  # Add a title that names the source and the units
-  set staged $log_dir/$mode.sdc
+  # Add a title that names the source, the units and the corner
+  set staged $log_dir/$name.sdc
   set body [read_text $resolved]
   set channel [open $staged w]
-  puts $channel "# $level $mode mode, resolved from constraints/$level/$mode.sdc by flow/common/handoff_sdc.tcl"
+  puts $channel "# $level $mode mode at $corner, resolved from constraints/$level/$mode.sdc by flow/common/handoff_sdc.tcl"
   puts $channel "# Times in ps, capacitances in fF, as in the ASAP7 Liberty"
+  puts $channel "# Time this file at $corner only, because its port delays count from the register"
+  puts $channel "# clock pin nearest the mean clock arrival at $corner"
   puts -nonewline $channel $body
   close $channel
 
@@ -273,15 +313,15 @@ foreach mode $modes {
   set checked [setting HANDOFF_SDC_CHECK $staged]
   set text [read_text $checked]
   if {[string first /opt/signoff $text] >= 0 || [regexp -line {^\s*source\s} $text]} {
-    puts "handoff_sdc: FAIL $level $mode, $checked still sources a file or names /opt/signoff"
-    lappend failures "$mode not self-contained"
+    puts "handoff_sdc: FAIL $level $name, $checked still sources a file or names /opt/signoff"
+    lappend failures "$name not self-contained"
     continue
   }
 
   set ::env(HANDOFF_SDC_READ) $checked
-  set readback [run_step readback $mode $log_dir/${mode}_readback.log]
+  set readback [run_step readback $mode $corner $log_dir/${name}_readback.log]
   if {$readback eq ""} {
-    lappend failures "$mode not read back"
+    lappend failures "$name not read back"
     continue
   }
 
@@ -289,38 +329,38 @@ foreach mode $modes {
   # exactly, where none means no constrained path
   set worst 0.0
   set differ {}
-  foreach {name value} $original {
-    set other [dict get $readback $name]
+  foreach {figure value} $original {
+    set other [dict get $readback $figure]
     if {[lindex $value 0] eq "count"} {
       if {$value ne $other} {
-        lappend differ "$name [lindex $value 1], read back as [lindex $other 1]"
+        lappend differ "$figure [lindex $value 1], read back as [lindex $other 1]"
       }
       continue
     }
     if {$value eq "none" || $other eq "none"} {
       if {$value ne $other} {
-        lappend differ "$name $value, read back as $other"
+        lappend differ "$figure $value, read back as $other"
       }
       continue
     }
     set difference [expr {abs($value - $other)}]
     set worst [expr {max($worst, $difference)}]
     if {$difference > $tolerance} {
-      lappend differ [format "%s %.2f ps, read back as %.2f ps" $name $value $other]
+      lappend differ [format "%s %.2f ps, read back as %.2f ps" $figure $value $other]
     }
   }
   if {[llength $differ]} {
-    puts "handoff_sdc: FAIL $level $mode, $checked times differently from the original: [join $differ {, }]"
-    lappend failures "$mode slack differs"
+    puts "handoff_sdc: FAIL $level $name, $checked times differently from the original: [join $differ {, }]"
+    lappend failures "$name slack differs"
     continue
   }
   puts [format "handoff_sdc: %s %s, original and readback agree within %.4f ps (limit %.1f ps), endpoint counts equal" \
-    $level $mode $worst $tolerance]
+    $level $name $worst $tolerance]
 
   if {$checked eq $staged} {
     file mkdir $sdc_dir
-    file copy -force $staged $sdc_dir/$mode.sdc
-    puts "handoff_sdc: wrote $sdc_dir/$mode.sdc"
+    file copy -force $staged $sdc_dir/$name.sdc
+    puts "handoff_sdc: wrote $sdc_dir/$name.sdc"
   }
 }
 
@@ -328,4 +368,4 @@ if {[llength $failures]} {
   puts "handoff_sdc: FAIL $level, [join $failures {, }]"
   exit 1
 }
-puts "handoff_sdc: PASS $level, [llength $modes] modes"
+puts "handoff_sdc: PASS $level, [llength $modes] modes at [llength $corners] corners"
