@@ -368,4 +368,4 @@ if {[llength $failures]} {
   puts "handoff_sdc: FAIL $level, [join $failures {, }]"
   exit 1
 }
-puts "handoff_sdc: PASS $level, [llength $modes] modes at [llength $corners] corners"
+puts "handoff_sdc: PASS $level, modes $modes at corners $corners"
