@@ -239,9 +239,10 @@ interface registers at that phase. Measured without a driver on the pin, it
 is 446.6 ps after the ``clk`` pin at SS, 341.3 ps at TT and 282.5 ps at FF
 (run r34). The 463 ps in the table above includes the ``BUFx4`` driver that
 the constraints put on the pin. A PHY that clocks at the root phase loses
-the whole phase from its budget. The self-contained SDC of the hand-off takes
-the phase from a register clock pin of the block, so a timer places it
-correctly at every corner.
+the whole phase from its budget. Each self-contained SDC of the hand-off
+takes the phase from the register clock pin of the block nearest the mean
+clock arrival at the file's corner, so a timer places it correctly when you
+time each corner with its own file.
 
 .. list-table::
    :header-rows: 1
@@ -517,8 +518,9 @@ both levels come from run r34 (commit 1f5aaec).
      - placed and routed top, the input of ``scripts/bump_sources.py``
    * - ``etrog_rrb/etrog_rrb.odb``
      - final OpenROAD database of the top
-   * - ``etrog_rrb/sdc/func.sdc``, ``shift.sdc``
-     - self-contained constraints of each mode, with every budget resolved
+   * - ``etrog_rrb/sdc/<mode>_<corner>.sdc``
+     - self-contained constraints of each mode (``func``, ``shift``) at each
+       corner (``SS``, ``TT``, ``FF``), with every budget resolved
    * - ``etrog_rrb/pins.csv``
      - every pin with its direction, layer, centre, edge and order along that
        edge
@@ -535,8 +537,9 @@ both levels come from run r34 (commit 1f5aaec).
        timing
    * - ``rrb_port/rrb_port.odb``
      - final OpenROAD database of the partition
-   * - ``rrb_port/sdc/func.sdc``, ``shift.sdc``
-     - self-contained constraints of the partition
+   * - ``rrb_port/sdc/<mode>_<corner>.sdc``
+     - self-contained constraints of the partition, one file a mode and
+       corner as for the top
    * - ``rrb_port/pins.csv``
      - pin list of the partition
    * - ``constraints/etrog_rrb/*.sdc``, ``constraints/rrb_port/*.sdc``
@@ -556,12 +559,50 @@ both levels come from run r34 (commit 1f5aaec).
 Use the self-contained SDC unless you run the project's flow. The files under
 ``constraints/`` source the sign-off tool's helper (``/opt/signoff/sdc.tcl``,
 named in the manifest) to find the mean clock arrival, and they read only on a
-machine that has it. Each self-contained file was read back on the final
-database to the original's worst setup slack at SS and worst hold slack at FF
-(top ``func`` +38.559 ps and +9.869 ps over 4,158 and 4,153 endpoints,
-partition ``func`` +9.853 ps and +8.994 ps over 11,000 endpoints, run r34).
-That comparison covers the worst slacks and the endpoint counts, so a delay
-off the worst paths that leaves both alone is not compared.
+machine that has it. Every port delay counts from the register clock pin
+nearest that mean arrival, and the nearest pin differs from corner to corner.
+The hand-off therefore holds one file for each mode and corner, each resolved
+in a session that loaded that corner alone. Time each corner with its own
+file, such as ``func_FF.sdc`` for hold at FF. Read at FF, r34's partition
+gives +9.19 ps of hold with ``func_SS.sdc`` and +6.96 ps with
+``func_FF.sdc``.
+
+Each file was read back in a fresh session at its corner to the original's
+figures. The check compares setup at SS, setup and hold at TT and hold at
+FF, each by the worst slack and the violating and timed endpoints, so a
+delay off the worst paths that changes none of these goes unnoticed. The
+table gives the worst slacks of run r34, over 4,158 setup and 4,153 hold
+endpoints of the top and 11,000 of each in the partition. Each equals
+``signoff``'s figure at that corner within 0.001 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Setup at SS
+     - Setup at TT
+     - Hold at TT
+     - Hold at FF
+   * - ``etrog_rrb`` ``func``
+     - +38.6 ps
+     - +246.6 ps
+     - +17.2 ps
+     - +9.9 ps
+   * - ``etrog_rrb`` ``shift``
+     - +461.1 ps
+     - +593.2 ps
+     - +17.2 ps
+     - +9.9 ps
+   * - ``rrb_port`` ``func``
+     - +10.1 ps
+     - +50.7 ps
+     - +18.2 ps
+     - +7.0 ps
+   * - ``rrb_port`` ``shift``
+     - +9,101.1 ps
+     - +9,141.7 ps
+     - +18.2 ps
+     - +7.0 ps
 
 The ``shift`` files hold ``scan_en`` at 1, and the kit's clock gates then pass
 no rising edge in OpenSTA, whose Liberty arcs of the ``ICG`` cells carry the
@@ -571,15 +612,11 @@ copies of the kit's sequential Liberty without that condition
 clock edge. A session of the hand-off's script with the kit's own files on
 r34's partition leaves 4,291 of its 5,168 flop clock pins unclocked in the
 ``shift`` mode, so the mean clock arrival, and with it the reference pin of
-every port delay, comes from the other 877, and hold reads -4.9 ps on 2,096
-timed endpoints. With the copies, r34's partition reads +8.99 ps of hold at FF
-over 11,000 endpoints in ``shift``, and the top's figures are the same with
-either file. ``signoff`` reads +7.0 ps for the partition in both modes,
-because it times each corner alone and takes the port delays at FF from a
-register clock pin that the clock reaches 2.0 ps later than the pin that the
-self-contained file names for both corners. Time the ``shift`` files with
-unconditional clock-gate arcs, or with case analysis on the scan flops' ``SE``
-pins in place of ``scan_en``, as the flat timing does.
+every port delay, comes from the other 877, and hold at FF reads -5.0 ps on
+2,096 timed endpoints. The top's figures are the same with either file. Time
+the ``shift`` files with unconditional clock-gate arcs, or with case analysis
+on the scan flops' ``SE`` pins in place of ``scan_en``, as the flat timing
+does.
 
 The ``rrb_port`` Liberty carries no clock uncertainty, which the top adds once
 at its checks, and it gives each input a slew limit of 80 ps. Its setup and

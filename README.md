@@ -325,12 +325,14 @@ legalizes only the new cells and reroutes the nets that changed
 `make handoff` writes `build/handoff` for chip integration: both levels'
 GDS, databases, netlists and SPEF, the partition's LEF and Liberty, the
 top's DEF, its LEF abstract of the L and its Liberty models at SS, TT and
-FF, the SDC files and one self-contained SDC for each level and mode, the
-pin lists, the clock report and the flat timing reports, with a manifest of
-checksums and the commit. Each view is read back: the resolved SDC must give
-the same worst setup at SS, hold at FF and violating and timed endpoint
-counts, the abstract must match the DEF's pins and the bumps, and each model
-must carry every timed port. `make handoff-bad-inputs` shows each of these
+FF, the SDC files and one self-contained SDC for each level, mode and
+corner, the pin lists, the clock report and the flat timing reports, with a
+manifest of checksums and the commit. Each view is read back. Each
+self-contained SDC is resolved and read back in sessions that load its
+corner alone, and must give the same worst slack and violating and timed
+endpoint counts, for setup at SS, setup and hold at TT and hold at FF. The
+abstract must match the DEF's pins and the bumps, and each model must carry
+every timed port. `make handoff-bad-inputs` shows each of these
 checks failing on bad inputs. `doc/integration.rst` is the integrator's
 guide, and `doc/pin_orders.rst` gives the pin order of every interface.
 
