@@ -325,3 +325,12 @@ did not reach that stage.
      - 0
      - 0
      - 21,015 and 12,274 cells
+   * - :doc:`r37_eco_input_slew_trial`
+     - ``etrog_rrb``, 1f5aaec with the ECO's input-slew limit at 70 ps, on r34's routed top (trial)
+     - ECO to GDS, own checks and ``signoff run --only routing,timing``: 17 input buffers beside their pins, routed clean, the pins at 16 ps; two inputs read about 20 ps off on placement estimates; own checks 0 FAIL, 9 checks passed
+     - +38.5
+     - 0
+     - FF +9.9
+     - 0
+     - 0
+     - 12,291 top cells
