@@ -414,7 +414,7 @@ and r18). ``make budget-table`` writes the tables from the
 ``flat_timing_<mode>_<corner>_boundary.csv`` files of ``make flat-timing``.
 
 .. budget table begin
-   Generated from the flat timing of r34 by: python3 scripts/budget_table.py --dir build/own_rec --run r34 --update doc/budgets.rst
+   Generated from the flat timing of r36 by: python3 scripts/budget_table.py --dir build/own --run r36 --update doc/budgets.rst
 
 .. list-table:: func, setup at SS: flat slack / top's margin to the budget (ps)
    :header-rows: 1
@@ -796,7 +796,7 @@ and r18). ``make budget-table`` writes the tables from the
      - 233.5 / 86.9
      - 417.9 / 267.8
 
-Every group keeps its budget in every placement in the flat timing of r34.
+Every group keeps its budget in every placement in the flat timing of r36.
 
 .. budget table end
 

@@ -8,7 +8,10 @@ the bridge die beside the write path's block, with the host-link SerDes PHY in
 its notch and the NAND die-port PHYs along its far edges.
 
 The figures come from run r34 (commit 1f5aaec), which built both levels with
-``make signoff`` from a fresh clone, and each is named with its run.
+``make signoff`` from a fresh clone, and each is named with its run. Run r36
+(commit 07a1d6d, the same flow) built both levels again from a fresh clone
+to the same databases byte for byte, and every step of its ``make signoff``
+passed, so each r34 figure holds for r36 as well.
 Timing, power and IR drop rest on typical-only SRAM views, so they are
 estimates (see `Memory models`_).
 
@@ -21,17 +24,17 @@ estimates (see `Memory models`_).
      - Setup, SS
      - Hold, FF
    * - ``rrb_port``
-     - r34
-     - SIGNOFF PASS
+     - r34, r36
+     - SIGNOFF PASS, 29 checks
      - +10.1 ps
      - +7.0 ps
    * - ``etrog_rrb``
-     - r34
-     - SIGNOFF PASS with ``--release``, 30 checks
+     - r34, r36
+     - SIGNOFF PASS, 30 checks
      - +38.6 ps
      - +9.9 ps
    * - both levels, flat, func
-     - r34
+     - r34, r36
      - own checks pass
      - +19.4 ps
      - +9.7 ps
@@ -41,15 +44,12 @@ Every boundary group of every placement is within its budget in both modes at
 SS and FF. The smallest margin is that of the die-port inputs of ``u_port1``,
 whose hold at FF leaves the top 7.3 ps of its budget.
 
-The partition gave SIGNOFF PASS in ``make signoff`` and again in a
-``--release`` run (29 checks). The top's ``signoff run`` in ``make signoff``
-passed every check but ``record``, so the ``make signoff`` of r34 was not a
-whole pass. The top's setup figure, +38.6 ps, lies 21.5 ps above the +17.1 ps
-recorded from run r31, and ``record`` allows 2% of the cycle (18.2 ps). The
-figure moved because the top's repair stages now meet the setup budget of
-each partition input. A ``--record`` run on r34's top then passed (29 checks)
-and recorded its figures, and a ``--release`` run against them gave SIGNOFF
-PASS (30 checks).
+In r36 both levels gave SIGNOFF PASS within ``make signoff``, with the
+``record`` check against the figures recorded from r34, and again in
+``--release`` runs against the same figures (29 checks for the partition,
+30 for the top). In r34 the top had failed only ``record``, because its
+setup figure had moved 21.5 ps from the one recorded before the top's
+repair stages met the partition inputs' setup budgets.
 
 Outline
 -------
@@ -630,9 +630,8 @@ the top's constraints assume (a ``BUFx4`` driver).
 Not done
 ~~~~~~~~
 
-The figures in this guide come from run r34, which rebuilt both levels with
-``make signoff`` from a fresh clone (``runs/``), and whose scan shift
-simulation passed all five chains. In that run the top's ``record`` check
-failed, and the top was signed off by a later ``--release`` run against its
-recorded figures. Only the shift of the scan chains was simulated, and no
-figure here was measured with real memory views.
+The figures in this guide come from run r34 and hold for run r36, which
+rebuilt both levels to the same databases (``runs/``). In both runs the
+scan shift simulation passed all five chains. Only the shift of the scan
+chains was simulated, and no figure here was measured with real memory
+views.

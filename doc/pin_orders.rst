@@ -1,9 +1,9 @@
 Pin orders
 ==========
 
-This page is generated from the final DEFs of run r25 (``etrog_rrb``) and run r25 (``rrb_port``) by::
+This page is generated from the final DEFs of run r36 (``etrog_rrb``) and run r36 (``rrb_port``) by::
 
-   python3 scripts/pin_list.py etrog_rrb rrb_port --def build/etrog_rrb/final.def --def build/rrb_port/final.def --run r25 --run r25 --rst doc/pin_orders.rst
+   python3 scripts/pin_list.py etrog_rrb rrb_port --def build/etrog_rrb/final.def --def build/rrb_port/final.def --run r36 --run r36 --rst doc/pin_orders.rst
 
 Rerun the command after a new pin placement rather than editing the tables.
 
@@ -16,7 +16,7 @@ does. Positions are pin centres in um, and supply pins are left out.
 ``etrog_rrb``
 -------------
 
-The level has 750 signal pins in run r25. Positions are in the top's frame, from the lower-left corner of its bounding box. The notch's inner edges are named notch bottom (y = 205.2 um) and notch left (x = 159.3 um).
+The level has 750 signal pins in run r36. Positions are in the top's frame, from the lower-left corner of its bounding box. The notch's inner edges are named notch bottom (y = 205.2 um) and notch left (x = 159.3 um).
 
 ===========  ====  =====================================================================
 Interface    Pins  Place
@@ -930,7 +930,7 @@ Order  Pin             Dir  Layer  x (um)  y (um)   Edge  Edge order
 ``rrb_port``
 ------------
 
-The level has 363 signal pins in run r25. Positions are in the partition's own frame (R0). The upper row places it mirrored about the x axis (MX), which moves its pins in y only, so the order along each edge is the same in all eight placements.
+The level has 363 signal pins in run r36. Positions are in the partition's own frame (R0). The upper row places it mirrored about the x axis (MX), which moves its pins in y only, so the order along each edge is the same in all eight placements.
 
 ===============  ====  ============================================================
 Interface        Pins  Place

@@ -334,3 +334,12 @@ did not reach that stage.
      - 0
      - 0
      - 12,291 top cells
+   * - :doc:`r36_clean_signoff`
+     - both levels, 07a1d6d (flow of 1f5aaec), ``make signoff`` from a clean checkout
+     - every step passed in 250 minutes: both levels SIGNOFF PASS with ``record`` against the recorded figures (``rrb_port`` 29, ``etrog_rrb`` 30 passed), the partition also with ``--release``; own checks PASS with every boundary group within budget; both levels equal r34's byte for byte
+     - +10.1 / +38.6
+     - 0
+     - FF +7.0 / +9.9
+     - 0
+     - 0
+     - 21,015 and 12,274 cells

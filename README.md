@@ -15,19 +15,18 @@ control, the APB registers and a scripted clock H-tree.
 
 ## Targets and results
 
-The column r34 comes from the clean run r34: `make signoff` from a fresh
-clone at 1f5aaec with an empty `build/` folder, then `signoff run --release`
-and `--record` on the partition, the own checks, the path classes and `make
-handoff` on its databases (`runs/r34_clean_signoff.rst`). Its partition is
-r27's byte for byte. Its top's `signoff run` in `make signoff` passed every
-check but `record`: the top's setup figure, +38.6 ps, lies 21.5 ps above
-r31's recorded +17.1 ps, beyond the 2% that `record` allows, because the
-top's repairs now meet the inputs' budgets. So `make signoff` is not yet a
-whole pass. A `--record` run on r34's top (SIGNOFF PASS, 29 passed) wrote
-its figures to `runs/signoff.csv`, and the next clean run is judged against
-them. The columns r27 and r25 are two earlier clean runs.
+The column r36 comes from the clean run r36: `make signoff` from a fresh
+clone at 07a1d6d with an empty `build/` folder, in which every step passed,
+both levels giving SIGNOFF PASS with `record` against the recorded figures
+(`runs/r36_clean_signoff.rst`). Its flow is that of 1f5aaec, and both
+levels' databases equal those of the clean run r34 byte for byte, so the
+two columns agree. The partition-input slew was read in a session on r34's
+final database. In r34 the top's `signoff run` failed `record` only, since
+its setup figure had moved 21.5 ps from r31's with the input budgets of
+5b4d9be, and a `--record` run on r34's top wrote the figures that r36 was
+judged against. The column r25 is release 1.0.
 
-| Target | Limit | r34 (1f5aaec) | r27 (4c74a4a) | r25 (cee3a77) |
+| Target | Limit | r36 (07a1d6d) | r34 (1f5aaec) | r25 (cee3a77) |
 |---|---|---|---|---|
 | die-port back-pressure, idle link, replay (bench) | 0 / 0 / 12 cycles | 0 / 0 / 12 | 0 / 0 / 12 | 0 / 0 / 12 |
 | `rrb_port` sign-off | SIGNOFF PASS | PASS | PASS | PASS |
@@ -36,27 +35,27 @@ them. The columns r27 and r25 are two earlier clean runs.
 | `rrb_port` port-register skew at SS | 45.45 ps | 38.2 ps | 38.2 ps | 39.7 ps |
 | `rrb_port` static IR drop | 1% | 0.26% | 0.26% | 0.26% |
 | `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 | 11,574 um2 | 11,574 um2 |
-| `etrog_rrb` sign-off | SIGNOFF PASS | **FAIL (record)** | PASS | PASS |
-| `etrog_rrb` setup at SS / hold at FF | 0 ps | +38.6 / +9.9 ps | +26.0 / +10.1 ps | +20.7 / +9.7 ps |
-| `etrog_rrb` slew at partition inputs, SS | 80 ps | 70.2 ps | 79.5 ps | 72.2 ps |
+| `etrog_rrb` sign-off | SIGNOFF PASS | PASS | **FAIL (record)** | PASS |
+| `etrog_rrb` setup at SS / hold at FF | 0 ps | +38.6 / +9.9 ps | +38.6 / +9.9 ps | +20.7 / +9.7 ps |
+| `etrog_rrb` slew at partition inputs, SS | 80 ps | 70.2 ps | 70.2 ps | 72.2 ps |
 | `etrog_rrb` static IR drop, bumps over the L | 2% | 0.93% | 0.93% | 1.04% |
 | `etrog_rrb` outline (goal) | 174,500 um2 | 174,453 um2 | 174,453 um2 | 174,453 um2 |
-| power, sustained workload, all levels | | 223.9 mW | 223.9 mW | 224.2 mW |
+| power, sustained workload, all levels |  | 223.9 mW | 223.9 mW | 224.2 mW |
 | flat setup / hold | 0 ps | +19.4 / +9.7 ps | +19.4 / +9.7 ps | +17.0 / +8.0 ps |
-| flat insertion at SS | under 595 ps | 558.0 ps | 555.8 ps | 556.1 ps |
-| flat skew SS / FF | under 100 ps | 74.6 / 60.1 ps | 96.1 / 64.0 ps | 77.6 / 62.7 ps |
-| tap spread SS / FF | within 20 ps | 5.6 / 5.1 ps | 2.4 / 1.5 ps | 5.6 / 4.6 ps |
-| partition budgets in all eight placements | top within its budget | all within (smallest +7.3 ps, `dp` hold, `u_port1`) | **1 group over** (`st` setup, `u_port5`, -3.9 ps) | **1 group over** (`fb` hold, `u_port2`, -2.1 ps) |
-| hold-buffer area, partition / top | under 10% | 6.31% / 1.16% | 6.31% / 0.85% | 7.18% / 0.91% |
-| SLVT cells, partition / top | under 25% | 1.56% / 3.67% | 1.56% / 0.61% | 2.15% / 0.70% |
+| flat insertion at SS | under 595 ps | 558.0 ps | 558.0 ps | 556.1 ps |
+| flat skew SS / FF | under 100 ps | 74.6 / 60.1 ps | 74.6 / 60.1 ps | 77.6 / 62.7 ps |
+| tap spread SS / FF | within 20 ps | 5.6 / 5.1 ps | 5.6 / 5.1 ps | 5.6 / 4.6 ps |
+| partition budgets in all eight placements | top within its budget | all within (smallest +7.3 ps, `dp` hold, `u_port1`) | all within (smallest +7.3 ps, `dp` hold, `u_port1`) | **1 group over** (`fb` hold, `u_port2`, -2.1 ps) |
+| hold-buffer area, partition / top | under 10% | 6.31% / 1.16% | 6.31% / 1.16% | 7.18% / 0.91% |
+| SLVT cells, partition / top | under 25% | 1.56% / 3.67% | 1.56% / 3.67% | 2.15% / 0.70% |
 
 Placed cells against the plan (`doc/plan.rst`, section Size):
 
-| Level | Plan | r34 | r27 | r25 |
+| Level | Plan | r36 | r34 | r25 |
 |---|---|---|---|---|
 | `rrb_port`, each | 21,000 | 21,015 | 21,015 | 21,522 |
-| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,274 | 12,188 | 12,189 |
-| all levels | 180,000 | 180,394 | 180,308 | 184,365 |
+| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,274 | 12,274 | 12,189 |
+| all levels | 180,000 | 180,394 | 180,394 | 184,365 |
 
 Timing, power and drop figures rest on the typical-only SRAM views (derated
 by 10% for timing), so they are estimates.
@@ -201,6 +200,28 @@ The top's `signoff run` passed every check but `record`, since its setup
 figure moved from r31's +17.1 ps to +38.6 ps with the input budgets
 (`runs/r34_clean_signoff.rst`).
 
+Run r36, `make signoff` from a fresh clone of 07a1d6d, whose flow is
+1f5aaec's, ended after 250 minutes with every step passed: both levels
+SIGNOFF PASS, the top's `record` now against r34's recorded figures, and
+the own checks, simulations and floorplan checks passed. Both levels equal
+r34's byte for byte. `signoff run --release` then gave SIGNOFF PASS on both
+levels (29 and 30 passed), and a `--record` run on the partition left
+`runs/signoff.csv` as it was (`runs/r36_clean_signoff.rst`).
+
+Commits after 07a1d6d change only the hand-off, the records and the
+documents, so r36's build stands for them:
+
+- bd3659d: the hand-off writes a self-contained SDC for each mode and
+  corner, resolved and read back in sessions that load that corner alone.
+  With SS and FF loaded together, the port delays took one reference pin
+  for both corners, and r34's partition read +8.99 ps of hold at FF from
+  the hand-off's file, where `signoff`, which times one corner at a time,
+  reads +7.0 ps. Each new file reads back to `signoff`'s figure at its
+  corner within 0.001 ps on r34's databases, and the bad-input test now
+  also reads an SS file at FF and fails.
+- 860b4c4: the trial r37 lowered the ECO's input-slew limit to 70 ps on
+  r34's routed top, to see the step act (`runs/r37_eco_input_slew_trial.rst`).
+
 ## Status
 
 The RTL is frozen at 09be81d (`doc/plan.rst`, RTL freeze).
@@ -208,53 +229,48 @@ The RTL is frozen at 09be81d (`doc/plan.rst`, RTL freeze).
 Closed:
 - specification, budgets, floorplans, review table, protocol models, RTL,
   bench, coverage and mutants on both levels, in CI
-- both levels signed off by `signoff` from one clean `make signoff` (r31,
+- one clean `make signoff` in which every step passed (r36, 07a1d6d):
+  both levels built from the committed files to GDS, ECO stages included,
+  both SIGNOFF PASS with `record` against the recorded figures, the own
+  checks whole, the scan shift, four-state reset and floorplan checks
+- both levels signed off by `signoff` in earlier clean runs too (r31,
   67aab9e; r27, 4c74a4a; r25, cee3a77), with `--release` on the partition
-  in r31 and r27 and on both levels in r25, figures recorded
+  in r36, r31 and r27 and on both levels in r25, figures recorded
 - flat timing: every slack, clock, tap and path-class target met in r27,
-  r31 and r34, and in r34 every boundary group within its budget in every
-  placement, both modes and both corners (the own checks pass whole for
-  the first time in a clean run)
+  r31, r34 and r36, and in r34 and r36 every boundary group within its
+  budget in every placement, both modes and both corners
 - the ECO stage shared by both levels, shown inserting 283 hold buffers into
-  a routed partition with a clean route (r17), and repairing both levels in
-  every clean run (r27: 42 hold buffers at the partition, 9 at the top)
-- repeatable partition builds: mirroring runs in a session of its own
-  (af58f83); r31's partition equals r27's byte for byte from placement to
-  the final DEF and models
-- hand-off: both levels' GDS, databases, netlists and SPEF, the partition's
-  LEF and Liberty, the top's LEF abstract of the L and Liberty at three
-  corners, the SDC read-back of setup, hold and endpoint counts (with
-  unconditional clock-gate arcs, and failing on the kit's own Liberty), the
-  clock report, flat timing reports, pin orders and the integration guide.
-  `make handoff` ran and read back on r27's and on r31's databases; the figures of
-  `doc/integration.rst` and `doc/pin_orders.rst` are still r25's, the
-  build of release 1.0
+  a routed partition with a clean route (r17), and 17 input-slew buffers
+  into a routed top, all routed clean, with a lowered limit (trial r37),
+  and repairing both levels in every clean run (r36: 42 hold buffers at the
+  partition, 19 cells at the top)
+- repeatable builds: mirroring runs in a session of its own (af58f83);
+  r31's partition equals r27's byte for byte from placement to the final
+  DEF and models, and r36's two levels equal r34's
+- hand-off: both levels' GDS, databases, netlists and SPEF, the
+  partition's LEF and Liberty, the top's LEF abstract of the L and Liberty
+  at three corners, a self-contained SDC for each mode and corner, each
+  read back in a session of its corner alone (setup, hold and endpoint
+  counts, failing on the kit's own clock-gate Liberty), the clock report,
+  flat timing reports, pin orders and the integration guide, whose figures
+  come from r34 and r36
 
 Open (listed here, since `signoff/pending` holds only items of `signoff`):
-- one clean `make signoff` in which every step passes. In r34 (1f5aaec)
-  every step passed but the top's `signoff run`, which failed only
-  `record`: its setup figure, +38.6 ps, is 21.5 ps above r31's recorded
-  +17.1 ps, beyond the 18.2 ps that `record` allows
-  (`runs/r34_clean_signoff.rst`). The cause is the change of 5b4d9be: the
-  top's repairs now meet the inputs' budgets, and its worst path, the
-  arbiter's credit compare, came out 21.5 ps better. Every other check of
-  both levels, the own checks (every boundary group of every placement
-  within budget), the simulations and the floorplan checks passed. A
-  `--record` run on r34's top wrote its figures; the next clean run is
-  judged against them, and closes this item if it passes. A `--release`
-  run on r34's top against those figures gave SIGNOFF PASS (30 passed).
-- the ECO: in r33 its design repair ran on nets without wire estimates
-  (EST-0027) and its input-slew step read pin slews from before that
-  repair, so a replay input of `u_port5` missed its budget by 88.6 ps.
-  5b4d9be and 1f5aaec fix both, and in r35 the step added no buffer; the
-  step has not fired since the fix. The partition's ECO still reads the
-  extraction alone, which its hold repair, the only repair it has run,
-  does not need: a session repeating that repair on r27's routed
-  partition reported no EST-0027 and gave the nets of its 42 new buffers
-  their wire capacitance (0.3 to 2.4 fF on the three read).
+- the ECO's input-slew step reads the nets that its design repair changes
+  on placement estimates. In the trial r37, with its limit lowered to 70
+  ps, it buffered 17 partition inputs, which then read 16 ps after
+  routing, and its readings of 16 of them agreed with the final extraction
+  within 1.0 ps. Two read about 20 ps off: `u_port5/scan_in[1]` (60.5 ps in
+  the step, 40.8 ps routed) and `u_port5/rp_seq[2]` (at most 56 ps in the
+  step, 70.0 ps routed), so the flow's limit of 80 ps acts above 64 ps and
+  can let such a pin reach about 84 ps. At 80 ps it added no buffer in r34
+  and r36. The partition's ECO still reads the extraction alone, which its
+  hold repair, the only repair it has run, does not need: a session
+  repeating that repair on r27's routed partition reported no EST-0027 and
+  gave the nets of its 42 new buffers their wire capacitance.
 - the top's margins that r27 left small: slew at the partition inputs
   79.5 ps against 80 ps (`u_port5/rp_seq[1]`), and flat skew 96.1 ps at SS
-  against 100 ps. r34 reads 70.2 ps (`u_port5/rp_seq[2]`) and 74.6 ps, but
+  against 100 ps. r34 and r36 read 70.2 ps (`u_port5/rp_seq[2]`) and 74.6 ps, but
   nothing in the flow holds these margins from one build to the next.
 - `rrb_port` port-register skew margin: 38.2 ps against 45.45 ps in r27
   and r22, 39.7 ps in r25, 55.6 ps in r23 and 46.5 ps in r19, so the margin changes
@@ -268,7 +284,7 @@ Open (listed here, since `signoff/pending` holds only items of `signoff`):
 - the ECO's detailed route can stop on a pin without an access point
   (DRT-1231) on a net it did not touch; the stage then reroutes that net, up
   to five passes of 15 to 30 minutes each (one reroute in the partitions
-  of r25 and r27). The router's own report on such a database lists spacing markers
+  of r25, r27, r34 and r36). The router's own report on such a database lists spacing markers
   that sign-off's routing and DRC checks do not find (r17).
 - the top's corner list (`ETROG_RRB_CORNERS = SS FF` from the clock tree
   on) is a target-specific variable as well, so in every build of the whole
@@ -344,6 +360,6 @@ flat timing. If you reuse a `build/` folder in a new checkout, run `make
 restamp` first, so that make redoes only the stages whose inputs changed in
 a later commit.
 
-The figures in this file come from the clean run r27 at 4c74a4a, and the
-comparison columns from r25 (cee3a77) and r23 (ed9bb64); the records are in
+The figures in this file come from the clean run r36 at 07a1d6d, and the
+comparison columns from r34 (1f5aaec) and r25 (cee3a77); the records are in
 `runs/`.
