@@ -494,8 +494,9 @@ estimates. With the views of your memories, time both levels again.
 Hand-off files
 --------------
 
-``make handoff`` writes the hand-off into ``build/handoff``. The files of
-both levels come from run r34 (commit 1f5aaec).
+``make handoff`` writes the hand-off into ``build/handoff``. The hand-off of
+release 1.1 was written at commit 6681fb8 from the databases of run r36,
+which equal r34's, and every read-back check in it passed.
 
 .. list-table::
    :header-rows: 1

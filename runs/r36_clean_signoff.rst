@@ -147,3 +147,22 @@ The worst path of each class equals r34's (``runs/r34_clean_signoff.rst``,
 section Worst paths): ``make path-classes`` on this run's databases wrote
 the four tables of each level alone equal to r34's byte for byte, and the
 flat sessions' class tables are equal too.
+
+Hand-off
+--------
+
+``make handoff`` ran twice on this run's databases, and passed both times:
+in the second clone at 07a1d6d, whose SDC step loads SS and FF together,
+and in a clone at 6681fb8 (release 1.1), whose SDC step resolves each mode
+and corner in a session of its own. The second wrote ``MANIFEST.txt`` with commit
+6681fb8 and a clean tree, and passed every check in 12 minutes::
+
+   abstract_check: PASS build/handoff/etrog_rrb/etrog_rrb.lef, 458.568 x 380.430 um, notch blocked on 10 routing layers, 750 signal pins, 71 bumps
+   views_check: PASS 3 models against 720 timed ports of 752
+   handoff_sdc: PASS rrb_port, modes func shift at corners SS TT FF
+   handoff_sdc: PASS etrog_rrb, modes func shift at corners SS TT FF
+
+Each of the twelve SDC files read back to its original within 0.0000 ps
+with equal endpoint counts. The partition's ``func_FF.sdc`` reads +6.96 ps
+of hold at FF and ``func_SS.sdc`` +10.08 ps of setup at SS, as ``signoff``
+does, and ``sha256sum -c`` on the manifest passed.

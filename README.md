@@ -60,6 +60,34 @@ Placed cells against the plan (`doc/plan.rst`, section Size):
 Timing, power and drop figures rest on the typical-only SRAM views (derated
 by 10% for timing), so they are estimates.
 
+## Release 1.1
+
+Release 1.1 is the design at 6681fb8, tagged `v1.1`. Its flow and RTL are
+those of 1f5aaec and 07a1d6d, and the commits between 07a1d6d and the tag
+change only the hand-off's SDC step, the records and the documents. What was run
+for it, all on the build of r36:
+
+- `make signoff` from a fresh clone of 07a1d6d (both levels synthesis to
+  GDS, ECO stages included, both `signoff run`s with `record`, the own
+  checks and simulations): every step passed, both levels SIGNOFF PASS
+  (`rrb_port` 29 passed, `etrog_rrb` 30 passed)
+- `signoff run --release` on `rrb_port` (SIGNOFF PASS, 29 passed) and on
+  `etrog_rrb` (SIGNOFF PASS, 30 passed), with `signoff/pending` empty, and a
+  `--record` run on the partition, whose figures equal those in
+  `runs/signoff.csv`
+- `make handoff` at 6681fb8: every view, database and report with its
+  manifest and read-back checks passed, the self-contained SDC files one a
+  mode and corner (`build/handoff`, commit 6681fb8 and a clean tree in
+  `MANIFEST.txt`)
+- `make path-classes`, `make budget-table` and the pin orders, whose
+  results are in `runs/r36_clean_signoff.rst`, `doc/budgets.rst` and
+  `doc/pin_orders.rst`
+
+Release 1.1 is signed off: one clean `make signoff` passed every step, with
+SIGNOFF PASS at both levels and every own check passed. Its timing, power
+and drop figures rest on the typical-only SRAM views, so they are
+estimates, and the open items under Status stand.
+
 ## Release 1.0
 
 Release 1.0 is the design at cee3a77, tagged `v1.0`. What was run for it,
