@@ -63,33 +63,31 @@ module rrb_arbiter (
   logic [7:0] replay_due_new;
   logic [7:0] replay_due;
   logic [7:0] replay_keep;
-  logic [7:0] replay_order;
 
   assign replay_due_new = replay_new & ~ack_error;
   assign replay_due = replay_due_new | replay_held;
   assign replay_keep = replay_due & ~ar_grant;
-
-  // Serve a precedence in its first decision ahead of a held one, so that a
-  // port still waiting for an earlier rewind cannot delay the new replay.
-  // The choice reads the registered flags and not st_ack_error, which would
-  // add an 8-input OR to the pick path. If every new precedence is dropped,
-  // the held ones go by round robin in that one decision.
-  assign replay_order = (replay_new != 8'd0) ? replay_due_new : replay_held;
 
   // Hold every port during any rewind window, on a busy link as on an idle
   // one. Only a precedence in its first decision passes another port's
   // window, never its own.
   assign allowed = ~exclude & (exclude_any ? replay_due_new : 8'hFF);
 
-  // Pick a rewound port first, then round robin
+  // Pick a port in its first decision after a rewind, then a port that
+  // kept its precedence, then round robin. A precedence that the port
+  // cannot use in this decision, dropped or not yet eligible, never
+  // hides a kept one.
   logic [7:0] request;
-  logic [7:0] request_first;
-  logic [7:0] pick_first;
+  logic [7:0] request_new;
+  logic [7:0] request_held;
+  logic [7:0] pick_new;
+  logic [7:0] pick_held;
   logic [7:0] pick_any;
   logic [7:0] pick;
 
   assign request = decide ? eligible : 8'd0;
-  assign request_first = request & replay_order;
+  assign request_new = request & replay_due_new;
+  assign request_held = request & replay_held;
 
   function automatic logic [7:0] lowest(input logic [7:0] bits);
     logic [7:0] result;
@@ -112,9 +110,21 @@ module rrb_arbiter (
     return lowest(bits);
   endfunction
 
-  assign pick_first = round_robin(request_first, round_robin_mask);
+  // Pick from each class in parallel and select at the end, to keep the
+  // selects off the path through the round-robin picks
+  assign pick_new = round_robin(request_new, round_robin_mask);
+  assign pick_held = round_robin(request_held, round_robin_mask);
   assign pick_any = round_robin(request, round_robin_mask);
-  assign pick = (request_first != 8'd0) ? pick_first : pick_any;
+
+  always_comb begin
+    if (request_new != 8'd0) begin
+      pick = pick_new;
+    end else if (request_held != 8'd0) begin
+      pick = pick_held;
+    end else begin
+      pick = pick_any;
+    end
+  end
 
   // Select the granted frame's length in the cycle after the decision. Every
   // port's frame length is registered with the grant and picked by ar_grant,

@@ -116,6 +116,15 @@ module rrb_regs (
   logic [15:0] timeout_value;
   logic [12:0] inject_bits;
 
+  // Raise a nonzero timeout below the floor to the floor. A shorter timeout
+  // would fire before the acknowledge of a frame can return and could keep
+  // a port replaying its oldest frames forever.
+  localparam logic [15:0] TIMEOUT_FLOOR = 16'd128;
+
+  logic [15:0] timeout_written;
+
+  assign timeout_written = (access_data != 16'd0 && access_data < TIMEOUT_FLOOR) ? TIMEOUT_FLOOR : access_data;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_bits <= 8'hFF;
@@ -126,7 +135,7 @@ module rrb_regs (
         enable_bits <= access_data[7:0];
       end
       if (hit_ack_timeout) begin
-        timeout_value <= access_data;
+        timeout_value <= timeout_written;
       end
       if (hit_inject) begin
         inject_bits <= access_data[12:0];

@@ -72,6 +72,8 @@ module rrb_ring (
     logic [11:0] ack_seq;
     logic [4:0]  done_seq;
     logic        blocked;
+    logic        blocked_now;
+    logic        awaiting_regrant;
     logic        rewind_pending;
     logic [11:0] rewind_seq;
 
@@ -176,10 +178,12 @@ module rrb_ring (
     // Check an ACK or NAK against the window of granted, unacknowledged frames. The window
     // holds at most 16 frames, so the low five bits are compared as a cyclic interval and
     // the high bits must carry exactly when the low bits wrap.
-    assign unacked = grant_seq[4:0] != ack_seq[4:0];
+    // In the cycle of a grant the frame just granted is already in the window.
+    assign granted_low = grant_seq[4:0] + 5'(grant_q);
+    assign unacked = granted_low != ack_seq[4:0];
     assign above_oldest = request_seq[4:0] >= ack_seq[4:0];
-    assign below_newest = request_seq[4:0] < grant_seq[4:0];
-    assign no_wrap = ack_seq[4:0] <= grant_seq[4:0];
+    assign below_newest = request_seq[4:0] < granted_low;
+    assign no_wrap = ack_seq[4:0] <= granted_low;
     assign low_match = no_wrap ? above_oldest & below_newest : above_oldest | below_newest;
     assign ack_high_plus = ack_seq[11:5] + 7'd1;
     assign high_match = above_oldest ? request_seq[11:5] == ack_seq[11:5] : request_seq[11:5] == ack_high_plus;
@@ -188,9 +192,11 @@ module rrb_ring (
     assign is_ack = request_valid & ~request_nak;
     assign is_nak = request_valid & request_nak & ~request_oldest;
     assign is_oldest = request_valid & request_nak & request_oldest;
-    assign ack_accept = is_ack & ~blocked & in_window;
-    assign nak_accept = is_nak & ~blocked & in_window;
-    assign oldest_accept = is_oldest & ~blocked & unacked;
+    // The regrant of a rewound frame ends the ignore period in its own cycle
+    assign blocked_now = blocked & ~(grant_q & ~rewind_pending);
+    assign ack_accept = is_ack & ~blocked_now & in_window;
+    assign nak_accept = is_nak & ~blocked_now & in_window;
+    assign oldest_accept = is_oldest & ~blocked_now & unacked;
     assign rewind_request = nak_accept | oldest_accept;
 
     // Rewind once every granted frame has been read
@@ -244,11 +250,14 @@ module rrb_ring (
 
     // Frame counts, each case computed ahead of the decision.
     // A frame counts from the cycle after its header write, one cycle late but never early.
-    assign granted_low = grant_seq[4:0] + 5'(grant_q);
     assign done_next = done_seq + 5'(pop & head_header);
     assign available_keep = done_seq - granted_low;
     assign available_rewind = done_seq - target_seq[4:0];
-    assign withhold = rewind_pending_next | wbuf_waiting;
+
+    // Withhold frames while the write buffer backs up, except from a rewind's
+    // effect until its regrant, so that the replay is never held behind writes
+    assign awaiting_regrant = blocked & ~rewind_pending & ~grant_q;
+    assign withhold = rewind_pending_next | wbuf_waiting & ~rewind_effect & ~awaiting_regrant;
 
     assign unacked_after_ack = granted_low != request_seq[4:0] + 5'd1;
     assign unacked_after_nak = granted_low != request_seq[4:0];
@@ -303,7 +312,7 @@ module rrb_ring (
 
             done_seq <= done_next;
             rewind_pending <= rewind_pending_next;
-            blocked <= rewind_request | blocked & ~(grant_q & ~rewind_pending);
+            blocked <= rewind_request | blocked_now;
 
             ar_frames <= frames_next;
             ar_beats <= beats_next;
