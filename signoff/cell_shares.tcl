@@ -33,12 +33,14 @@ foreach entry $levels {
   set dbu [$block getDbUnitsPerMicron]
 
   # Count standard cells only: macros, partitions, fill, decap and taps are
-  # left out. The flows' repair_timing -hold names each buffer it inserts
-  # hold<N>, which is how hold buffers are found.
+  # left out. Hold buffers are found by name: repair_timing -hold names each
+  # buffer it inserts hold<N>, and the partition's global route names the
+  # buffers it puts ahead of SRAM inputs hold_sram_<N>.
   set cells 0
   set slvt 0
   set area 0.0
   set hold_cells 0
+  set sram_hold_cells 0
   set hold_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -56,6 +58,10 @@ foreach entry $levels {
     if {[regexp {^hold\d+$} [$inst getName]]} {
       incr hold_cells
       set hold_area [expr {$hold_area + $cell_area}]
+    } elseif {[regexp {^hold_sram_\d+$} [$inst getName]]} {
+      incr hold_cells
+      incr sram_hold_cells
+      set hold_area [expr {$hold_area + $cell_area}]
     }
   }
   odb::dbDatabase_destroy $db
@@ -66,7 +72,8 @@ foreach entry $levels {
 
   set hold_share [expr {100.0 * $hold_area / $area}]
   result [expr {$hold_share < 10}] "$level hold buffers" [format \
-    "%.2f%% of cell area, %d buffers of %.1f um2 in %.1f um2, target under 10%%" $hold_share $hold_cells $hold_area $area]
+    "%.2f%% of cell area, %d buffers (%d ahead of SRAM inputs) of %.1f um2 in %.1f um2, target under 10%%" \
+    $hold_share $hold_cells $sram_hold_cells $hold_area $area]
   set slvt_share [expr {100.0 * $slvt / $cells}]
   result [expr {$slvt_share <= 25}] "$level SLVT cells" [format \
     "%.2f%% of cells, %d of %d, target at most 25%%" $slvt_share $slvt $cells]

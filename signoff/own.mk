@@ -174,7 +174,8 @@ own-bad-budget-table:
 	@grep 'FAIL .*no row for placement u_port5' $(OWN_DIR)/bad_budget_table/budget_table.log \
 	  || { echo "own-bad-inputs: the missing placement was not named"; exit 1; }
 
-# Swap rrb_port cells to SLVT until 40% are: the SLVT share alone must fail
+# Swap rrb_port cells to SLVT until 40% are: the SLVT share alone must fail.
+# Add SRAM-input hold buffers to 12% of the area: the hold share alone must fail.
 own-bad-cell-shares:
 	@rm -rf $(OWN_DIR)/bad_cell_shares && mkdir -p $(OWN_DIR)/bad_cell_shares
 	@echo "own-bad-inputs: cell shares of rrb_port with 40% of its cells SLVT"
@@ -186,6 +187,16 @@ own-bad-cell-shares:
 	@grep '^FAIL rrb_port SLVT cells:' $(OWN_DIR)/bad_cell_shares/cell_shares.txt \
 	  && grep -q '^PASS rrb_port hold buffers:' $(OWN_DIR)/bad_cell_shares/cell_shares.txt \
 	  || { echo "own-bad-inputs: expected the SLVT share alone to fail"; exit 1; }
+	@rm -rf $(OWN_DIR)/bad_sram_hold && mkdir -p $(OWN_DIR)/bad_sram_hold
+	@echo "own-bad-inputs: cell shares of rrb_port with SRAM-input hold buffers at 12% of its cell area"
+	@BAD_SOURCE_DB=$(OWN_PORT_DB) BAD_OUTPUT_DB=$(OWN_DIR)/bad_sram_hold/rrb_port.odb \
+	  openroad -no_init -threads 4 -exit tests/cases/sram_hold_heavy_port.tcl > $(OWN_DIR)/bad_sram_hold/make.log 2>&1 \
+	  || { tail -n 5 $(OWN_DIR)/bad_sram_hold/make.log; exit 1; }
+	@if $(call own_cell_shares,rrb_port=$(OWN_DIR)/bad_sram_hold/rrb_port.odb,$(OWN_DIR)/bad_sram_hold) \
+	  > /dev/null; then echo "own-bad-inputs: cell_shares.tcl passed SRAM-input hold buffers at 12%"; exit 1; fi
+	@grep '^FAIL rrb_port hold buffers:' $(OWN_DIR)/bad_sram_hold/cell_shares.txt \
+	  && grep -q '^PASS rrb_port SLVT cells:' $(OWN_DIR)/bad_sram_hold/cell_shares.txt \
+	  || { echo "own-bad-inputs: expected the hold-buffer share alone to fail"; exit 1; }
 
 # Bump feed points: the generator must stop on a DEF without M9 straps, on a
 # bump with none of its own net's straps under it and on a missing DEF

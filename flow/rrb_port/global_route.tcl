@@ -19,7 +19,7 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/gl
 
 # Give the SRAM inputs more hold than the rest: a buffer ahead of each SRAM
 # input whose hold slack is under the target, while its setup slack allows,
-# up to three rounds
+# in each of the two rounds below
 set ::pad_count 0
 proc pad_macro_inputs {target setup_floor} {
     set count 0
