@@ -488,8 +488,10 @@ begin
       endswitch;
     endif;
 
-    -- register the arbiter outputs
-    if pt.rewind_wait | pt.wbuf_full then
+    -- register the arbiter outputs; a rewound port shows its frames until
+    -- the regrant, whatever its write buffer holds
+    cover "rewound port shows frames past a full write buffer" pt.wbuf_full & pt.ignoring & !pt.rewind_wait & pt.stored > pt.granted;
+    if pt.rewind_wait | pt.wbuf_full & !pt.ignoring then
       cover "write buffer withholds ar_frames" pt.wbuf_full & pt.stored > pt.granted;
       frames := 0;
     else
