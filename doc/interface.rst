@@ -230,6 +230,9 @@ reset is discarded up to the next ``dpN_first``.
 could not take the words already accepted. It is low while the port is
 disabled in ``CTRL`` and while the core domain is in reset.
 
+A port holds at most 16 frames that are not yet acknowledged. Once it holds
+15, it starts no new frame until an ACK or NAK releases one.
+
 With every port offering a word on 13 of 16 cycles in transfers of 128 words
 or more, and the controller returning credit and ACKs promptly, no die port
 sees ``dpN_ready`` low while it offers a word.
@@ -409,12 +412,14 @@ granted, on a busy link as on an idle one, except a rewound port in its own
 fourth cycle. In that fourth cycle the rewound port, which has then shown its
 new frame count to the arbiter, is served first, and a port that misses it
 keeps its precedence outside these windows, behind a port in its fourth cycle.
-A NAK or timeout that the port ignores holds the grants in the same way but
-does not move the port ahead of round-robin order.
+Ports that keep a precedence are served in round-robin order. A port whose
+rewind waits for its own frames keeps the precedence, so its replay follows
+its own frame. A NAK or timeout that the port ignores holds the grants in the
+same way but does not move the port ahead of round-robin order.
 On a busy link the replay follows the frame that is being sent.
 
-A rewind waits until every frame already granted to the port has been sent,
-and the port offers no frame while it waits.
+A rewind waits until every frame already granted to the port has been read
+from the ring, and the port offers no frame while it waits.
 
 Acknowledge timeout
 ~~~~~~~~~~~~~~~~~~~
@@ -422,9 +427,13 @@ Acknowledge timeout
 A link error can damage the port field of a frame's header so that the NAK
 names the wrong port. To recover, each port has a timer that counts the cycles
 in which it holds granted, unacknowledged frames, and that restarts on every
-ACK or NAK word that names the port. When the timer reaches ``ACK_TIMEOUT``,
-the port rewinds to its oldest unacknowledged frame as if that frame had been
-NAKed, and ``REWINDS`` counts one. A value of 0 disables the timer.
+ACK or NAK word that names the port. The timer does not count from the cycle
+in which a rewind takes effect until the rewound frame is granted again. When
+the timer reaches ``ACK_TIMEOUT``, the port rewinds to its oldest
+unacknowledged frame as if that frame had been NAKed, and ``REWINDS`` counts
+one. A timeout that the port ignores, because it holds no granted,
+unacknowledged frame or a rewind of the port is still in its ignore period,
+rewinds nothing and is counted in no register.
 
 Arbitration
 -----------
@@ -499,7 +508,9 @@ read-only registers are ignored without an error.
      - ``ACK_TIMEOUT``
      - RW
      - 0x00001000
-     - 15:0 acknowledge timeout in core cycles, 0 disables
+     - 15:0 acknowledge timeout in core cycles, 0 disables. While it is 0
+       the timers go on counting, so a port whose frames have waited longer
+       than a value written later times out at once.
    * - 0x010
      - ``INJECT``
      - RW
@@ -519,8 +530,10 @@ read-only registers are ignored without an error.
        3 ``ECC_UNCORRECTED``, 4 ``DP_ERRORS``, 5 ``ACK_ERRORS``
 
 ``FRAMES`` counts each frame granted, replays included. ``REWINDS`` counts
-each rewind that takes effect, by NAK or timeout. Counters are 16 bits and
-stop at 0xFFFF. A write of any value clears a counter.
+each rewind that takes effect, by NAK or timeout. ``ACK_ERRORS`` counts ACK
+and NAK words that the port ignored, and a timeout is never counted.
+Counters are 16 bits and stop at 0xFFFF. A write of any value clears a
+counter.
 
 While ``INJECT`` selects a port and bit 8 or 9 is set, every beat of the
 selected kind that the port writes into its ring has data bit 0, bit 1 or
@@ -549,8 +562,10 @@ held low for at least four ``pclk`` periods (40 ns).
        are low; acknowledge words are lost; APB accesses complete with
        ``pslverr`` and have no effect
    * - APB reset (``presetn`` low)
-     - returns the APB bridge to idle; ``pready`` is low while it lasts;
-       the core domain keeps its state and goes on moving frames
+     - returns the APB bridge to idle within three ``pclk`` cycles after
+       ``presetn`` falls, and an access in its access phase may complete in
+       those cycles. ``pready`` is then low until the reset ends. The core
+       domain keeps its state and goes on moving frames.
    * - both
      - as both rows above
 
@@ -614,7 +629,8 @@ placement number. All ports are on ``clk``.
    * - ``ar_unacked``
      - out
      - 1
-     - the port holds granted, unacknowledged frames
+     - the port holds granted, unacknowledged frames. Low from the cycle in
+       which a rewind takes effect until the rewound frame is granted again.
    * - ``ar_grant``
      - in
      - 1
