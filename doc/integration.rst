@@ -330,7 +330,10 @@ this order:
    complete with ``pslverr`` and no effect.
 4. The controller sends link-init words until it sees ``lk_init`` low,
    waiting one full round trip between copies. The first one acted on loads
-   the link credit, and frames can flow.
+   the link credit, and frames can flow. From then on the controller must
+   answer each frame with an ACK or NAK within the bound that *Etrog-RRB
+   interface*, section Acknowledge timeout, gives. A controller that answers
+   later can see frames replayed by the acknowledge timeout.
 
 During a core reset ``dpN_ready`` and ``lk_valid`` are low and acknowledge
 words are lost. Either reset can be applied alone. *Etrog-RRB interface*,

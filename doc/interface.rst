@@ -242,9 +242,24 @@ Link output
 
 A frame is one header beat followed by 1 to 16 payload beats on consecutive
 cycles, with ``lk_first`` on the header and ``lk_last`` on the last payload
-beat. Frames follow one another without gaps while frames are waiting and
-credit allows. Frames of one port leave in sequence order; frames of different
+beat. Frames of one port leave in sequence order, and frames of different
 ports interleave at frame boundaries only.
+
+A frame follows the one before it without an idle cycle when a port offers a
+completed frame that the credit covers. A port that holds completed frames
+offers none in two cases:
+
+- while a rewind of the port waits for the port's own reads,
+- while more than one entry waits in its write buffer, except from the cycle
+  in which a rewind of the port takes effect until the rewound frame is
+  granted again.
+
+Apart from these cases, waiting frames leave the link idle only when the
+credit does not cover them, while ``lk_init`` is high, or in the rewind window
+after a NAK or timeout (see Replay timing). The write buffer takes the ring
+writes that meet a read of the port's ring, so a port that receives short
+transfers while its frames are read can offer none for many cycles, and the
+link then idles although frames wait.
 
 Header beat
 ~~~~~~~~~~~
@@ -385,7 +400,9 @@ ACK and NAK
 
 For each port, the window is the frames that have been granted to the link and
 not yet acknowledged. A sequence number is in the window if it lies between
-the oldest unacknowledged frame and the last granted one, modulo 4096.
+the oldest unacknowledged frame and the last granted one, modulo 4096. A
+rewind takes its target and every later frame out of the window until each
+is granted again.
 
 - An ACK of s, with s in the window, releases every frame of that port up to
   and including s.
@@ -393,9 +410,18 @@ the oldest unacknowledged frame and the last granted one, modulo 4096.
   and every later frame again, in order.
 - An ACK or NAK whose sequence lies outside the window is ignored and counted
   in the port's ``ACK_ERRORS``.
-- From a NAK that is acted on until the header of the rewound frame is granted
+- From a NAK or timeout that is acted on until the rewound frame is granted
   again, every ACK and NAK for that port is ignored and counted in
-  ``ACK_ERRORS``. No ACK can release a frame that the rewind still needs.
+  ``ACK_ERRORS``, and a timeout of the port is ignored. No ACK can release a
+  frame that the rewind still needs. This ignore period ends in the cycle in
+  which the rewound frame is granted again (the partition's grant register
+  pulse). In that cycle the frame just granted counts in the window, so an
+  ACK, NAK or timeout that reaches the port in that cycle is acted on.
+
+For example, when a NAK of s is sampled in cycle S and acted on, and s is
+granted again in cycle S+4 as on an idle link, an ACK of s sampled in cycle
+S+3 meets that grant and releases s. ACK and NAK words for the port sampled
+in cycles S+1 and S+2 are ignored.
 
 The controller must discard a frame whose sequence number it has already
 accepted, and acknowledge it again. A replay after a timeout can send such
@@ -409,17 +435,26 @@ replayed frame appears on ``lk_data`` at most 12 cycles after the cycle in
 which the NAK was on ``ak_data``. For three cycles from the cycle after a NAK
 is sampled, or after an acknowledge timer reaches ``ACK_TIMEOUT``, no port is
 granted, on a busy link as on an idle one, except a rewound port in its own
-fourth cycle. In that fourth cycle the rewound port, which has then shown its
-new frame count to the arbiter, is served first, and a port that misses it
-keeps its precedence outside these windows, behind a port in its fourth cycle.
-Ports that keep a precedence are served in round-robin order. A port whose
-rewind waits for its own frames keeps the precedence, so its replay follows
-its own frame. A NAK or timeout that the port ignores holds the grants in the
-same way but does not move the port ahead of round-robin order.
-On a busy link the replay follows the frame that is being sent.
+fourth cycle. In that fourth cycle the rewound port has shown its new frame
+count to the arbiter and holds a new precedence. A port that misses its
+fourth cycle keeps the precedence until it is granted, and a kept precedence
+is served only outside these windows. A port whose rewind waits for its own
+frames keeps the precedence, so its replay follows its own frame.
+
+Each grant decision takes the first eligible port in this order:
+
+1. the ports with a new precedence,
+2. the ports that keep a precedence,
+3. every other port.
+
+Ports that keep a precedence are served in round-robin order, and round-robin
+order also decides within the other two groups. A NAK or timeout that the port
+ignores holds the grants in the same way, but it gives the port no new
+precedence and takes no turn from a port that keeps one. On a busy link the
+replay follows the frame that is being sent.
 
 A rewind waits until every frame already granted to the port has been read
-from the ring, and the port offers no frame while it waits.
+from the ring. Link output gives what the port offers meanwhile.
 
 Acknowledge timeout
 ~~~~~~~~~~~~~~~~~~~
@@ -435,15 +470,28 @@ one. A timeout that the port ignores, because it holds no granted,
 unacknowledged frame or a rewind of the port is still in its ignore period,
 rewinds nothing and is counted in no register.
 
+The controller must send the ACK or NAK of each frame within 32 cycles after
+that frame's last beat is on ``lk_*``. A frame's header is on ``lk_*`` 7
+cycles after its grant and a frame has at most 17 beats, so the answer is
+sampled at most 55 cycles after the grant and reaches the replay control at
+most 57 cycles after it. After a NAK the timer may count up to about 20
+cycles until the rewind takes effect, and it then stops until the regrant, so
+it counts no more than about 77 cycles between two answers, well below 128,
+the smallest nonzero value that ``ACK_TIMEOUT`` holds. With the bound met no
+timeout fires for a frame that the controller answers, so a short
+``ACK_TIMEOUT`` cannot stop a port's progress.
+
 Arbitration
 -----------
 
 The arbiter grants whole frames, one grant decision a cycle, in round-robin
 order: after it grants port p, it looks first at port p+1. A port is eligible
-when it has a completed frame that is not yet granted, the credit counter
-covers that frame's beats, no rewind of the port is pending, and ``lk_init``
-is low. The next grant is made two cycles before the current frame's last
-read, so frames follow one another on the link without an idle cycle.
+when it offers a completed frame that is not yet granted (see Link output),
+the credit counter covers that frame's beats, and ``lk_init`` is low. Replay
+timing gives the rewind windows and the order of a decision after a NAK or
+timeout. The next grant is made two cycles before the current frame's last
+read, so a frame granted then follows the current one on the link without an
+idle cycle.
 
 Where requests meet
 -------------------
@@ -454,8 +502,13 @@ Where requests meet
    * - Case
      - Outcome
    * - ACK and NAK for one port in consecutive cycles
-     - acted on in order; an ACK or NAK after an acted-on NAK is ignored
-       until the rewound header is granted again
+     - acted on in order. After an acted-on NAK, words for the port are
+       ignored until the rewound frame is granted again, and a word that
+       meets that grant is acted on (see ACK and NAK).
+   * - ACK, NAK or timeout of a port in the cycle in which a frame of the
+       port is granted (the partition's grant register pulse)
+     - acted on, with the frame just granted in the window and the ignore
+       period of a rewind ended
    * - credit returned in the cycle of a grant
      - both apply
    * - NAK of a port around a grant of the same port
@@ -508,9 +561,11 @@ read-only registers are ignored without an error.
      - ``ACK_TIMEOUT``
      - RW
      - 0x00001000
-     - 15:0 acknowledge timeout in core cycles, 0 disables. While it is 0
-       the timers go on counting, so a port whose frames have waited longer
-       than a value written later times out at once.
+     - 15:0 acknowledge timeout in core cycles. A write of 1 to 127 stores
+       128, which reads back, and 128 and above are stored as written. 0
+       disables the timeout. While it is 0 the timers go on counting, so a
+       port whose frames have waited longer than a value written later times
+       out at once.
    * - 0x010
      - ``INJECT``
      - RW
@@ -616,8 +671,8 @@ placement number. All ports are on ``clk``.
    * - ``ar_frames``
      - out
      - 5
-     - completed frames not yet granted; 0 while a rewind waits or the write
-       buffer holds more than one waiting entry
+     - completed frames not yet granted, or 0 while the port offers none
+       (see Link output)
    * - ``ar_beats``
      - out
      - 5
@@ -680,3 +735,8 @@ placement number. All ports are on ``clk``.
 The latency from ``ar_grant`` to the header on ``fb_*`` is the same in every
 placement. A frame of n beats granted in cycle G is read from the ring in
 cycles G+2 to G+n+1, so the arbiter makes the next grant in cycle G+n.
+
+An ACK, NAK or timeout on ``rp_*`` in the same cycle as ``ar_grant`` is
+checked against a window that includes the frame granted in that cycle. When
+that frame is the rewound one, the grant also ends the ignore period, so the
+request is acted on.

@@ -119,8 +119,8 @@ checks the link at the ring reads.
 
 Each cycle takes one event from outside: an acknowledge word (credit, link
 init, ACK, NAK), an acknowledge timeout, the completion of a frame in a cycle
-without a ring read, or the write buffer filling during a read. The write
-buffer withholds ``ar_frames`` until the first cycle without a read.
+without a ring read, or the write buffer filling during a read. In the model
+the write buffer withholds ``ar_frames`` until the first cycle without a read.
 
 The model checks:
 
@@ -152,7 +152,10 @@ The pipeline model leaves out:
   timeout stands for them) and NAKs of released sequence numbers;
 - credit carried in ACK and NAK words (kind 0 words only);
 - core reset, and link init other than the first;
-- the write buffer's depth and its drain time beyond one cycle;
+- the write buffer's depth and its drain time beyond one cycle, and the span
+  from a rewind to the regrant of the rewound frame, in which the partition
+  offers its frames whatever its write buffer holds. The model withholds them
+  there as everywhere else;
 - payload, SRAM contents and the stages after the ring read.
 
 Decisions
@@ -200,9 +203,10 @@ belong in the specification.
    C2.
 9. A port in its precedence cycle (cycle 4) is not excluded by another port's
    window. See counterexample C3.
-10. Precedence in cycle 4 goes only to a port whose rewind took effect in
-    cycle 3. A NAK or timeout that the partition ignores opens the window but
-    leaves round-robin order as it was.
+10. Precedence in cycle 4 goes only to a port whose NAK or timeout the
+    partition acted on in cycle 3, whether the rewind took effect then or
+    waits for the port's own reads. A NAK or timeout that the partition
+    ignores opens the window but leaves round-robin order as it was.
 11. In the cycle of a grant register pulse, the frame just granted counts in
     the window, and that grant ends the ignore period of a rewind. An ACK in
     the same cycle is acted on.
