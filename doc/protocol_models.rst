@@ -61,8 +61,11 @@ controller takes one message at a time and answers on an in-order acknowledge
 queue with ACK, NAK, credit and link-init words. A core reset can happen at
 any time, clears the rings and the credit, raises ``lk_init``, and loses every
 acknowledge word that arrives while it lasts. The acknowledge timeout can fire
-at any time while a port holds granted, unacknowledged frames, which covers
-every ``ACK_TIMEOUT`` value, too short ones included.
+at any time while a port holds granted, unacknowledged frames, so order and
+data are checked for a timeout that fires before the acknowledge can return.
+The model does not check progress under such timeouts. The floor of
+``ACK_TIMEOUT`` and the controller's answer bound in the interface's
+Acknowledge timeout section keep them from happening.
 
 A link error can change what the controller receives:
 
@@ -119,8 +122,10 @@ checks the link at the ring reads.
 
 Each cycle takes one event from outside: an acknowledge word (credit, link
 init, ACK, NAK), an acknowledge timeout, the completion of a frame in a cycle
-without a ring read, or the write buffer filling during a read. In the model
-the write buffer withholds ``ar_frames`` until the first cycle without a read.
+without a ring read, or the write buffer filling during a read. The write
+buffer withholds ``ar_frames`` until the first cycle without a read, except
+from a rewind until the regrant of the rewound frame, in which the port offers
+its frames whatever its write buffer holds.
 
 The model checks:
 
@@ -152,10 +157,9 @@ The pipeline model leaves out:
   timeout stands for them) and NAKs of released sequence numbers;
 - credit carried in ACK and NAK words (kind 0 words only);
 - core reset, and link init other than the first;
-- the write buffer's depth and its drain time beyond one cycle, and the span
-  from a rewind to the regrant of the rewound frame, in which the partition
-  offers its frames whatever its write buffer holds. The model withholds them
-  there as everywhere else;
+- the write buffer's depth and its drain time beyond one cycle;
+- a precedence kept past cycle 4, since the model gives the precedence in
+  cycle 4 only;
 - payload, SRAM contents and the stages after the ring read.
 
 Decisions
