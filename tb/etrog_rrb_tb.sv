@@ -900,6 +900,58 @@ module etrog_rrb_tb;
     ctrl.credit_auto = 1;
     set_credit(512);
 
+    // A port that takes a one-word transfer in every cycle keeps its write buffer busy, and its
+    // frames can wait there. The replay after a NAK must still meet the idle-link bound.
+    phase("replay: NAK of a port that takes a one-word transfer in every cycle");
+    begin
+      int ports[4] = '{7, 0, 7, 3};
+      int idle_cases = 0;
+
+      foreach (ports[trial]) begin
+        int port = ports[trial];
+        int first = ctrl.next_seq[port];
+        int sent_before = ctrl.frames_sent[port];
+        int delay = 7 + 2 * trial;
+        int waited = 0;
+        longint nak_at;
+
+        // Send two frames, then NAK the first while the words keep coming
+        ctrl.hold_ack[port] = 1;
+        repeat (48) driver[port].queue_transfer(1);
+        while (ctrl.frames_sent[port] < sent_before + 2 && waited < 300) begin
+          tick();
+          waited++;
+        end
+        if (ctrl.frames_sent[port] < sent_before + 2) begin
+          tb_error($sformatf("port %0d: its first two one-word frames did not leave", port));
+        end
+        nak_at = ctrl.header_cycle + delay;
+        send_at(ak_word(2, port, first, 0), nak_at);
+        while (cycle <= nak_at) begin
+          tick();
+        end
+        wait_replay(port);
+        $display("  trial %0d: NAK of port %0d seq %0d %0d cycles after its second header: replay after %0d cycles (%s link), %0d words offered",
+                 trial, port, first, delay, ctrl.replay_cycles[port],
+                 ctrl.replay_was_busy[port] ? "busy" : "idle", driver[port].queue.size());
+
+        // Check the bound on an idle link
+        if (!ctrl.replay_was_busy[port]) begin
+          idle_cases++;
+          if (ctrl.replay_cycles[port] > 12) begin
+            tb_error($sformatf("port %0d taking one-word transfers replayed %0d cycles after its NAK on an idle link",
+                               port, ctrl.replay_cycles[port]));
+          end
+        end
+        ctrl.hold_ack[port] = 0;
+        wait_quiet();
+      end
+      if (idle_cases < 3) begin
+        tb_error($sformatf("only %0d NAKs of a port taking one-word transfers met an idle link",
+                           idle_cases));
+      end
+    end
+
     phase("replay: NAKs of damaged frames on a busy link");
     set_modes(OFFER_13_OF_16);
     for (int p = 0; p < PORTS; p++) begin
