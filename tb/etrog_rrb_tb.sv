@@ -450,6 +450,16 @@ module etrog_rrb_tb;
     timed_word_t entry;
     entry.word = word;
     entry.at = at;
+    entry.modeled = 1;
+    ctrl.timed.push_back(entry);
+  endtask
+
+  // Send a word whose outcome the model cannot time, and which the test judges itself
+  task automatic send_at_unmodeled(logic [31:0] word, longint at);
+    timed_word_t entry;
+    entry.word = word;
+    entry.at = at;
+    entry.modeled = 0;
     ctrl.timed.push_back(entry);
   endtask
 
@@ -2451,9 +2461,179 @@ module etrog_rrb_tb;
     check_port_counters(port);
     check_order(port, 1, 1, "after an ignored NAK of port 4");
 
+    test_kept_precedence();
+
     ctrl.credit_auto = 1;
     set_credit(256);
     check_all_counters();
+  endtask
+
+  // Second NAK after a replay precedence was kept through another port's frame
+  localparam int NAK_STRAY_LONG = 0;
+  localparam int NAK_STRAY_OTHER = 1;
+  localparam int NAK_LONG_OWN = 2;
+  localparam int NAK_IDLE_PORT = 3;
+
+  typedef struct {
+    int replayed;
+    int long_port;
+    int other;
+    int kind;
+    int at;
+  } precedence_case_t;
+
+  // Port A keeps its replay precedence through port B's 17-beat frame, and a second NAK falls
+  // near the end of that frame. A's replay must follow B's frame, ahead of port B+1, which waits
+  // with frames of its own. Cycles count from B's grant, so that the NAK of A in cycle 6 has its
+  // fourth cycle inside B's frame. B's last read is in cycle 18. A NAK of B's own frame in cycle
+  // 12 or 14 finds B's rewind still waiting in its fourth cycle, so B keeps a precedence behind
+  // A's in round-robin order. In cycle 16 B's rewind has taken effect, and B's new precedence
+  // goes ahead of A's kept one.
+  task automatic test_kept_precedence();
+    precedence_case_t cases[9] = '{
+      '{5, 2, 0, NAK_STRAY_LONG, 16}, '{3, 1, 7, NAK_STRAY_LONG, 14},
+      '{1, 6, 4, NAK_STRAY_OTHER, 14}, '{7, 0, 3, NAK_STRAY_OTHER, 15},
+      '{2, 4, 6, NAK_STRAY_OTHER, 16}, '{0, 3, 6, NAK_LONG_OWN, 12},
+      '{6, 1, 5, NAK_LONG_OWN, 14}, '{3, 5, 1, NAK_LONG_OWN, 16},
+      '{4, 7, 2, NAK_IDLE_PORT, 16}};
+    string kinds[4] = '{"NAK of the long frame's port outside its window",
+                        "NAK of a third port outside its window",
+                        "NAK of the long frame itself", "NAK of a port with no frame out"};
+    int credit_delay;
+    longint credit_at;
+    int sent_before;
+
+    phase("order: a kept replay precedence after a NAK that rewinds no port at once");
+
+    // Measure the delay from a credit word to the header of a waiting frame
+    set_credit(0);
+    driver[6].queue_transfer(1);
+    wait_port_idle(6);
+    tick(40);
+    sent_before = ctrl.frames_sent[6];
+    credit_at = cycle + 5;
+    send_at(ak_word(0, 0, 0, 2), credit_at);
+    for (int waited = 0; waited < 100 && ctrl.frames_sent[6] == sent_before; waited++) begin
+      tick();
+    end
+    credit_delay = int'(ctrl.header_cycle - credit_at);
+    wait_quiet();
+
+    foreach (cases[i]) begin
+      int a = cases[i].replayed;
+      int b = cases[i].long_port;
+      int d = (b + 1) % PORTS;
+      int e = cases[i].other;
+      int idle_port = 0;
+      int seq_a;
+      int seq_b;
+      int seq_e;
+      int after = -1;
+      int want_port;
+      int want_seq;
+      longint header_b;
+      logic [31:0] second;
+      string order = "";
+
+      while (idle_port == a || idle_port == b || idle_port == d || idle_port == e) begin
+        idle_port++;
+      end
+
+      // Send one frame each of A and E, and leave them unacknowledged
+      set_credit(0);
+      ctrl.hold_ack[a] = 1;
+      ctrl.hold_ack[b] = 1;
+      ctrl.hold_ack[e] = 1;
+      seq_a = ctrl.next_seq[a];
+      seq_e = ctrl.next_seq[e];
+      driver[a].queue_transfer(1);
+      driver[e].queue_transfer(1);
+      return_credit(4);
+      wait_quiet();
+
+      // Grant B's 17-beat frame in cycle 0 by its credit, with credit for every later frame
+      seq_b = ctrl.next_seq[b];
+      driver[b].queue_transfer(128);
+      wait_port_idle(b);
+      tick(40);
+      credit_at = cycle + 5;
+      header_b = credit_at + credit_delay;
+      send_at(ak_word(0, 0, 0, 17 + 2 + 3 * 2 + 17), credit_at);
+      send_at(ak_word(2, a, seq_a, 0), header_b - GRANT_TO_LINK + 6);
+      case (cases[i].kind)
+        NAK_STRAY_LONG: second = ak_word(2, b, (seq_b + 12'h900) % SEQ_MODULO, 0);
+        NAK_STRAY_OTHER: second = ak_word(2, e, (seq_e + 12'h900) % SEQ_MODULO, 0);
+        NAK_LONG_OWN: second = ak_word(2, b, seq_b, 0);
+        default: second = ak_word(2, idle_port, 12'h900, 0);
+      endcase
+      if (cases[i].kind == NAK_LONG_OWN) begin
+        send_at_unmodeled(second, header_b - GRANT_TO_LINK + cases[i].at);
+      end else begin
+        send_at(second, header_b - GRANT_TO_LINK + cases[i].at);
+      end
+
+      // Give B+1 three one-word frames from about B's grant
+      while (cycle < header_b - GRANT_TO_LINK - 1) begin
+        tick();
+      end
+      repeat (3) driver[d].queue_transfer(1);
+
+      // Tell the model of the NAK of B's frame once that frame has ended
+      while (cycle < header_b + 19) begin
+        tick();
+      end
+      if (cases[i].kind == NAK_LONG_OWN) begin
+        ctrl.nak_acted(b, seq_b, header_b - GRANT_TO_LINK + cases[i].at);
+      end
+      while (cycle < header_b + 80) begin
+        tick();
+      end
+
+      // Check that A's replay is the next frame after B's, or after B's own replay
+      foreach (ctrl.header_log[k]) begin
+        if (ctrl.header_log[k].at >= header_b) begin
+          order = {order, $sformatf(" %0d:%0d@%0d", ctrl.header_log[k].port, ctrl.header_log[k].seq,
+                                    ctrl.header_log[k].at - header_b + GRANT_TO_LINK)};
+        end
+        if (ctrl.header_log[k].at == header_b && ctrl.header_log[k].port == b &&
+            k + 1 < ctrl.header_log.size()) begin
+          after = k + 1;
+        end
+      end
+      $display("  A %0d, B %0d, %s (port %0d) in cycle %0d: port:seq@cycle from B's grant%0s",
+               a, b, kinds[cases[i].kind], second[29:27], cases[i].at, order);
+      want_port = a;
+      want_seq = seq_a;
+      if (cases[i].kind == NAK_LONG_OWN && cases[i].at >= 16) begin
+        want_port = b;
+        want_seq = seq_b;
+      end
+      if (after < 0 || after + 1 >= ctrl.header_log.size()) begin
+        tb_error($sformatf("port %0d's 17-beat frame did not leave in cycle %0d, or nothing followed",
+                           b, header_b));
+      end else if (ctrl.header_log[after].port != want_port ||
+                   ctrl.header_log[after].seq != want_seq) begin
+        tb_error($sformatf("%s in cycle %0d: port %0d seq %0d followed port %0d's frame, where port %0d's replay of seq %0d was due",
+                           kinds[cases[i].kind], cases[i].at, ctrl.header_log[after].port,
+                           ctrl.header_log[after].seq, b, want_port, want_seq));
+      end else if (want_port == b && (ctrl.header_log[after + 1].port != a ||
+                                      ctrl.header_log[after + 1].seq != seq_a)) begin
+        tb_error($sformatf("%s in cycle %0d: port %0d seq %0d followed port %0d's replay, where port %0d's replay of seq %0d was due",
+                           kinds[cases[i].kind], cases[i].at, ctrl.header_log[after + 1].port,
+                           ctrl.header_log[after + 1].seq, b, a, seq_a));
+      end
+
+      // Release every frame
+      ctrl.hold_ack[a] = 0;
+      ctrl.hold_ack[b] = 0;
+      ctrl.hold_ack[e] = 0;
+      return_credit(40);
+      wait_quiet();
+      check_port_counters(a);
+      check_port_counters(b);
+      check_port_counters(e);
+      check_port_counters(idle_port);
+    end
   endtask
 
   // Run

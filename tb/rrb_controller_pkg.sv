@@ -6,9 +6,11 @@ package rrb_controller_pkg;
 
   import rrb_tb_pkg::*;
 
+  // A word that the model does not apply is judged by the test that sends it
   typedef struct {
     logic [31:0] word;
     longint at;
+    bit modeled;
   } timed_word_t;
 
   // Damaged-frame handling of the receiver
@@ -605,6 +607,7 @@ package rrb_controller_pkg;
 
     // Acknowledge word for the cycle that starts; init_level is lk_init in the cycle that ended
     function void ak_step(bit init_level, output bit valid, output logic [31:0] word);
+      bit modeled = 1;
       valid = 0;
       word = 32'h0;
 
@@ -623,6 +626,7 @@ package rrb_controller_pkg;
       for (int i = 0; i < timed.size(); i++) begin
         if (timed[i].at == cycle) begin
           word = timed[i].word;
+          modeled = timed[i].modeled;
           valid = 1;
           timed.delete(i);
           break;
@@ -665,9 +669,9 @@ package rrb_controller_pkg;
         valid = 1;
       end
 
-      if (valid) begin
+      if (valid && modeled) begin
         apply(word);
-      end else begin
+      end else if (!valid) begin
         random_state = xorshift32(random_state);
         word = random_state;
       end
@@ -717,6 +721,20 @@ package rrb_controller_pkg;
         default: begin
         end
       endcase
+    endfunction
+
+    // Take in a NAK that the bridge acted on, sent while the frame it names was still on the
+    // link. The model adds a frame to the window only at its last beat, so it is told afterwards.
+    function void nak_acted(int port, int seq, longint at);
+      nak_entry_t entry;
+      entry.at = at;
+      entry.port = port;
+      entry.acted = 1;
+      nak_log.push_back(entry);
+      oldest[port] = seq;
+      rewind_pending[port] = 1;
+      rewind_target[port] = seq;
+      rewinds[port]++;
     endfunction
 
     // Words and frames left over at the end of a run
