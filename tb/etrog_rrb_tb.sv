@@ -454,7 +454,8 @@ module etrog_rrb_tb;
     ctrl.timed.push_back(entry);
   endtask
 
-  // Send a word whose outcome the model cannot time, and which the test judges itself
+  // Send a word whose ACK or NAK the model cannot time, and which the test judges itself. Its
+  // credit still counts.
   task automatic send_at_unmodeled(logic [31:0] word, longint at);
     timed_word_t entry;
     entry.word = word;
@@ -1381,8 +1382,156 @@ module etrog_rrb_tb;
     ctrl.timeout_allowed[port] = 0;
     ctrl.timeout_allowed[6] = 0;
 
+    test_grant_meeting(nak_latency, timeout_delay);
+
     wait_quiet();
     check_all_counters();
+  endtask
+
+  // Grants that an ACK of the granted frame can meet
+  localparam int MEET_FIRST = 0;
+  localparam int MEET_CREDIT = 1;
+  localparam int MEET_IDLE = 2;
+  localparam int MEET_TIMEOUT = 3;
+
+  // An ACK of s on ak_data in cycle a reaches the partition with the grant decided in cycle a+1,
+  // whose header is on lk_* in cycle a+8. The ACK that meets the grant of s is acted on, with s
+  // in the window and the ignore period of a rewind ended. One cycle earlier it is ignored,
+  // because s is not yet granted or its rewind is still in its ignore period.
+  task automatic test_grant_meeting(int nak_latency, int timeout_delay);
+    string kinds[4] = '{"first grant", "regrant on credit after a NAK",
+                        "regrant on an idle link after a NAK", "regrant after a timeout"};
+    int credit_delay;
+    int sent_before;
+    longint credit_at;
+
+    phase("ACK in the cycle of the grant of the frame it names");
+    ctrl.credit_auto = 0;
+
+    // Measure the delay from a credit word to the header of a waiting frame
+    set_credit(0);
+    driver[0].queue_transfer(1);
+    wait_port_idle(0);
+    tick(40);
+    sent_before = ctrl.frames_sent[0];
+    credit_at = cycle + 5;
+    send_at(ak_word(0, 0, 0, 2), credit_at);
+    for (int waited = 0; waited < 100 && ctrl.frames_sent[0] == sent_before; waited++) begin
+      tick();
+    end
+    credit_delay = int'(ctrl.header_cycle - credit_at);
+    wait_quiet();
+
+    for (int kind = MEET_FIRST; kind <= MEET_TIMEOUT; kind++) begin
+      for (int round = 0; round < (kind <= MEET_CREDIT ? 2 : 1); round++) begin
+        for (int offset = -1; offset <= 1; offset++) begin
+          int port = round == 0 ? 0 : 6;
+          int seq;
+          bit released = offset >= 0;
+          longint grant_header;
+          longint seen_header = -1;
+          logic [31:0] data;
+          bit error;
+
+          set_credit(0);
+          ctrl.hold_ack[port] = 1;
+          seq = ctrl.next_seq[port];
+
+          // Send s, then time the ACK of s against the grant that the case makes
+          case (kind)
+            MEET_FIRST: begin
+              driver[port].queue_transfer(1);
+              wait_port_idle(port);
+              tick(40);
+              credit_at = cycle + 5;
+              grant_header = credit_at + credit_delay;
+            end
+            MEET_CREDIT: begin
+              driver[port].queue_transfer(1);
+              return_credit(2);
+              wait_quiet();
+              send_word(ak_word(2, port, seq, 0));
+              tick(40);
+              credit_at = cycle + 5;
+              grant_header = credit_at + credit_delay;
+            end
+            MEET_IDLE: begin
+              driver[port].queue_transfer(1);
+              return_credit(4);
+              wait_quiet();
+              grant_header = cycle + 5 + nak_latency;
+              send_at(ak_word(2, port, seq, 0), cycle + 5);
+            end
+            default: begin
+              reg_write(REG_ACK_TIMEOUT, 200);
+              ctrl.timeout_allowed[port] = 1;
+              return_credit(6);
+              send_frame_and_wait(port, 16, grant_header);
+              grant_header += timeout_delay;
+            end
+          endcase
+
+          // A credit word that grants s may fall in the ACK's cycle, and the ACK then carries it
+          if (kind <= MEET_CREDIT && credit_at != grant_header - GRANT_TO_LINK - 1 + offset) begin
+            send_at(ak_word(0, 0, 0, 2), credit_at);
+            send_at_unmodeled(ak_word(1, port, seq, 0), grant_header - GRANT_TO_LINK - 1 + offset);
+          end else begin
+            send_at_unmodeled(ak_word(1, port, seq, kind <= MEET_CREDIT ? 2 : 0),
+                              grant_header - GRANT_TO_LINK - 1 + offset);
+          end
+          while (cycle < grant_header + 4) begin
+            tick();
+          end
+          if (kind == MEET_TIMEOUT) begin
+            reg_write(REG_ACK_TIMEOUT, 32'h0);
+            ctrl.timeout_allowed[port] = 0;
+          end
+
+          // Check that the grant came where the case put it
+          foreach (ctrl.header_log[k]) begin
+            if (ctrl.header_log[k].port == port && ctrl.header_log[k].seq == seq) begin
+              seen_header = ctrl.header_log[k].at;
+            end
+          end
+          if (seen_header != grant_header) begin
+            tb_error($sformatf("%s: port %0d seq %0d granted with its header in cycle %0d, planned %0d",
+                               kinds[kind], port, seq, seen_header, grant_header));
+          end
+
+          // Judge the ACK, which the model could not time
+          if (released) begin
+            ctrl.oldest[port] = (seq + 1) % SEQ_MODULO;
+            ctrl.ack_due[port] = 0;
+          end else begin
+            ctrl.ack_errors[port]++;
+          end
+          apb_read(counter_address(port, ACK_ERRORS), data, error);
+          $display("  %s, port %0d seq %0d, ACK %0d cycles from the grant: ACK_ERRORS %0d, expected %0d",
+                   kinds[kind], port, seq, offset, data[15:0], ctrl.ack_errors[port]);
+          if (error || data[15:0] != 16'(ctrl.ack_errors[port])) begin
+            tb_error($sformatf("%s, ACK %0d cycles from the grant of port %0d seq %0d: %0s", kinds[kind],
+                               offset, port, seq, released ? "the ACK was ignored, where it meets or follows the grant"
+                                                           : "the ACK was acted on before the grant"));
+          end
+
+          // Probe the window with a NAK of s, which replays s only if s was not released
+          sent_before = ctrl.frames_sent[port];
+          return_credit(kind == MEET_TIMEOUT ? 3 : 2);
+          send_word(ak_word(2, port, seq, 0));
+          tick(40);
+          if (released && ctrl.frames_sent[port] != sent_before) begin
+            tb_error($sformatf("%s, ACK %0d cycles from the grant: port %0d seq %0d was replayed after the ACK, so the ACK did not release it",
+                               kinds[kind], offset, port, seq));
+          end
+          ctrl.hold_ack[port] = 0;
+          wait_quiet();
+          check_counter(port, ACK_ERRORS);
+          check_counter(port, REWINDS);
+        end
+      end
+    end
+    ctrl.credit_auto = 1;
+    set_credit(256);
   endtask
 
   // Credit exhaustion, link init and credit meeting a grant

@@ -669,25 +669,28 @@ package rrb_controller_pkg;
         valid = 1;
       end
 
-      if (valid && modeled) begin
-        apply(word);
-      end else if (!valid) begin
+      if (valid) begin
+        apply(word, modeled);
+      end else begin
         random_state = xorshift32(random_state);
         word = random_state;
       end
     endfunction
 
     // Track what the bridge will do with a word
-    function void apply(logic [31:0] word);
+    function void apply(logic [31:0] word, bit modeled);
       int kind = int'(word[31:30]);
       int port = int'(word[29:27]);
       int seq = int'(word[26:15]);
 
       if (verbose) begin
-        $display("  cycle %0d: ak %s", cycle, ak_text(word));
+        $display("  cycle %0d: ak %s%0s", cycle, ak_text(word), modeled ? "" : ", judged by the test");
       end
       if (kind != 3) begin
         credit_given += longint'(word[7:0]);
+      end
+      if (!modeled) begin
+        return;
       end
       // Open a grant window for every NAK, acted on or ignored
       if (kind == 2 && link_up) begin
