@@ -1257,7 +1257,7 @@ module etrog_rrb_tb;
     phase("acknowledge timeout from three cycles before to three after a grant, 2- and 3-beat frames");
     reg_write(REG_ACK_TIMEOUT, 32'h0);
     begin
-      localparam int CREDIT_GAP = 40;
+      localparam int CREDIT_GAP = 140;
       bit landed[int];
 
       for (int offset = -4; offset <= 4; offset++) begin
@@ -1288,7 +1288,8 @@ module etrog_rrb_tb;
         tick(40);
 
         // Give the 3-beat frame its credit CREDIT_GAP cycles after the 2-beat frame's, and set
-        // the limit so that the timeout lands offset cycles from the 3-beat frame's grant
+        // the limit so that the timeout lands offset cycles from the 3-beat frame's grant. The gap
+        // keeps every limit at or above 128, the smallest nonzero value that ACK_TIMEOUT holds.
         limit = CREDIT_GAP + offset + nak_latency - 1 - GRANT_TO_LINK - (timeout_delay - 200);
         reg_write(REG_ACK_TIMEOUT, limit);
         timeouts_before = ctrl.timeouts_seen[port];
@@ -2582,14 +2583,14 @@ module etrog_rrb_tb;
     wait_quiet();
     check_order(port, 1, 1, "after a grant of port 4");
 
-    phase("order: a full ACK of port 4 with a three-cycle timeout");
+    phase("order: a full ACK of port 4 with the shortest acknowledge timeout");
     ctrl.hold_ack[port] = 1;
     seq = ctrl.next_seq[port];
     stray = (seq + SEQ_MODULO / 2) % SEQ_MODULO;
     driver[port].queue_transfer(8);
     wait_port_idle(port);
     tick(40);
-    reg_write(REG_ACK_TIMEOUT, 3);
+    reg_write(REG_ACK_TIMEOUT, 128);
 
     // Send words for the port in every cycle, so that the timer never fires while the frame is out
     start = cycle + 6;
