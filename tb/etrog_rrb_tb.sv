@@ -366,7 +366,8 @@ module etrog_rrb_tb;
   endfunction
 
   function automatic bit channel_idle();
-    return ctrl.timed.size() == 0 && ctrl.directed.size() == 0 && ctrl.naks.size() == 0;
+    return ctrl.timed.size() == 0 && ctrl.directed.size() == 0 && ctrl.naks.size() == 0 &&
+           ctrl.answers.size() == 0;
   endfunction
 
   // Wait until nothing moves on the die ports, the link or the acknowledge channel
@@ -2561,6 +2562,148 @@ module etrog_rrb_tb;
     for (int p = 0; p < PORTS; p++) begin
       ctrl.timeout_allowed[p] = 0;
     end
+    check_all_counters();
+
+    test_short_timeout();
+  endtask
+
+  // Wait until every accepted word has been delivered and every frame acknowledged
+  task automatic wait_released(int limit, output int taken);
+    bit done = 0;
+
+    taken = 0;
+    while (!done && taken < limit) begin
+      tick();
+      taken++;
+      done = drivers_idle() && channel_idle() && !lk_valid && !ctrl.in_frame;
+      for (int p = 0; p < PORTS; p++) begin
+        if (ctrl.expected[p].size() > 0 || ctrl.oldest[p] != ctrl.next_on_link[p]) begin
+          done = 0;
+        end
+      end
+    end
+    if (!done) begin
+      for (int p = 0; p < PORTS; p++) begin
+        $display("  port %0d: %0d frames not delivered, %0d sent and not yet answered, %0d timeout replays, REWINDS %0d",
+                 p, ctrl.expected[p].size(), seq_diff(ctrl.next_on_link[p], ctrl.oldest[p]),
+                 ctrl.timeouts_seen[p], ctrl.rewinds[p]);
+      end
+    end
+  endtask
+
+  // ACK_TIMEOUT written below the acknowledge round trip, with a controller that answers every
+  // frame, duplicates included, and returns credit promptly
+  task automatic test_short_timeout();
+    int written[6] = '{1, 11, 127, 0, 128, 129};
+    int stored[6] = '{128, 128, 128, 0, 128, 129};
+    int values[4] = '{11, 1, 6, 15};
+    int lengths[8] = '{256, 129, 300, 17, 200, 128, 255, 64};
+
+    phase("window: ACK_TIMEOUT values stored from writes around 128");
+    foreach (written[i]) begin
+      reg_write(REG_ACK_TIMEOUT, written[i]);
+      reg_expect(REG_ACK_TIMEOUT, stored[i], 32'hFFFF, $sformatf("ACK_TIMEOUT written as %0d", written[i]));
+    end
+
+    ctrl.answer_planned = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      ctrl.timeout_allowed[p] = 1;
+    end
+    foreach (values[v]) begin
+      int taken;
+      int timeouts = 0;
+      int sent = 0;
+
+      phase($sformatf("window: ACK_TIMEOUT written as %0d, every frame answered 2 to 10 cycles after its last beat",
+                      values[v]));
+      reg_write(REG_ACK_TIMEOUT, values[v]);
+      reg_expect(REG_ACK_TIMEOUT, 128, 32'hFFFF, "ACK_TIMEOUT");
+      ctrl.answer_min = 2;
+      ctrl.answer_max = 10;
+      for (int p = 0; p < PORTS; p++) begin
+        ctrl.timeouts_seen[p] = 0;
+        sent -= ctrl.frames_sent[p];
+        repeat (3) driver[p].queue_transfer(1 + int'(driver[p].random() % 200));
+      end
+      wait_released(4000, taken);
+      for (int p = 0; p < PORTS; p++) begin
+        timeouts += ctrl.timeouts_seen[p];
+        sent += ctrl.frames_sent[p];
+      end
+      if (taken >= 4000) begin
+        tb_error($sformatf("ACK_TIMEOUT written as %0d: %0d frames sent and %0d timeout replays in 4000 cycles, and frames are still not delivered or acknowledged",
+                           values[v], sent, timeouts));
+        break;
+      end
+      $display("  %0d frames sent, all delivered and released after %0d cycles, %0d timeout replays",
+               sent, taken, timeouts);
+      if (timeouts != 0) begin
+        tb_error($sformatf("ACK_TIMEOUT written as %0d: %0d timeout replays although every frame was answered",
+                           values[v], timeouts));
+      end
+    end
+
+    // Let the ports drain with the timeout off, in case a value above left them replaying
+    reg_write(REG_ACK_TIMEOUT, 32'h0);
+    wait_quiet();
+
+    // Answer at the stated bound, with the link busy, and the timeout at its floor
+    phase("window: ACK_TIMEOUT 128, every frame answered 32 cycles after its last beat");
+    reg_write(REG_ACK_TIMEOUT, 128);
+    ctrl.answer_min = 32;
+    ctrl.answer_max = 32;
+    ctrl.answers_late = 0;
+    begin
+      int taken;
+      int timeouts = 0;
+      int sent = 0;
+      int sent_before = 0;
+      int sent_after = 0;
+
+      for (int p = 0; p < PORTS; p++) begin
+        ctrl.timeouts_seen[p] = 0;
+        sent -= ctrl.frames_sent[p];
+        for (int k = 0; k < 4; k++) begin
+          driver[p].queue_transfer(lengths[(p + 3 * k) % 8]);
+        end
+      end
+      wait_released(6000, taken);
+      for (int p = 0; p < PORTS; p++) begin
+        timeouts += ctrl.timeouts_seen[p];
+        sent_before += ctrl.frames_sent[p];
+      end
+      sent += sent_before;
+      $display("  %0d frames sent, %0s after %0d cycles, %0d timeout replays, %0d answers late",
+               sent, taken < 6000 ? "all delivered and released" : "not all delivered or released",
+               taken, timeouts, ctrl.answers_late);
+      if (taken >= 6000) begin
+        tb_error("frames still unacknowledged after 6000 cycles with answers at the bound");
+      end
+      if (ctrl.answers_late != 0) begin
+        tb_error($sformatf("the bench answered %0d frames later than 32 cycles after their last beat",
+                           ctrl.answers_late));
+      end
+      if (timeouts != 0) begin
+        tb_error($sformatf("%0d timeout replays with every frame answered at the bound", timeouts));
+      end
+
+      // A frame that the bridge still held would time out in this wait and be sent again
+      tick(300);
+      for (int p = 0; p < PORTS; p++) begin
+        sent_after += ctrl.frames_sent[p];
+      end
+      if (sent_after != sent_before) begin
+        tb_error($sformatf("%0d frames left the idle link after every frame was acknowledged",
+                           sent_after - sent_before));
+      end
+    end
+
+    reg_write(REG_ACK_TIMEOUT, 32'h0);
+    ctrl.answer_planned = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      ctrl.timeout_allowed[p] = 0;
+    end
+    wait_quiet();
     check_all_counters();
   endtask
 

@@ -120,6 +120,13 @@ package rrb_controller_pkg;
     longint init_copy_cycle;
     int init_copies;
 
+    // Answers planned a set delay after each frame's last beat
+    bit answer_planned;
+    int answer_min;
+    int answer_max;
+    timed_word_t answers[$];
+    int answers_late;
+
     // Acknowledge channel
     timed_word_t timed[$];
     logic [31:0] directed[$];
@@ -164,6 +171,10 @@ package rrb_controller_pkg;
       frames_lost = 0;
       last_beat_cycle = 0;
       ack_next = 0;
+      answer_planned = 0;
+      answer_min = 0;
+      answer_max = 0;
+      answers_late = 0;
       for (int p = 0; p < PORTS; p++) begin
         frames_by_port[p] = 0;
       end
@@ -187,6 +198,7 @@ package rrb_controller_pkg;
       payload.delete();
       naks.delete();
       nak_log.delete();
+      answers.delete();
       for (int p = 0; p < PORTS; p++) begin
         while (expected[p].size() > 0 && expected[p][0].epoch < epoch) begin
           rrb_frame lost = expected[p].pop_front();
@@ -425,7 +437,7 @@ package rrb_controller_pkg;
       end else if (seq == next_on_link[port]) begin
         next_on_link[port] = (seq + 1) % SEQ_MODULO;
         return LINK_NEXT;
-      end else if (timeout_allowed[port] && seq == oldest[port]) begin
+      end else if (timeout_allowed[port] && (seq == oldest[port] || timeout_early(port, seq))) begin
         timeouts_seen[port]++;
         timeout_header[port] = header_cycle;
         rewinds[port]++;
@@ -438,6 +450,13 @@ package rrb_controller_pkg;
                          next_on_link[port]));
       next_on_link[port] = (seq + 1) % SEQ_MODULO;
       return LINK_WRONG;
+    endfunction
+
+    // With answers planned, a timeout can fire before the answer of a frame reaches the bridge,
+    // which then replays frames that the model counts as released already
+    function bit timeout_early(int port, int seq);
+      int behind = seq_diff(next_on_link[port], seq);
+      return answer_planned && behind >= 1 && behind <= 16;
     endfunction
 
     // No grant inside the window of a NAK, except a rewound port in its own precedence cycle
@@ -559,8 +578,28 @@ package rrb_controller_pkg;
       frames_accepted++;
       words_delivered += longint'(want.words.size());
       gap_allowed[port] = 0;
-      ack_due[port] = 1;
-      ack_seq[port] = seq;
+      if (answer_planned) begin
+        plan_answer(port, seq);
+      end else begin
+        ack_due[port] = 1;
+        ack_seq[port] = seq;
+      end
+    endfunction
+
+    // Queue an ACK of one frame, in order of the cycle it is due in
+    function void plan_answer(int port, int seq);
+      timed_word_t entry;
+      int spread = answer_max - answer_min + 1;
+      int position = answers.size();
+
+      random_state = xorshift32(random_state);
+      entry.word = ak_word(1, port, seq, 0);
+      entry.at = last_beat_cycle + longint'(answer_min) + longint'(random_state % spread);
+      entry.modeled = 1;
+      while (position > 0 && answers[position - 1].at > entry.at) begin
+        position--;
+      end
+      answers.insert(position, entry);
     endfunction
 
     // A replayed frame must match the first copy
@@ -590,7 +629,9 @@ package rrb_controller_pkg;
       end
 
       // Acknowledge it again unless it was released already
-      if (in_window(port, seq)) begin
+      if (answer_planned) begin
+        plan_answer(port, seq);
+      end else if (in_window(port, seq)) begin
         ack_due[port] = 1;
         ack_seq[port] = seq;
       end
@@ -646,10 +687,19 @@ package rrb_controller_pkg;
         valid = 1;
       end
 
-      // Receiver's own NAKs, then ACKs round robin, then bare credit
+      // Receiver's own NAKs, then planned answers, then ACKs round robin, then bare credit
       if (!valid && link_up && naks.size() > 0) begin
         word = naks.pop_front();
         word[7:0] = 8'(take_credit());
+        valid = 1;
+      end
+      if (!valid && link_up && answers.size() > 0 && answers[0].at <= cycle) begin
+        if (answers[0].at < cycle) begin
+          answers_late++;
+        end
+        word = answers[0].word;
+        word[7:0] = 8'(take_credit());
+        void'(answers.pop_front());
         valid = 1;
       end
       if (!valid && link_up) begin
@@ -745,7 +795,7 @@ package rrb_controller_pkg;
       if (in_frame) begin
         tb_error("a frame was still open on the link at the end");
       end
-      if (timed.size() > 0 || directed.size() > 0 || naks.size() > 0) begin
+      if (timed.size() > 0 || directed.size() > 0 || naks.size() > 0 || answers.size() > 0) begin
         tb_error("acknowledge words were still queued at the end");
       end
       for (int p = 0; p < PORTS; p++) begin
