@@ -964,6 +964,74 @@ module etrog_rrb_tb;
       end
     end
 
+    // The rewound port offers its frames until the regrant, also when the regrant waits for
+    // credit while the one-word transfers go on
+    phase("replay: NAK of a port that takes a one-word transfer in every cycle, regrant on credit");
+    ctrl.credit_auto = 0;
+    begin
+      int ports[3] = '{7, 0, 3};
+      int credit_delay;
+      int sent_before;
+      int worst_idle = ctrl.replay_worst_idle;
+      int idle_cases = ctrl.replay_idle_cases;
+      longint credit_at;
+
+      // Measure the delay from a credit word to the header of a waiting frame
+      set_credit(0);
+      driver[6].queue_transfer(1);
+      wait_port_idle(6);
+      tick(40);
+      sent_before = ctrl.frames_sent[6];
+      credit_at = cycle + 5;
+      send_at(ak_word(0, 0, 0, 2), credit_at);
+      for (int waited = 0; waited < 100 && ctrl.frames_sent[6] == sent_before; waited++) begin
+        tick();
+      end
+      credit_delay = int'(ctrl.header_cycle - credit_at);
+      wait_quiet();
+
+      foreach (ports[trial]) begin
+        int port = ports[trial];
+        int first;
+        int waited = 0;
+        longint nak_at;
+
+        // Send two frames with the last of the credit, then NAK the first
+        set_credit(4);
+        ctrl.hold_ack[port] = 1;
+        first = ctrl.next_seq[port];
+        sent_before = ctrl.frames_sent[port];
+        repeat (48) driver[port].queue_transfer(1);
+        while (ctrl.frames_sent[port] < sent_before + 2 && waited < 300) begin
+          tick();
+          waited++;
+        end
+        nak_at = ctrl.header_cycle + 7;
+        credit_at = nak_at + 6;
+        send_at(ak_word(2, port, first, 0), nak_at);
+        send_at(ak_word(0, 0, 0, 2), credit_at);
+        while (cycle <= credit_at) begin
+          tick();
+        end
+        wait_replay(port);
+        $display("  trial %0d: NAK of port %0d seq %0d, credit 6 cycles later: replay header %0d cycles after the credit, %0d expected",
+                 trial, port, first, ctrl.replay_header[port] - credit_at, credit_delay);
+        if (ctrl.replay_header[port] != credit_at + credit_delay) begin
+          tb_error($sformatf("port %0d taking one-word transfers: replay header %0d cycles after the credit that allowed it, where a waiting frame takes %0d",
+                             port, ctrl.replay_header[port] - credit_at, credit_delay));
+        end
+        ctrl.hold_ack[port] = 0;
+        return_credit(120);
+        wait_quiet();
+      end
+
+      // Keep these replays out of the idle-link figure, since each waited for credit
+      ctrl.replay_worst_idle = worst_idle;
+      ctrl.replay_idle_cases = idle_cases;
+    end
+    ctrl.credit_auto = 1;
+    set_credit(512);
+
     phase("replay: NAKs of damaged frames on a busy link");
     set_modes(OFFER_13_OF_16);
     for (int p = 0; p < PORTS; p++) begin
