@@ -375,3 +375,25 @@ Changes after the freeze:
      - the granted frame's beat count is selected in the cycle after the
        grant, from registered candidates, with the same value in the same
        cycle
+   * - be680d9
+     - bench, replay phase: a port that receives a one-word transfer in
+       every cycle replayed 15 to 21 cycles after the NAK on an idle link,
+       against the 12-cycle bound
+     - the ring offers a rewound port's frames to the arbiter from the
+       rewind's effect until the regrant, whatever its write buffer holds
+   * - be680d9
+     - bench, order phase: after a NAK that rewinds no port at once, the
+       arbiter looked only at the new precedence and round robin passed over
+       a port that kept its precedence
+     - the arbiter picks a new precedence, then a kept one, then round robin,
+       each class picked in parallel
+   * - be680d9
+     - bench, acknak phase: an ACK that met the regrant of the frame it named
+       was ignored and counted in ``ACK_ERRORS``
+     - the ring judges an ACK, NAK or timeout in its grant cycle with the
+       frame just granted in the window and the ignore period ended
+   * - be680d9
+     - bench, short-timeout run: an ``ACK_TIMEOUT`` below the acknowledge
+       round trip kept every port replaying its oldest frames
+     - the register raises a nonzero value below 128 to 128, and the
+       interface bounds the controller's answer time
