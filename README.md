@@ -15,6 +15,13 @@ control, the APB registers and a scripted clock H-tree.
 
 ## Targets and results
 
+The RTL at this commit differs from release 1.1 by the four repairs of
+be680d9 (`doc/plan.rst`, RTL freeze). Its layout, run r38, is a `make
+signoff` from a fresh clone of d381687. Its partition gives SIGNOFF PASS (29
+passed, `record` 17 of 17, setup +14.7 ps at SS, hold +7.6 ps at FF), and
+its top was still being built when this was written. Until r38's record is
+in `runs/`, the figures below are those of release 1.1's RTL.
+
 The column r36 comes from the clean run r36: `make signoff` from a fresh
 clone at 07a1d6d with an empty `build/` folder, in which every step passed,
 both levels giving SIGNOFF PASS with `record` against the recorded figures
@@ -252,7 +259,8 @@ documents, so r36's build stands for them:
 
 ## Status
 
-The RTL is frozen at 09be81d (`doc/plan.rst`, RTL freeze).
+The RTL was frozen at 09be81d and changed after the freeze by 45bea69 and
+be680d9, each for a reason listed in `doc/plan.rst`, section RTL freeze.
 
 Closed:
 - specification, budgets, floorplans, review table, protocol models, RTL,
