@@ -345,7 +345,7 @@ did not reach that stage.
      - 21,015 and 12,274 cells
    * - :doc:`r38_clean_signoff`
      - both levels, d381687 (RTL of be680d9), ``make signoff`` from a clean checkout, bench of da86b8a
-     - partition SIGNOFF PASS (29 passed, ``record`` 17 of 17); top built in 95 minutes; own checks PASS with every boundary group within budget, simulations and floorplan checks PASS
+     - 9 of 10 steps in 346 minutes: partition SIGNOFF PASS (29 passed, ``record`` 17 of 17); top SIGNOFF FAIL on ``record`` only (cell area 2.5% over the recorded figure); own checks PASS with every boundary group within budget, simulations and floorplan checks PASS
      - +14.7 / +22.9
      - 0
      - FF +7.6 / +10.8

@@ -70,8 +70,22 @@ uncertainty, under the 10 ps setup margin it must keep. With the
 partition's timing models, which time what the partition does, the final
 report and the flat timing below read that output with 68.8 ps of hold.
 
-The top's ``signoff run`` had passed every check but DRC, which was still
-running, when this record was written.
+The top's ``signoff run`` in ``make signoff`` (49 minutes, DRC 2,966 s)
+passed every check but ``record``::
+
+   PASS  drc          3 of 3 items passed, 2966 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail cell_area_um2: 1667.4, recorded as 1627.3 (within 32.5)
+   figures: ... cell_area_um2=1667.4 wire_length_um=2.7901e+05 power_mw=223.21 period_ns=0.909 setup_slack_ns=0.022947 hold_slack_ns=0.010786 ...
+   SIGNOFF FAIL etrog_rrb (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The top's cell area rose 2.5% over r34's recorded figure, against the 2%
+that ``record`` allows. Its hold buffers grew from 1.16% to 2.05% of the
+area (470 buffers), and the arbiter's pick now selects among three classes.
+Its setup figure moved from +38.6 to +22.9 ps, within the 18.2 ps that
+``record`` allows. Static IR drop 0.94% (VDD, at ``htree_rep_2``), power
+223.2 mW on the sustained workload.
 
 Flat timing and own checks
 --------------------------
@@ -99,7 +113,22 @@ the 421 buffers that its global route puts ahead of SRAM inputs
 (``hold_sram_<N>``, 30.7 um2 in a session on ``final.odb``). Without
 them it would read 5.43%.
 
-Every other step of ``make signoff`` passed: the own checks, both scan
+``make signoff`` ended after 346 minutes with 9 of 10 steps passed::
+
+   step                 result   minutes
+   rrb_port-build       pass     201
+   rrb_port-signoff     pass     19
+   etrog_rrb-build      pass     95
+   etrog_rrb-signoff    fail     49
+   own-checks           pass     17
+   scan-sim-port        pass     1
+   scan-sim-top         pass     6
+   xprop                pass     4
+   floorplan-port       pass     0
+   floorplan-top        pass     0
+   make signoff: not signed off, 9 passed, 0 open, 1 failed or not run (logs in build/signoff/make_signoff)
+
+Every step but the top's sign-off passed: the own checks, both scan
 shift simulations (four partition chains of 1,292 flops, five top chains
 of 10,729 and 70 flops), the four-state reset simulation and both
 floorplan checks.

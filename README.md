@@ -31,12 +31,12 @@ The partition-input slew was read in a session on each run's final database.
 | `rrb_port` port-register skew at SS | 45.45 ps | 38.1 ps | 38.2 ps |
 | `rrb_port` static IR drop | 1% | 0.42% | 0.26% |
 | `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 | 11,574 um2 |
-| `etrog_rrb` sign-off | SIGNOFF PASS | DRC still running | PASS |
-| `etrog_rrb` setup at SS / hold at FF | 0 ps | +22.9 / +10.8 ps (final report) | +38.6 / +9.9 ps |
+| `etrog_rrb` sign-off | SIGNOFF PASS | **FAIL (record)**: cell area 1,667.4 um2 against 1,627.3 recorded, 2.5% | PASS |
+| `etrog_rrb` setup at SS / hold at FF | 0 ps | +22.9 / +10.8 ps | +38.6 / +9.9 ps |
 | `etrog_rrb` slew at partition inputs, SS | 80 ps | 62.7 ps | 70.2 ps |
-| `etrog_rrb` static IR drop, bumps over the L | 2% | still running | 0.93% |
+| `etrog_rrb` static IR drop, bumps over the L | 2% | 0.94% | 0.93% |
 | `etrog_rrb` outline (goal) | 174,500 um2 | 174,453 um2 | 174,453 um2 |
-| power, sustained workload, all levels |  | still running | 223.9 mW |
+| power, sustained workload, all levels |  | 223.2 mW | 223.9 mW |
 | flat setup / hold | 0 ps | +21.1 / +0.8 ps | +19.4 / +9.7 ps |
 | flat insertion at SS | under 595 ps | 554.3 ps | 558.0 ps |
 | flat skew SS / FF | under 100 ps | 67.6 / 52.8 ps | 74.6 / 60.1 ps |
@@ -91,7 +91,12 @@ Closed:
   Acknowledge timeout)
 - the hold-buffer share counts every hold buffer the flow inserts, and its
   bad input with SRAM-input hold buffers at 12% of the area fails it
-- the partition of r38 signed off by `signoff` (SIGNOFF PASS, 29 passed, `record` 17 of 17); in r38 every other step of `make signoff` passed, and the top's `signoff run` was still in its DRC check when this was written
+- the partition of r38 signed off by `signoff` (SIGNOFF PASS, 29 passed,
+  `record` 17 of 17). In r38 every other step of `make signoff` passed but
+  the top's `signoff run`, which passed 29 checks, DRC and the levels check
+  among them, and failed `record` alone: the top's cell area rose 2.5% with
+  the repairs (its hold buffers from 1.16% to 2.05% of the area), where
+  `record` allows 2%
 - flat timing: every slack, clock, tap and path-class target met, and every
   boundary group within its budget in every placement, both modes and both
   corners (r38; also r34 and r36 for release 1.1's RTL)
@@ -109,6 +114,11 @@ Closed:
   ran at 6681fb8 on r36's build, and has not been run on r38's.
 
 Open (listed here, since `signoff/pending` holds only items of `signoff`):
+- the top is not signed off at this commit by one clean run: r38's
+  `make signoff` ended with 9 of 10 steps passed, the top failing `record`
+  alone. A `--record` run on r38's top writes its figures to
+  `runs/signoff.csv`, and a clean run judged against them is still to be
+  made.
 - the flat hold margin at the acknowledge input: `ak_valid` into
   `link_init` reads +0.8 ps at FF in r38 (r36: +9.7 ps at its worst
   endpoint). It passes, and nothing in the flow holds a margin there.
