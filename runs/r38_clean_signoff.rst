@@ -82,7 +82,8 @@ passed every check but ``record``::
 
 The top's cell area rose 2.5% over r34's recorded figure, against the 2%
 that ``record`` allows. Its hold buffers grew from 1.16% to 2.05% of the
-area (470 buffers), and the arbiter's pick now selects among three classes.
+area (470 buffers), and its synthesized netlist has 48 more cells than
+r36's (10,854).
 Its setup figure moved from +38.6 to +22.9 ps, within the 18.2 ps that
 ``record`` allows. Static IR drop 0.94% (VDD, at ``htree_rep_2``), power
 223.2 mW on the sustained workload.
