@@ -88,6 +88,13 @@ Its setup figure moved from +38.6 to +22.9 ps, within the 18.2 ps that
 ``record`` allows. Static IR drop 0.94% (VDD, at ``htree_rep_2``), power
 223.2 mW on the sustained workload.
 
+After ``make signoff``, ``--record`` runs on r38's build, from a second
+clone at 273cf61 whose ``build/`` points at this run's folder, wrote both
+levels' figures to ``runs/signoff.csv``::
+
+   SIGNOFF PASS etrog_rrb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS rrb_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Flat timing and own checks
 --------------------------
 

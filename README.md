@@ -116,9 +116,10 @@ Closed:
 Open (listed here, since `signoff/pending` holds only items of `signoff`):
 - the top is not signed off at this commit by one clean run: r38's
   `make signoff` ended with 9 of 10 steps passed, the top failing `record`
-  alone. A `--record` run on r38's top writes its figures to
-  `runs/signoff.csv`, and a clean run judged against them is still to be
-  made.
+  alone. `--record` runs on r38's build then gave SIGNOFF PASS at both
+  levels (`etrog_rrb` 29 passed, `rrb_port` 28) and wrote their figures to
+  `runs/signoff.csv`. A clean run judged against those figures is still to
+  be made.
 - the flat hold margin at the acknowledge input: `ak_valid` into
   `link_init` reads +0.8 ps at FF in r38 (r36: +9.7 ps at its worst
   endpoint). It passes, and nothing in the flow holds a margin there.
