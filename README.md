@@ -29,7 +29,7 @@ The partition-input slew was read in a session on each run's final database.
 | `rrb_port` setup at SS / hold at FF | 0 ps | +14.7 / +7.6 ps | +10.1 / +7.0 ps |
 | `rrb_port` register clock slew at TT | 60 ps | 58.9 ps | 44.0 ps |
 | `rrb_port` port-register skew at SS | 45.45 ps | 38.1 ps | 38.2 ps |
-| `rrb_port` static IR drop | 1% | 0.42% | 0.26% |
+| `rrb_port` static IR drop | 1% | 0.42% (VSS; VDD 0.26%) | 0.26% |
 | `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 | 11,574 um2 |
 | `etrog_rrb` sign-off | SIGNOFF PASS | **FAIL (record)**: cell area 1,667.4 um2 against 1,627.3 recorded, 2.5% | PASS |
 | `etrog_rrb` setup at SS / hold at FF | 0 ps | +22.9 / +10.8 ps | +38.6 / +9.9 ps |
