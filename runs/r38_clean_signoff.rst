@@ -95,6 +95,12 @@ levels' figures to ``runs/signoff.csv``::
    SIGNOFF PASS etrog_rrb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS rrb_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A plain ``signoff run`` of the top on the same build, from a third clone
+at 925d321, judged against those figures::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS etrog_rrb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Flat timing and own checks
 --------------------------
 
