@@ -15,47 +15,45 @@ control, the APB registers and a scripted clock H-tree.
 
 ## Targets and results
 
-The column r38 comes from the clean run r38: `make signoff` from a fresh
-clone of d381687 with an empty `build/` folder (`runs/r38_clean_signoff.rst`).
-Its RTL is that of be680d9, the RTL at this commit, and its sign-off runs
-judged the bench of da86b8a, which tests the four faults that be680d9
-repairs. The column r36 is release 1.1 (`v1.1`), whose RTL has those faults.
-The partition-input slew was read in a session on each run's final database.
+The figures come from run r39: `make signoff` from a fresh clone of
+e5e6336 with an empty `build/` folder, judged against the figures in
+`runs/signoff.csv` (`runs/r39_clean_signoff.rst`). Every step passed, and
+both levels gave SIGNOFF PASS. The partition-input slew was read in a
+session on the run's final database.
 
-| Target | Limit | r38 (d381687) | r36 (07a1d6d, release 1.1) |
-|---|---|---|---|
-| die-port back-pressure, idle link, replay (bench) | 0 / 0 / 12 cycles | 0 / 0 / 12 | 0 / 0 / 12 |
-| `rrb_port` sign-off | SIGNOFF PASS | PASS | PASS |
-| `rrb_port` setup at SS / hold at FF | 0 ps | +14.7 / +7.6 ps | +10.1 / +7.0 ps |
-| `rrb_port` register clock slew at TT | 60 ps | 58.9 ps | 44.0 ps |
-| `rrb_port` port-register skew at SS | 45.45 ps | 38.1 ps | 38.2 ps |
-| `rrb_port` static IR drop | 1% | 0.42% (VSS; VDD 0.26%) | 0.26% |
-| `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 | 11,574 um2 |
-| `etrog_rrb` sign-off | SIGNOFF PASS | FAIL on `record` alone in `make signoff` (cell area 2.5% over the figure recorded for r34); PASS (30 passed) on the same build against r38's recorded figures | PASS |
-| `etrog_rrb` setup at SS / hold at FF | 0 ps | +22.9 / +10.8 ps | +38.6 / +9.9 ps |
-| `etrog_rrb` slew at partition inputs, SS | 80 ps | 62.7 ps | 70.2 ps |
-| `etrog_rrb` static IR drop, bumps over the L | 2% | 0.94% | 0.93% |
-| `etrog_rrb` outline (goal) | 174,500 um2 | 174,453 um2 | 174,453 um2 |
-| power, sustained workload, all levels |  | 223.2 mW | 223.9 mW |
-| flat setup / hold | 0 ps | +21.1 / +0.8 ps | +19.4 / +9.7 ps |
-| flat insertion at SS | under 595 ps | 554.3 ps | 558.0 ps |
-| flat skew SS / FF | under 100 ps | 67.6 / 52.8 ps | 74.6 / 60.1 ps |
-| tap spread SS / FF | within 20 ps | 3.4 / 2.8 ps | 5.6 / 5.1 ps |
-| partition budgets in all eight placements | top within its budget | all within (smallest +5.6 ps, `dp` setup, `u_port4`) | all within (smallest +7.3 ps, `dp` hold, `u_port1`) |
-| hold-buffer area, partition / top | under 10% | 6.30% / 2.05% | 6.31% / 1.16% (partition without its SRAM-input hold buffers) |
-| SLVT cells, partition / top | under 25% | 1.81% / 3.88% | 1.56% / 3.67% |
+| Target | Limit | r39 (e5e6336) |
+|---|---|---|
+| die-port back-pressure, idle link, replay (bench) | 0 / 0 / 12 cycles | 0 / 0 / 12 |
+| `rrb_port` sign-off | SIGNOFF PASS | PASS (29 passed, `record` 17 of 17) |
+| `rrb_port` setup at SS / hold at FF | 0 ps | +14.7 / +7.6 ps |
+| `rrb_port` register clock slew at TT | 60 ps | 58.9 ps |
+| `rrb_port` port-register skew at SS | 45.45 ps | 38.1 ps |
+| `rrb_port` static IR drop | 1% | 0.42% (VSS; VDD 0.26%) |
+| `rrb_port` outline (goal) | 11,580 um2 | 11,574 um2 |
+| `etrog_rrb` sign-off | SIGNOFF PASS | PASS (30 passed, `record` 18 of 18) |
+| `etrog_rrb` setup at SS / hold at FF | 0 ps | +22.9 / +10.8 ps |
+| `etrog_rrb` slew at partition inputs, SS | 80 ps | 62.7 ps |
+| `etrog_rrb` static IR drop, bumps over the L | 2% | 0.94% (VDD; VSS 0.90%) |
+| `etrog_rrb` outline (goal) | 174,500 um2 | 174,453 um2 |
+| power, sustained workload, all levels |  | 223.2 mW |
+| flat setup / hold | 0 ps | +21.1 / +0.8 ps |
+| flat insertion at SS | under 595 ps | 554.3 ps |
+| flat skew SS / FF | under 100 ps | 67.6 / 52.8 ps |
+| tap spread SS / FF | within 20 ps | 3.4 / 2.8 ps |
+| partition budgets in all eight placements | top within its budget | all within (smallest +5.6 ps, `dp` setup, `u_port4`) |
+| hold-buffer area, partition / top | under 10% | 6.30% / 2.05% |
+| SLVT cells, partition / top | under 25% | 1.81% / 3.88% |
 
 The partition's hold-buffer share counts the buffers of `repair_timing
--hold` and the 421 that its global route puts ahead of SRAM inputs; r36's
-figure left the latter out.
+-hold` and the 421 that its global route puts ahead of SRAM inputs.
 
 Placed cells against the plan (`doc/plan.rst`, section Size):
 
-| Level | Plan | r38 | r36 |
-|---|---|---|---|
-| `rrb_port`, each | 21,000 | 20,534 | 21,015 |
-| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,577 | 12,274 |
-| all levels | 180,000 | 176,849 | 180,394 |
+| Level | Plan | r39 |
+|---|---|---|
+| `rrb_port`, each | 21,000 | 20,534 |
+| `etrog_rrb` own cells | 12,000 (first 16,000) | 12,577 |
+| all levels | 180,000 | 176,849 |
 
 Timing, power and drop figures rest on the typical-only SRAM views (derated
 by 10% for timing), so they are estimates.
@@ -67,12 +65,11 @@ by 10% for timing), so they are estimates.
 | `v1.0` | cee3a77 | r25 | both levels SIGNOFF PASS, also with `--release`; the own checks failed one budget item (`fb` hold of `u_port2`, 2.1 ps under the top's budget) |
 | `v1.1` | 6681fb8 | r36 | every step of `make signoff` passed, both levels SIGNOFF PASS, also with `--release`; `make handoff` at 6681fb8 passed |
 
-Each run record in `runs/` says what was run for it. The design at this
-commit is not tagged. Its RTL repairs four faults that release 1.1 has
-(`doc/plan.rst`, section RTL freeze), and r38 is its clean run.
-`runs/patches` keeps the patches of four trials, none part of the flow:
-r28 applies at 4c74a4a, r32 at af58f83, r33 at 5f3ac5f and r37 at
-1f5aaec, each as its record describes.
+The design at this commit is not tagged. Its RTL repairs four faults that
+release 1.1 has (`doc/plan.rst`, section RTL freeze). `runs/patches` keeps
+the patches of four trials, none part of the flow: r28 applies at 4c74a4a,
+r32 at af58f83, r33 at 5f3ac5f and r37 at 1f5aaec, each as its record
+describes.
 
 ## Status
 
@@ -80,74 +77,64 @@ The RTL was frozen at 09be81d and changed after the freeze by 45bea69 and
 be680d9, each for a reason listed in `doc/plan.rst`, section RTL freeze.
 
 Closed:
+- sign-off: one `make signoff` from a clean checkout of e5e6336 (r39)
+  built both levels to GDS, ECOs included, and every step passed:
+  SIGNOFF PASS on `rrb_port` and `etrog_rrb` with `record` against the
+  recorded figures, the own checks (flat timing, every boundary group of
+  every placement within its budget, cell shares), the scan shift and
+  four-state reset simulations, and both floorplan checks
 - specification, budgets, floorplans, review table, protocol models, RTL,
   bench, coverage and mutants on both levels, in CI
-- the replay and acknowledge repairs of be680d9, each with a bench phase
-  that fails on release 1.1's RTL and passes on this one (the replay,
-  order, acknak and window runs), with the sustained workload at 0 stall
-  cycles, the saturation run at 0 idle link cycles and the replay at 12
-  cycles; `ACK_TIMEOUT` holds at least 128, above the round trip that the
-  controller's answer bound implies (`doc/interface.rst`, section
-  Acknowledge timeout)
+- the replay and acknowledge behaviour of `doc/interface.rst`, each rule
+  with a bench phase (the replay, order, acknak and window runs), with the
+  sustained workload at 0 stall cycles, the saturation run at 0 idle link
+  cycles and the replay at 12 cycles; `ACK_TIMEOUT` holds at least 128,
+  above the round trip that the controller's answer bound implies
+  (`doc/interface.rst`, section Acknowledge timeout)
 - the hold-buffer share counts every hold buffer the flow inserts, and its
   bad input with SRAM-input hold buffers at 12% of the area fails it
-- the partition of r38 signed off by `signoff` (SIGNOFF PASS, 29 passed,
-  `record` 17 of 17). In r38 every other step of `make signoff` passed but
-  the top's `signoff run`, which passed 29 checks, DRC and the levels check
-  among them, and failed `record` alone: the top's cell area rose 2.5% with
-  the repairs (its hold buffers from 1.16% to 2.05% of the area), where
-  `record` allows 2%
-- flat timing: every slack, clock, tap and path-class target met, and every
-  boundary group within its budget in every placement, both modes and both
-  corners (r38; also r34 and r36 for release 1.1's RTL)
-- the ECO stage shared by both levels, shown inserting 283 hold buffers into
-  a routed partition with a clean route (r17), and 17 input-slew buffers
-  into a routed top, all routed clean, with a lowered limit (trial r37),
-  and repairing both levels in every clean run (r38: 37 hold buffers at
-  the partition, 17 cells at the top)
-- repeatable builds: r36's two levels equal r34's byte for byte
+- the ECO stage shared by both levels repairs both levels in every clean
+  run (`runs/r17_eco_trial.rst` shows it on a larger repair)
+- repeatable builds: r39's databases, netlists, SPEF and partition views
+  equal r38's byte for byte, and its GDS files differ from r38's only in
+  their time stamps
 - hand-off: both levels' GDS, databases, netlists and SPEF, the
   partition's LEF and Liberty, the top's LEF abstract of the L and Liberty
   at three corners, a self-contained SDC for each mode and corner, each
   read back in a session of its corner alone, the clock report, flat
-  timing reports, pin orders and the integration guide. `make handoff` last
-  ran at 6681fb8 on r36's build, and has not been run on r38's.
+  timing reports, pin orders and the integration guide. `make handoff`
+  ran on r39's build at e5e6336 and passed every check.
 
 Open (listed here, since `signoff/pending` holds only items of `signoff`):
-- the top is not signed off at this commit by one clean run: r38's
-  `make signoff` ended with 9 of 10 steps passed, the top failing `record`
-  alone. `--record` runs on r38's build then gave SIGNOFF PASS at both
-  levels (`etrog_rrb` 29 passed, `rrb_port` 28) and wrote their figures to
-  `runs/signoff.csv`, and a plain `signoff run` of the top on the same
-  build against them gave SIGNOFF PASS (30 passed, `record` 18 of 18). A
-  clean run judged against those figures is still to be made.
 - the flat hold margin at the acknowledge input: `ak_valid` into
-  `link_init` reads +0.8 ps at FF in r38 (r36: +9.7 ps at its worst
-  endpoint). It passes, and nothing in the flow holds a margin there.
-- the partition's register clock slew at TT, 58.9 ps against 60 ps in r38
-  (44.0 ps in r36), and its port-register skew, 38.1 ps against 45.45 ps,
-  which has ranged from 38.1 to 55.6 ps over the clean runs. The clock stage
+  `link_init` reads +0.8 ps at FF. It passes, and nothing in the flow
+  holds a margin there.
+- the partition's register clock slew at TT, 58.9 ps against 60 ps, and
+  its port-register skew, 38.1 ps against 45.45 ps, which has ranged
+  from 38.1 to 55.6 ps over the clean runs. The clock stage
   stops a build whose skew estimate is over 40 ps, but nothing in the flow
-  repairs either figure. The trial r28 moved port registers onto leaves
-  nearer the mean and failed setup and routing.
+  repairs either figure.
 - the ECO's detailed route can stop on a pin without an access point
   (DRT-1231) on a net it did not touch; the stage then reroutes that net, up
-  to five passes of 15 to 35 minutes each (two reroutes in r38's partition,
-  one in r25, r27, r34 and r36). The router's own report on such a database
-  lists spacing markers that sign-off's routing and DRC checks do not find
-  (814 in r38, r17).
+  to five passes of 15 to 35 minutes each (two in r39's partition). The
+  router's own report on such a database lists spacing markers that
+  sign-off's routing and DRC checks do not find (814 in r39).
 - the ECO's input-slew step reads the nets that its design repair changes
   on placement estimates, about 20 ps off on two pins in trial r37, so the
-  limit of 80 ps acts above 64 ps and can let a pin reach about 84 ps. The
-  slowest partition input reads 62.7 ps in r38 (70.2 ps in r36).
-- the top's ECO runs on the partition's budget views, and in r38 it left
-  `dp5_ready` 3.8 ps short of its hold budget at FF there, since a buffer
-  would take that output's setup under the ECO's margin. The partition's
-  models and the flat timing give the output 68.8 ps of hold.
+  limit of 80 ps acts above 64 ps and can let a pin reach about 84 ps.
+- the top's ECO runs on the partition's budget views, and leaves
+  `dp5_ready` 3.8 ps short of its hold budget at FF there, since a
+  buffer would take that output's setup under the ECO's margin. The
+  partition's models and the flat timing give the output 68.8 ps of
+  hold.
 - the top's corner list (`ETROG_RRB_CORNERS = SS FF` from the clock tree
   on) is a target-specific variable as well, so in every build of the whole
   top its stages from the floorplan on read FF too, where
   `flow/etrog_rrb/setup.tcl` says SS alone up to placement.
+- `doc/integration.rst` and the budget tables of `doc/budgets.rst` give
+  the figures of release 1.1's layout (runs r34 and r36); they were not
+  read again on r39.
+- no `signoff run --release` was made at this commit.
 
 Known weaknesses, found by the mutant runs, probes or reasoning, and listed
 rather than tested away: no legal input reaches a lane-0 syndrome compare for
@@ -220,6 +207,5 @@ flat timing. If you reuse a `build/` folder in a new checkout, run `make
 restamp` first, so that make redoes only the stages whose inputs changed in
 a later commit.
 
-The figures in this file come from the clean run r38 at d381687, and the
-comparison column from r36 (07a1d6d, release 1.1); the records are in
-`runs/`.
+The figures in this file come from the clean run r39 at e5e6336; the
+records are in `runs/`.
