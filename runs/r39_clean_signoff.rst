@@ -156,10 +156,21 @@ with equal endpoint counts.
 routed pictures in ``doc/images`` equal to the committed ones pixel for
 pixel (ImageMagick ``compare -metric AE`` gave 0 for each).
 
+Release runs
+------------
+
+``signoff run --release`` ran on this run's databases from the same clone,
+brought to 774d92c (whose commits after e5e6336 change only the README and
+the run records), each with a ``--out`` of its own and four jobs. The
+partition's passed::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rrb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 
-No ``signoff run --release`` was made on r39's databases. The GDS files
+The top's ``signoff run --release`` had not ended when this was written. The GDS files
 were compared with r38's record by record, not as layouts. The
 integration guide and the budget tables of ``doc/budgets.rst`` were not
 read again against this run; they give the figures of r34 and r36. The

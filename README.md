@@ -134,7 +134,9 @@ Open (listed here, since `signoff/pending` holds only items of `signoff`):
 - `doc/integration.rst` and the budget tables of `doc/budgets.rst` give
   the figures of release 1.1's layout (runs r34 and r36); they were not
   read again on r39.
-- no `signoff run --release` was made at this commit.
+- `signoff run --release` on r39's databases, from a clone at 774d92c:
+  `rrb_port` gave SIGNOFF PASS (29 passed); the top's run had not ended
+  when this was written.
 
 Known weaknesses, found by the mutant runs, probes or reasoning, and listed
 rather than tested away: no legal input reaches a lane-0 syndrome compare for
