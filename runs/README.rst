@@ -354,7 +354,7 @@ did not reach that stage.
      - 20,534 and 12,577 cells
    * - :doc:`r39_clean_signoff`
      - both levels, e5e6336 (RTL of be680d9), ``make signoff`` from a clean checkout against the figures recorded from r38
-     - every step passed in 283 minutes: both levels SIGNOFF PASS with ``record`` (``rrb_port`` 29, ``etrog_rrb`` 30 passed); own checks PASS with every boundary group within budget, simulations and floorplan checks PASS; both levels' databases equal r38's byte for byte; ``make handoff`` passed
+     - every step passed in 283 minutes: both levels SIGNOFF PASS with ``record`` (``rrb_port`` 29, ``etrog_rrb`` 30 passed); own checks PASS with every boundary group within budget, simulations and floorplan checks PASS; both levels' databases equal r38's byte for byte; ``make handoff`` passed, and both levels SIGNOFF PASS with ``--release``
      - +14.7 / +22.9
      - 0
      - FF +7.6 / +10.8

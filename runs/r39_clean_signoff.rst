@@ -167,12 +167,21 @@ partition's passed::
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS rrb_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+So did the top's, in 100 minutes, its DRC deck running on 359 of the die's
+1,794 windows in 5,998 s::
+
+   PASS  drc          3 of 3 items passed, 5998 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS etrog_rrb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+CI ran by hand at 774d92c beside these runs, from a fresh clone with an
+empty ``HOME``: 11 steps passed in 25 minutes.
+
 Not checked
 -----------
 
-The top's ``signoff run --release`` had not ended when this was written. The GDS files
-were compared with r38's record by record, not as layouts. The
-integration guide and the budget tables of ``doc/budgets.rst`` were not
+The GDS files were compared with r38's record by record, not as layouts.
+The integration guide and the budget tables of ``doc/budgets.rst`` were not
 read again against this run; they give the figures of r34 and r36. The
 thin flat hold margin at ``ak_valid`` and the ECO's DRT-1231 reroutes
 stand as open items.

@@ -91,6 +91,8 @@ Closed:
   cycles and the replay at 12 cycles; `ACK_TIMEOUT` holds at least 128,
   above the round trip that the controller's answer bound implies
   (`doc/interface.rst`, section Acknowledge timeout)
+- `signoff run --release` on r39's databases, from a clone at 774d92c:
+  SIGNOFF PASS on `rrb_port` (29 passed) and `etrog_rrb` (30 passed)
 - the hold-buffer share counts every hold buffer the flow inserts, and its
   bad input with SRAM-input hold buffers at 12% of the area fails it
 - the ECO stage shared by both levels repairs both levels in every clean
@@ -134,9 +136,6 @@ Open (listed here, since `signoff/pending` holds only items of `signoff`):
 - `doc/integration.rst` and the budget tables of `doc/budgets.rst` give
   the figures of release 1.1's layout (runs r34 and r36); they were not
   read again on r39.
-- `signoff run --release` on r39's databases, from a clone at 774d92c:
-  `rrb_port` gave SIGNOFF PASS (29 passed); the top's run had not ended
-  when this was written.
 
 Known weaknesses, found by the mutant runs, probes or reasoning, and listed
 rather than tested away: no legal input reaches a lane-0 syndrome compare for
